@@ -84,15 +84,10 @@ $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
 
 # layout of the final stage with the kit's cells merged in, by KLayout
 PYTHON_EXE ?= python3
-# a block with macros of its own layout streams them in with its own script
-BLOCK_GDS_SCRIPT := $(wildcard $(BLOCK_DIR)/gds.py)
-ifneq ($(BLOCK_GDS_SCRIPT),)
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BLOCK_GDS_SCRIPT) $(MACRO_GDS)
-	$(PYTHON_EXE) $(BLOCK_GDS_SCRIPT) $(BUILD)/6_final.def $(MACRO_GDS) $@ > $(BUILD)/logs/6_final_gds.log 2>&1 || (tail -20 $(BUILD)/logs/6_final_gds.log; exit 1)
-else
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(FLOW_LIB)/gds.py
-	$(PYTHON_EXE) $(FLOW_LIB)/gds.py $(BUILD)/6_final.def $@ > $(BUILD)/logs/6_final_gds.log 2>&1 || (tail -20 $(BUILD)/logs/6_final_gds.log; exit 1)
-endif
+# a block that places hardened blocks names their streams in MACRO_GDS
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(FLOW_LIB)/gds.py $(MACRO_GDS)
+	GDS_EMPTY_CELLS="$(GDS_EMPTY_CELLS)" $(PYTHON_EXE) $(FLOW_LIB)/gds.py $(BUILD)/6_final.def $@ $(MACRO_GDS) \
+	    > $(BUILD)/logs/6_final_gds.log 2>&1 || (tail -20 $(BUILD)/logs/6_final_gds.log; exit 1)
 
 # abstract and timing views of the routed tile, which the top reads
 VIEW_STAGE ?= 6_final

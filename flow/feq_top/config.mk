@@ -7,6 +7,8 @@ SHIFT_SDC_FILE = constraints/feq_top_shift.sdc
 # The SRAM has one typical view, which serves every corner under a wider derate.
 TILE_VIEWS ?= build/feq_tile/views
 MACRO_GDS ?= build/feq_tile/6_final.gds
+# the SRAM has no layout in the kit and stays an empty cell in the stream
+GDS_EMPTY_CELLS = fakeram7_256x32
 SRAM_LIB = $(LIB_DIR)/fakeram7_256x32.lib
 MACRO_LEFS = $(TILE_VIEWS)/feq_tile.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 SS_MACRO_LIBS = $(TILE_VIEWS)/feq_tile_ss.lib $(SRAM_LIB)
@@ -28,20 +30,20 @@ BUMP_PAD_UM = 16
 export CHANNEL_UM MAX_CHANNEL_UM WEST_STRIP_UM EAST_STRIP_UM SOUTH_STRIP_UM NORTH_STRIP_UM SRAM_GAP_UM
 export BUMP_PITCH_UM BUMP_PAD_UM
 
-# The stamps take the content of the macro views, of the pin and power scripts and of
-# the chain plan from here, because the shared stage rules name only the paths.
+# The stamps take the content of the macro views from here, because the shared stage
+# rules hash only the block's own scripts.
 block_hash = $(shell cat $(1) 2>/dev/null | sha1sum | cut -c1-16)
 MACRO_HASH := $(call block_hash,$(MACRO_LEFS) $(SS_MACRO_LIBS) $(FF_MACRO_LIBS))
 FLOORPLAN_VARS = $(CHANNEL_UM) $(MAX_CHANNEL_UM) $(WEST_STRIP_UM) $(EAST_STRIP_UM) $(SOUTH_STRIP_UM) \
 	$(NORTH_STRIP_UM) $(SRAM_GAP_UM) $(BUMP_PITCH_UM) $(BUMP_PAD_UM) $(MACRO_LEFS) $(MACRO_LIBS) \
-	$(TAP_CELL) $(TAP_DISTANCE) $(DONT_USE) $(MACRO_HASH) $(call block_hash,$(BLOCK_DIR)/pins.tcl $(BLOCK_DIR)/power.tcl)
+	$(TAP_CELL) $(TAP_DISTANCE) $(DONT_USE) $(MACRO_HASH)
 
 # placement
 PLACE_DENSITY = 0.60
 BUFFER_PORTS = 1
 PORT_BUFFER = BUFx2_ASAP7_75t_L
 export PLACE_DENSITY BUFFER_PORTS PORT_BUFFER
-PLACE_VARS = $(PLACE_DENSITY) $(BUFFER_PORTS) $(PORT_BUFFER) $(MACRO_LIBS) $(DONT_USE) $(THREADS) $(MACRO_HASH) $(call block_hash,$(BLOCK_DIR)/scan_stitch.tcl)
+PLACE_VARS = $(PLACE_DENSITY) $(BUFFER_PORTS) $(PORT_BUFFER) $(MACRO_LIBS) $(DONT_USE) $(THREADS) $(MACRO_HASH)
 
 # scan: no chain may end on the first stage of a synchronizer
 SCAN_NO_LAST = *first_stage*
