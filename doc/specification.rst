@@ -288,18 +288,28 @@ Fabric reset
 
 If ``rst_fabric_n`` is 0 in fabric cycles j to m - 1 and 1 in cycle m, the
 register bank is in reset from edge j to edge m + 1 and runs normally from
-edge m + 2. Every address phase that selects the bank while it is in reset
-(``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` all 1 at an edge) is
-recorded. ``ahb_hreadyout`` is held low in its data phase, and the bank
-ends it with the two-cycle ERROR response after the release. The first
-address phase that is answered normally is the one sampled at edge m + 2.
-Outside those data phases ``ahb_hreadyout`` is 1 in reset. A data phase
-that is already running when the reset asserts ends at once with OKAY,
-since the master is in reset too. The record has no reset of its own, so at
-power-up it can hold a phase that never happened. The bank then holds
-``ahb_hreadyout`` low until the first fabric reset ends and answers that
-phase with the two-cycle ERROR, which no master sees because none owns that
-data phase.
+edge m + 2. Edges m and m + 1, the two after the pin is first sampled at 1,
+are the reset's tail, in which a master that left reset earlier may already
+start a transfer. An address phase that selects the bank at a tail edge
+(``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` all 1) is recorded:
+``ahb_hreadyout`` is held low in its data phase, and the bank ends it with
+the two-cycle ERROR response after the release, ``ahb_hresp`` 1 in cycles
+m + 3 and m + 4 and ``ahb_hreadyout`` 1 in cycle m + 4. The first address
+phase that is answered normally is the one sampled at edge m + 4 after a
+recorded phase, or at edge m + 2 without one. An address phase that selects
+the bank at an earlier edge k of the reset, while the pin is still 0 and
+the master is in reset too, is recorded the same way and let go with OKAY:
+``ahb_hreadyout`` is low in cycles k + 1 and k + 2 and 1 from cycle k + 3,
+and its data are dropped. Outside those data phases ``ahb_hreadyout`` is 1 in
+reset. A data phase that is already running when the reset asserts ends at
+once with OKAY, since the master is in reset too.
+
+The record has no reset of its own but is defined within the first reset:
+each edge in reset without an address phase clears the flag that lets it
+hold, so with the bus idle (``ahb_hsel`` or ``ahb_htrans[1]`` 0) from edge
+j the record is 0 and ``ahb_hreadyout`` is 1 from cycle j + 2 on, whatever
+the power-up state. This holds also where ``ahb_hready`` is taken from the
+bank's own ``ahb_hreadyout``.
 
 A fabric reset alone leaves the core's registers as they are. The core side
 sees it within three core cycles and clears its end of the handshake. A

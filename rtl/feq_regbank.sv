@@ -33,6 +33,7 @@ module feq_regbank
   logic [5:0] address_word;
   logic address_error;
   logic stall_q;
+  logic record_q;
   logic hresp_q;
   logic [31:0] hrdata_q;
   logic waiting_q;
@@ -68,12 +69,20 @@ module feq_regbank
                        | !core_ready;
 
   // response and handshake
-  // stall_q has no reset, so it records an address phase selected in reset and holds its data
-  // phase until the release. stall 1 with hresp 0 and no access waiting marks that state, which
-  // becomes the two-cycle ERROR. A data phase already running when the reset comes is not held.
+  // stall_q works in reset: it records an address phase selected in reset and holds its data
+  // phase for one more edge, which carries a phase of the reset's last two edges to the release.
+  // stall 1 with hresp 0 and no access waiting marks that state, which becomes the two-cycle
+  // ERROR. A phase recorded earlier in the reset is let go with OKAY, and a data phase already
+  // running when the reset comes is not held. The hold is limited by record_q, which is 0 after
+  // every edge in reset without an address phase, so the record is defined from the second edge
+  // of a reset with an idle bus, whatever the power-up state.
+  always_ff @(posedge clk) begin
+    record_q <= !rst_n & address_phase;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stall_q <= address_phase | (stall_q & !hresp_q & !waiting_q & !ahb_hready);
+      stall_q <= address_phase | (stall_q & record_q & !hresp_q & !waiting_q & !ahb_hready);
       hresp_q <= 1'b0;
       hrdata_q <= '0;
       waiting_q <= 1'b0;
