@@ -24,6 +24,14 @@ Parameters and formats
 row, and elaboration fails for any other value. The tile takes it from the
 package and has no parameter of its own.
 
+The planned size at ``TAPS`` 3, the largest value that the 96-bit history
+row holds, is about 7,000 cells a tile and 14,000 of the top's own logic,
+set after the first synthesis of both levels. The first estimate, made
+before any synthesis, was 24,000 a tile and 19,000 for the top. Sign-off
+bounds the synthesized cells at twice the planned size (14,000 and
+28,000), and the die at 1,930 um2 for the tile and 56,500 um2 for the top,
+the outlines of the 58% tile utilization at RTL freeze.
+
 =============================  =========================================
 Quantity                       Format
 =============================  =========================================

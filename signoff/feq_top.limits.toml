@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 38000
+cells = 28000
 
 [limits]
 ir_drop_pct = 2.0
@@ -68,3 +68,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 16.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 56500.0
