@@ -21,7 +21,7 @@ OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
 STAMP := $(FLOW_LIB)/stamp.sh
 STAGE_LIB := $(FLOW_LIB)/setup.tcl $(BLOCK_DIR)/setup.tcl $(SDC_FILE)
 
-.PHONY: test signoff synth floorplan global place cts route finish gds views pictures record-picture clock-report check check-bad equiv early ci ci-tile clean FORCE
+.PHONY: test signoff synth floorplan global place cts route finish gds views pictures record-picture floorplan-picture record-floorplan-picture clock-report check check-bad equiv early ci ci-tile clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -89,22 +89,33 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(FLOW_LIB)/gds.py $(MACRO_GDS)
 	GDS_EMPTY_CELLS="$(GDS_EMPTY_CELLS)" $(PYTHON_EXE) $(FLOW_LIB)/gds.py $(BUILD)/6_final.def $@ $(MACRO_GDS) \
 	    > $(BUILD)/logs/6_final_gds.log 2>&1 || (tail -20 $(BUILD)/logs/6_final_gds.log; exit 1)
 
-# abstract and timing views of the routed tile, which the top reads
+# abstract and timing views of a routed block: the top reads the tile's, and the hand-off takes every block's
 VIEW_STAGE ?= 6_final
 VIEWS := $(BUILD)/views
-VIEW_FILES := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_tt.lib $(VIEWS)/$(TOP)_ff.lib
+VIEW_LEF = $(VIEWS)/$(TOP).lef
+VIEW_LIB_SS = $(VIEWS)/$(TOP)_ss.lib
+VIEW_LIB_TT = $(VIEWS)/$(TOP)_tt.lib
+VIEW_LIB_FF = $(VIEWS)/$(TOP)_ff.lib
+VIEW_FILES = $(VIEW_LEF) $(VIEW_LIB_SS) $(VIEW_LIB_TT) $(VIEW_LIB_FF)
 export VIEW_STAGE
 views: $(VIEW_FILES)
 
 $(VIEWS)/$(TOP).sdc: $(SDC_FILE)
-	@mkdir -p $(VIEWS)
+	@mkdir -p $(VIEWS)/logs
 	sed -e '/^set_driving_cell/d' $< > $@
 
-$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib: $(BUILD)/$(VIEW_STAGE).odb $(VIEWS)/$(TOP).sdc $(FLOW_LIB)/views.tcl
-	CORNER=SS VIEW_SDC=$(VIEWS)/$(TOP).sdc $(PNR) $(FLOW_LIB)/views.tcl > $(BUILD)/logs/views_ss.log 2>&1 || (tail -20 $(BUILD)/logs/views_ss.log; exit 1)
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib &: $(BUILD)/$(VIEW_STAGE).odb $(VIEWS)/$(TOP).sdc $(FLOW_LIB)/views.tcl
+	@mkdir -p $(VIEWS)/logs
+	CORNER=SS VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/$(TOP).sdc $(PNR) $(FLOW_LIB)/views.tcl > $(VIEWS)/logs/views_ss.log 2>&1 || \
+	    (tail -20 $(VIEWS)/logs/views_ss.log; exit 1)
 
 $(VIEWS)/$(TOP)_%.lib: $(BUILD)/$(VIEW_STAGE).odb $(VIEWS)/$(TOP).sdc $(FLOW_LIB)/views.tcl
-	CORNER=$(shell echo $* | tr a-z A-Z) VIEW_SDC=$(VIEWS)/$(TOP).sdc $(PNR) $(FLOW_LIB)/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
+	@mkdir -p $(VIEWS)/logs
+	CORNER=$(call upper,$*) VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/$(TOP).sdc $(PNR) $(FLOW_LIB)/views.tcl > $(VIEWS)/logs/views_$*.log 2>&1 || \
+	    (tail -20 $(VIEWS)/logs/views_$*.log; exit 1)
+
+upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 
 # hand-off of a block: layout, views, netlist, parasitics, both modes' constraints and pin order
 # EXTRACT_DIR takes the SPEFs and the pin order, beside the final stage unless given.
@@ -113,9 +124,7 @@ SPEF_CORNERS = SS TT FF
 SPEF_FILES := $(foreach corner,$(SPEF_CORNERS),$(EXTRACT_DIR)/6_final_$(corner).spef)
 PIN_ORDER := $(EXTRACT_DIR)/6_final.pins
 HANDOFF := $(BUILD)/handoff
-# blocks that the level above reads through their views
-VIEW_BLOCKS ?= feq_tile
-.PHONY: spef pin-order handoff
+.PHONY: spef pin-order handoff check-pin-order check-pin-order-bad
 spef: $(SPEF_FILES)
 pin-order: $(PIN_ORDER)
 
@@ -129,24 +138,56 @@ $(PIN_ORDER): $(BUILD)/6_final.odb $(FLOW_LIB)/pin_order.py
 	@mkdir -p $(EXTRACT_DIR)
 	python3 $(FLOW_LIB)/pin_order.py --out $@ $(BUILD)/6_final.def
 
+# the tile's pin order against its abstract and its placement in the top's final DEF, at either level
+PLACED_BLOCK = feq_tile
+PLACING_BLOCK = feq_top
+ifeq ($(DESIGN),$(PLACED_BLOCK))
+PIN_CHECK_ORDER = $(PIN_ORDER)
+PIN_CHECK_LEF = $(VIEW_LEF)
+PIN_CHECK_DEF = build/$(PLACING_BLOCK)/6_final.def
+PIN_CHECK_INPUTS = $(PIN_CHECK_ORDER) $(PIN_CHECK_LEF) $(PIN_CHECK_DEF)
+else
+PIN_CHECK_ORDER = build/$(PLACED_BLOCK)/6_final.pins
+PIN_CHECK_LEF = $(TILE_VIEWS)/$(PLACED_BLOCK).lef
+PIN_CHECK_DEF = $(BUILD)/6_final.def
+PIN_CHECK_INPUTS = $(PIN_CHECK_ORDER) $(PIN_CHECK_LEF) $(BUILD)/6_final.odb
+endif
+PIN_CHECK = python3 checks/pin_order_check.py --master $(PLACED_BLOCK) --lef $(PIN_CHECK_LEF) --def $(PIN_CHECK_DEF)
+check-pin-order: $(PIN_CHECK_INPUTS) checks/pin_order_check.py
+	@$(PIN_CHECK) --pins $(PIN_CHECK_ORDER)
+
+# the check must fail on a copy of the pin order with its first two pins swapped
+PIN_CHECK_BAD = $(EXTRACT_DIR)/bad
+check-pin-order-bad: $(PIN_CHECK_INPUTS) checks/pin_order_check.py
+	@mkdir -p $(PIN_CHECK_BAD)
+	@awk 'NR == 2 { first = $$0; first_name = $$NF; next } \
+	    NR == 3 { second = $$0; sub(/[^ ]+$$/, first_name, second); sub(/[^ ]+$$/, $$NF, first); print first; print second; next } \
+	    { print }' $(PIN_CHECK_ORDER) > $(PIN_CHECK_BAD)/pins_swapped.pins
+	@diff $(PIN_CHECK_ORDER) $(PIN_CHECK_BAD)/pins_swapped.pins | grep '^[<>]' || { echo "FAIL check-pin-order-bad: no pins swapped"; exit 1; }
+	@if $(PIN_CHECK) --pins $(PIN_CHECK_BAD)/pins_swapped.pins > $(PIN_CHECK_BAD)/pin_order_check.log 2>&1; then \
+	    echo "FAIL check-pin-order-bad: the pin order check passed two swapped pins"; exit 1; fi
+	@grep -E "^FAIL" $(PIN_CHECK_BAD)/pin_order_check.log | head -6 && echo "pass check-pin-order-bad: the pin order check caught the swapped pins"
+
 # each file goes in under the block's name, and a missing or empty one fails the target
-HANDOFF_VIEWS = $(if $(filter $(DESIGN),$(VIEW_BLOCKS)),$(VIEW_FILES))
 HANDOFF_FILES = $(BUILD)/6_final.gds:$(TOP).gds \
-	$(foreach view,$(HANDOFF_VIEWS),$(view):$(notdir $(view))) \
+	$(VIEW_LEF):$(TOP).lef \
+	$(foreach corner,SS TT FF,$(VIEW_LIB_$(corner)):$(TOP)_$(call lower,$(corner)).lib) \
 	$(BUILD)/6_final.v:$(TOP).v \
-	$(foreach corner,$(SPEF_CORNERS),$(EXTRACT_DIR)/6_final_$(corner).spef:$(TOP)_$(shell echo $(corner) | tr A-Z a-z).spef) \
+	$(foreach corner,$(SPEF_CORNERS),$(EXTRACT_DIR)/6_final_$(corner).spef:$(TOP)_$(call lower,$(corner)).spef) \
 	$(SDC_FILE):$(TOP).sdc $(SHIFT_SDC_FILE):$(TOP)_shift.sdc \
 	$(PIN_ORDER):$(TOP).pins
-handoff: $(BUILD)/6_final.gds $(HANDOFF_VIEWS) $(SPEF_FILES) $(PIN_ORDER)
+HANDOFF_SOURCES = $(foreach pair,$(HANDOFF_FILES),$(firstword $(subst :, ,$(pair))))
+HANDOFF_NAMES = $(foreach pair,$(HANDOFF_FILES),$(lastword $(subst :, ,$(pair))))
+# The old set goes before the sources are checked, so that a source failing here leaves no set that looks complete.
+handoff: $(HANDOFF_SOURCES) check-pin-order
 	@mkdir -p $(HANDOFF)
 	@find $(HANDOFF) -maxdepth 1 -type f -delete
-	@status=0; for pair in $(HANDOFF_FILES); do \
-	    file=$${pair%%:*}; target=$(HANDOFF)/$${pair##*:}; \
-	    if [ -s $$file ]; then cp $$file $$target; else echo "handoff: FAIL $$file is missing or empty"; status=1; fi; \
+	@status=0; for file in $(HANDOFF_SOURCES); do \
+	    [ -s $$file ] || { echo "handoff: FAIL $$file is missing or empty"; status=1; }; \
 	done; \
-	[ $$status -eq 0 ] || exit 1; \
-	cd $(HANDOFF) && sha256sum $(foreach pair,$(HANDOFF_FILES),$(lastword $(subst :, ,$(pair)))) > $(TOP).sha256 && \
-	    ls -l $(foreach pair,$(HANDOFF_FILES),$(lastword $(subst :, ,$(pair))))
+	[ $$status -eq 0 ] || { echo "handoff: FAIL, nothing handed off to $(HANDOFF)"; exit 1; }
+	@for pair in $(HANDOFF_FILES); do cp $${pair%%:*} $(HANDOFF)/$${pair##*:} || exit 1; done
+	@cd $(HANDOFF) && sha256sum $(HANDOFF_NAMES) > $(TOP).sha256 && ls -l $(HANDOFF_NAMES)
 
 # clock insertion and skew of the final stage at each corner
 clock-report: $(BUILD)/6_final.odb $(FLOW_LIB)/clock_report.tcl
@@ -157,16 +198,31 @@ clock-report: $(BUILD)/6_final.odb $(FLOW_LIB)/clock_report.tcl
 	done
 
 # pictures from the DEF of each stage
-pictures: $(BUILD)/pictures/3_2_place.png
-$(BUILD)/pictures/%.png: $(BUILD)/%.odb $(FLOW_LIB)/picture.tcl
-	@mkdir -p $(BUILD)/pictures
-	PICTURE_DEF=$(BUILD)/$*.def PICTURE=$(abspath $@) $(OPENROAD) $(FLOW_LIB)/picture.tcl > $(BUILD)/logs/picture_$*.log 2>&1 || (tail -20 $(BUILD)/logs/picture_$*.log; exit 1)
+PICTURES := $(BUILD)/pictures
+pictures: $(PICTURES)/3_2_place.png
+$(PICTURES)/%.png: $(BUILD)/%.odb $(FLOW_LIB)/picture.tcl
+	@mkdir -p $(PICTURES)/logs
+	PICTURE_DEF=$(BUILD)/$*.def PICTURE=$(abspath $@) $(OPENROAD) $(FLOW_LIB)/picture.tcl > $(PICTURES)/logs/picture_$*.log 2>&1 || \
+	    (tail -20 $(PICTURES)/logs/picture_$*.log; exit 1)
 
 # the layout picture of the run records, at 0.1 um a pixel
 record-picture: $(BUILD)/6_final.odb $(FLOW_LIB)/picture.tcl
-	@mkdir -p runs
+	@mkdir -p runs $(PICTURES)/logs
 	PICTURE_DEF=$(BUILD)/6_final.def PICTURE=$(abspath runs/$(DESIGN).png) PICTURE_RESOLUTION=0.1 \
-	    $(OPENROAD) $(FLOW_LIB)/picture.tcl > $(BUILD)/logs/picture_record.log 2>&1 || (tail -20 $(BUILD)/logs/picture_record.log; exit 1)
+	    $(OPENROAD) $(FLOW_LIB)/picture.tcl > $(PICTURES)/logs/picture_record.log 2>&1 || (tail -20 $(PICTURES)/logs/picture_record.log; exit 1)
+
+# floorplan of a block with hardened blocks from its final DEF: macros, strips, the logic
+# of each strip by register name, pin sides and supply bumps
+FLOORPLAN_PICTURE = $(PYTHON_EXE) $(BLOCK_DIR)/picture.py floorplan $(BUILD)/6_final.def $(1) \
+	--lef $(MACRO_LEFS) $(CELL_LEFS) --tile $(PLACED_BLOCK) --title "$(TOP) floorplan from $(BUILD)/6_final.def"
+floorplan-picture: $(PICTURES)/6_final_floorplan.png
+$(PICTURES)/6_final_floorplan.png: $(BUILD)/6_final.odb $(BLOCK_DIR)/picture.py $(FLOW_LIB)/pin_order.py
+	@mkdir -p $(PICTURES)
+	$(call FLOORPLAN_PICTURE,$@)
+
+record-floorplan-picture: $(BUILD)/6_final.odb $(BLOCK_DIR)/picture.py $(FLOW_LIB)/pin_order.py
+	@mkdir -p runs
+	$(call FLOORPLAN_PICTURE,runs/$(DESIGN)_floorplan.png)
 
 # checks of a stage: constraints, supplies and macros, then the floorplan and scan plan
 CHECK_STAGE ?= 3_1_global

@@ -1,25 +1,357 @@
+import argparse
+import re
 import sys
+from pathlib import Path
 
 import klayout.db as db
 import klayout.lay as lay
 
-# picture of a GDS for the run records, in the viewer's own colours, metals and pins only
-gds_file, png_file = sys.argv[1], sys.argv[2]
-width = int(sys.argv[3]) if len(sys.argv) > 3 else 1000
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "lib"))
+from pin_order import EDGES, edge_of, read_pins  # noqa: E402
 
-view = lay.LayoutView()
-view.load_layout(gds_file, True)
-# stream numbers of M1 to M7 in the platform's layer map
-shown = {19, 20, 30, 40, 50, 60, 70}
-iterator = view.begin_layers()
-while not iterator.at_end():
-    node = iterator.current()
-    node.visible = node.source_layer in shown and node.source_datatype == 0
-    iterator.next()
-view.max_hier()
-box = view.active_cellview().cell.dbbox()
-height = int(width * box.height() / box.width())
-view.resize(width, height)
-view.zoom_box(box)
-view.save_image(png_file, width, height)
-print(f"picture: {gds_file} to {png_file}, {width} x {height} pixels")
+# logic of the strips as the physical plan names it, found by register and clock gate names
+STRIP_LOGIC = [
+    ("P0 and distribution register", r"(p0_|u_p0_gate|distribution|u_distribution_gate)", 0x1f77b4),
+    ("P5", r"(g_p5|eq_valid)", 0x2ca02c),
+    ("SRAM capture logic", r"u_adapt\.u_history\.", 0xff7f0e),
+    ("register bank and crossings", r"(u_regbank|u_core_regs|u_core_reset|u_fabric_reset)", 0x9467bd),
+    ("coefficient store, broadcast register", r"u_adapt\.u_store\.", 0xd62728),
+    ("gradient engine", r"u_adapt\.u_gradient\.(?!error_)", 0x8c564b),
+    ("error register", r"u_adapt\.u_gradient\.error_", 0xe377c2),
+]
+
+# pin families by name, each with its colour
+PIN_FAMILIES = [
+    ("adc_data, adc_valid", r"adc_", 0x1f77b4),
+    ("eq_data, eq_valid", r"eq_", 0x2ca02c),
+    ("err_*", r"err_", 0xe377c2),
+    ("AHB (ahb_*)", r"ahb_", 0x9467bd),
+    ("clocks and resets", r"(clk_|rst_)", 0x17becf),
+    ("scan and test", r"(scan_|test_mode)", 0x7f7f7f),
+]
+
+STRIP_COLOURS = {"west": 0xdbe9f6, "east": 0xdcf0d5, "south": 0xfbf0c8}
+NOT_DRAWN = re.compile(r"(FILLER|DECAP|TAPCELL|PHY_EDGE)")
+
+
+def routed(args):
+    # picture of a GDS for the run records, in the viewer's own colours, metals and pins only
+    view = lay.LayoutView()
+    view.load_layout(args.gds, True)
+    # stream numbers of M1 to M7 in the platform's layer map
+    shown = {19, 20, 30, 40, 50, 60, 70}
+    iterator = view.begin_layers()
+    while not iterator.at_end():
+        node = iterator.current()
+        node.visible = node.source_layer in shown and node.source_datatype == 0
+        iterator.next()
+    view.max_hier()
+    box = view.active_cellview().cell.dbbox()
+    height = int(args.width * box.height() / box.width())
+    view.resize(args.width, height)
+    view.zoom_box(box)
+    view.save_image(args.png, args.width, height)
+    print(f"picture: {args.gds} to {args.png}, {args.width} x {height} pixels")
+
+
+def read_sizes(lef_files):
+    sizes = {}
+    for path in lef_files:
+        text = open(path).read()
+        for match in re.finditer(r"^\s*(MACRO|SITE)\s+(\S+)(.*?)^\s*END\s+\2\b", text, re.M | re.S):
+            size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", match.group(3))
+            if size:
+                block = re.search(r"\bCLASS\s+BLOCK\b", match.group(3)) is not None
+                sizes[match.group(2)] = (float(size.group(1)), float(size.group(2)), block)
+    return sizes
+
+
+def read_layout(path):
+    text = open(path).read()
+    scale = int(re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M).group(1))
+    rows = [(int(x) / scale, int(y) / scale, site, int(count) * int(step) / scale)
+            for site, x, y, count, step in re.findall(
+                r"^\s*ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)\s+\d+\s*;", text, re.M)]
+    section = re.search(r"^\s*COMPONENTS\s+(\d+)\s*;(.*?)^\s*END\s+COMPONENTS", text, re.M | re.S)
+    components = []
+    for statement in section.group(2).split(";"):
+        placed = re.search(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement, re.S)
+        if placed:
+            name, master, x, y, orientation = placed.groups()
+            components.append((name.replace("\\", ""), master, int(x) / scale, int(y) / scale, orientation))
+    if not rows or len(components) != int(section.group(1)):
+        raise SystemExit(f"picture: {path} has no rows or unplaced components "
+                         f"({len(components)} of {section.group(1)} placed)")
+    return rows, components
+
+
+def placed_box(x, y, orientation, size):
+    width, height = size[:2]
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return db.DBox(x, y, x + width, y + height)
+
+
+def pin_label(names):
+    # a family's name over its bit range, or the prefixes of mixed families
+    families = {}
+    for name in names:
+        match = re.fullmatch(r"(.*?)\[(\d+)\]", name)
+        base, bit = (match.group(1), int(match.group(2))) if match else (name, None)
+        families.setdefault(base, []).append(bit)
+    if len(families) == 1:
+        base, bits = next(iter(families.items()))
+        bits = sorted(bit for bit in bits if bit is not None)
+        if len(bits) > 1:
+            return [base, f"[{bits[0]}:{bits[-1]}]"]
+        return [f"{base}[{bits[0]}]" if bits else base]
+    if len(families) == 2:
+        return list(families)
+    prefixes = []
+    for base in families:
+        prefix = base.split("_")[0] + "_*"
+        if prefix not in prefixes:
+            prefixes.append(prefix)
+    return prefixes
+
+
+class Canvas:
+    def __init__(self, pixel):
+        self.pixel = pixel
+        self.layout = db.Layout()
+        self.layout.dbu = 0.001
+        self.cell = self.layout.create_cell("floorplan")
+        self.styles = []
+
+    def layer(self, fill, frame=None, hollow=False, width=1):
+        index = len(self.styles) + 1
+        self.styles.append((index, fill, fill if frame is None else frame, hollow, width))
+        return self.layout.layer(index, 0)
+
+    def box(self, layer, box):
+        self.cell.shapes(layer).insert(box)
+
+    # the viewer's bitmap font ignores the vertical alignment, so a line is centred by hand
+    def text(self, layer, string, x, y, halign=db.HAlign.HAlignLeft):
+        text = db.DText(string, db.DTrans(db.DVector(x, y - 6 * self.pixel)))
+        text.halign = halign
+        self.cell.shapes(layer).insert(text)
+
+    def save(self, png, width, height, box):
+        view = lay.LayoutView()
+        view.show_layout(self.layout, False)
+        view.clear_layers()
+        for index, fill, frame, hollow, line in self.styles:
+            properties = lay.LayerProperties()
+            properties.source = f"{index}/0"
+            properties.fill_color = fill
+            properties.frame_color = frame
+            properties.dither_pattern = 1 if hollow else 0
+            properties.width = line
+            view.insert_layer(view.end_layers(), properties)
+        for key, value in {"background-color": "#ffffff", "grid-visible": "false", "text-visible": "true",
+                           "text-lazy-rendering": "false", "default-font-size": "1", "text-color": "#000000"}.items():
+            view.set_config(key, value)
+        view.max_hier()
+        view.save_image_with_options(png, width, height, 0, 2, 0, box, False)
+
+
+def floorplan(args):
+    sizes = read_sizes(args.lef)
+    scale_dbu, die, pins = read_pins(args.def_file)
+    rows, components = read_layout(args.def_file)
+    die_box = db.DBox(*(value / scale_dbu for value in die))
+
+    macros = {}
+    cells = []
+    for name, master, x, y, orientation in components:
+        if master not in sizes:
+            raise SystemExit(f"picture: no LEF gives the size of {master} ({name})")
+        box = placed_box(x, y, orientation, sizes[master])
+        if sizes[master][2]:
+            macros.setdefault(master, []).append((name, box))
+        elif not NOT_DRAWN.search(master):
+            cells.append((name, box))
+    tiles = sorted(macros.pop(args.tile, []), key=lambda item: int(re.sub(r"\D", "", item[0]) or 0))
+    srams = sorted((item for items in macros.values() for item in items), key=lambda item: item[1].left)
+    if not tiles:
+        raise SystemExit(f"picture: no {args.tile} instance in {args.def_file}")
+
+    core = db.DBox()
+    for x, y, site, length in rows:
+        core += db.DBox(x, y, x + length, y + sizes[site][1])
+    array = db.DBox()
+    for _, box in tiles:
+        array += box
+    strips = {
+        "west": db.DBox(die_box.left, array.bottom, array.left, die_box.top),
+        "east": db.DBox(array.right, array.bottom, die_box.right, die_box.top),
+        "south": db.DBox(die_box.left, die_box.bottom, die_box.right, array.bottom),
+    }
+
+    # picture frame: pin labels west, east and south of the die, the legend below
+    width = args.width
+    side_px, title_px, south_px, legend_px = 104, 34, 64, 236
+    pixel = die_box.width() / (width - 2 * side_px)
+    height = round(title_px + die_box.height() / pixel + south_px + legend_px)
+    frame = db.DBox(die_box.left - side_px * pixel, die_box.top + title_px * pixel - height * pixel,
+                    die_box.right + side_px * pixel, die_box.top + title_px * pixel)
+
+    canvas = Canvas(pixel)
+    strip_layers = {edge: canvas.layer(colour) for edge, colour in STRIP_COLOURS.items()}
+    cell_layer = canvas.layer(0xc8c8c8)
+    logic_layers = [canvas.layer(colour) for _, _, colour in STRIP_LOGIC]
+    core_layer = canvas.layer(0x505050, hollow=True)
+    tile_layer = canvas.layer(0xe4e8f4, 0x1f3f8f, width=2)
+    sram_layer = canvas.layer(0xffcc80, 0xb35900, width=2)
+    bump_layer = canvas.layer(0xb39ddb, hollow=True)
+    die_layer = canvas.layer(0x000000, hollow=True, width=2)
+    pin_layers = [canvas.layer(colour) for _, _, colour in PIN_FAMILIES]
+    mark_layer = canvas.layer(0x404040)
+    # no frame on the text layer, which would mark each text origin with a dot
+    text_layer = canvas.layer(0x000000, width=0)
+
+    # strips, core and cells
+    for edge, box in strips.items():
+        canvas.box(strip_layers[edge], box)
+    canvas.box(core_layer, core)
+    patterns = [re.compile(pattern) for _, pattern, _ in STRIP_LOGIC]
+    logic_counts = [0] * len(STRIP_LOGIC)
+    for name, box in cells:
+        group = next((index for index, pattern in enumerate(patterns) if pattern.match(name)), None)
+        if group is None:
+            canvas.box(cell_layer, box)
+        else:
+            canvas.box(logic_layers[group], box.enlarged(0.25, 0.25))
+            logic_counts[group] += 1
+
+    # macros with their names
+    for name, box in tiles:
+        canvas.box(tile_layer, box)
+        canvas.text(text_layer, name, box.center().x, box.center().y, db.HAlign.HAlignCenter)
+    for number, (name, box) in enumerate(srams):
+        canvas.box(sram_layer, box)
+        canvas.text(text_layer, str(number), box.center().x, box.center().y, db.HAlign.HAlignCenter)
+    canvas.box(die_layer, die_box)
+
+    # bump points and edge pins, each edge's pins labelled in runs of adjacent pins
+    signal_pins = []
+    off_edge = set()
+    for pin in pins:
+        for port in pin["ports"]:
+            for layer, (x1, y1, x2, y2) in port:
+                box = db.DBox(x1 / scale_dbu, y1 / scale_dbu, x2 / scale_dbu, y2 / scale_dbu)
+                if pin["use"] in ("POWER", "GROUND"):
+                    canvas.box(bump_layer, box)
+                    continue
+                edges = edge_of((x1, y1, x2, y2), die)
+                if len(edges) == 1:
+                    signal_pins.append((edges[0], box, pin["name"]))
+                else:
+                    off_edge.add(pin["name"])
+    families = [re.compile(pattern) for _, pattern, _ in PIN_FAMILIES]
+    tick = 7.5 * pixel
+    gap = 4.0
+    runs = {edge: [] for edge in EDGES}
+    for edge, box, name in signal_pins:
+        family = next((index for index, pattern in enumerate(families) if pattern.match(name)), None)
+        if family is None:
+            raise SystemExit(f"picture: pin {name} belongs to no pin family")
+        along = box.center().y if edge in ("west", "east") else box.center().x
+        if edge == "west":
+            mark = db.DBox(die_box.left - tick, along - 0.1, die_box.left, along + 0.1)
+        elif edge == "east":
+            mark = db.DBox(die_box.right, along - 0.1, die_box.right + tick, along + 0.1)
+        else:
+            mark = db.DBox(along - 0.1, die_box.bottom - tick, along + 0.1, die_box.bottom)
+        canvas.box(pin_layers[family], mark)
+        runs[edge].append((along, family, name))
+
+    # a run ends at a gap or, on the long edges, where the family changes
+    south_row = 0
+    for edge in EDGES:
+        groups = []
+        for along, family, name in sorted(runs[edge]):
+            if groups and along - groups[-1][-1][0] <= gap and (family == groups[-1][-1][1] or edge == "south"):
+                groups[-1].append((along, family, name))
+            else:
+                groups.append([(along, family, name)])
+        for group in groups:
+            low, high = group[0][0], group[-1][0]
+            lines = pin_label([name for _, _, name in group])
+            middle = (low + high) / 2
+            line_height = 15 * pixel
+            if edge == "west":
+                canvas.box(mark_layer, db.DBox(die_box.left - tick - 1.5 * pixel, low, die_box.left - tick, high + 0.01))
+                for number, line in enumerate(lines):
+                    canvas.text(text_layer, line, die_box.left - tick - 4 * pixel,
+                                middle + ((len(lines) - 1) / 2 - number) * line_height, db.HAlign.HAlignRight)
+            elif edge == "east":
+                canvas.box(mark_layer, db.DBox(die_box.right + tick, low, die_box.right + tick + 1.5 * pixel, high + 0.01))
+                for number, line in enumerate(lines):
+                    canvas.text(text_layer, line, die_box.right + tick + 4 * pixel,
+                                middle + ((len(lines) - 1) / 2 - number) * line_height)
+            else:
+                level = die_box.bottom - tick - (4 + 18 * south_row) * pixel
+                canvas.box(mark_layer, db.DBox(low, die_box.bottom - tick - 1.5 * pixel, high + 0.01, die_box.bottom - tick))
+                canvas.box(mark_layer, db.DBox(middle - 0.5 * pixel, level, middle + 0.5 * pixel, die_box.bottom - tick))
+                label = ", ".join(lines)
+                anchor = db.HAlign.HAlignLeft if middle - die_box.left < 40 else db.HAlign.HAlignCenter
+                canvas.text(text_layer, label, middle if anchor == db.HAlign.HAlignCenter else die_box.left,
+                            level - 8 * pixel, anchor)
+                south_row = 1 - south_row
+
+    # title and legend
+    title = f"{args.title}, die {die_box.width():.3f} x {die_box.height():.3f} um"
+    canvas.text(text_layer, title, frame.left + 10 * pixel, die_box.top + 18 * pixel)
+    sram_masters = sorted(macros)
+    legend = [(tile_layer, f"tile ({args.tile}) with its instance name"),
+              (sram_layer, f"SRAM ({', '.join(sram_masters)}), west to east:")]
+    legend += [(None, f"{number}: {name}") for number, (name, _) in enumerate(srams)]
+    legend += [(die_layer, "die"), (core_layer, "core (rows)"), (bump_layer, "supply bump points, M9")]
+    legend += [(strip_layers[edge], f"{edge} strip") for edge in STRIP_COLOURS]
+    legend += [(cell_layer, "other standard cells")]
+    right = [(logic_layers[index], f"{label} ({logic_counts[index]} cells)")
+             for index, (label, _, _) in enumerate(STRIP_LOGIC)]
+    right += [(pin_layers[index], f"pins: {label}") for index, (label, _, _) in enumerate(PIN_FAMILIES)]
+    top = die_box.bottom - south_px * pixel
+    for column, items in enumerate((legend, right)):
+        left = frame.left + (16 + column * 474) * pixel
+        for row, (layer, label) in enumerate(items):
+            y = top - (14 + 17 * row) * pixel
+            if layer is not None:
+                canvas.box(layer, db.DBox(left, y - 5 * pixel, left + 16 * pixel, y + 5 * pixel))
+            canvas.text(text_layer, label, left + 24 * pixel, y)
+
+    canvas.save(args.png, width, height, frame)
+    counts = ", ".join(f"{edge} {len(runs[edge])}" for edge in EDGES)
+    print(f"picture: {args.def_file} to {args.png}, {width} x {height} pixels, {len(tiles)} tiles, "
+          f"{len(srams)} SRAMs, {sum(logic_counts)} cells of the strips' logic by name, edge pins {counts}")
+    if off_edge:
+        print(f"picture: {len(off_edge)} signal pins touch no single die edge and are not drawn: "
+              f"{' '.join(sorted(off_edge)[:10])}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    modes = parser.add_subparsers(dest="mode", required=True)
+    routed_mode = modes.add_parser("routed")
+    routed_mode.add_argument("gds")
+    routed_mode.add_argument("png")
+    routed_mode.add_argument("--width", type=int, default=1000)
+    floorplan_mode = modes.add_parser("floorplan")
+    floorplan_mode.add_argument("def_file")
+    floorplan_mode.add_argument("png")
+    floorplan_mode.add_argument("--lef", nargs="+", required=True)
+    floorplan_mode.add_argument("--tile", default="feq_tile")
+    floorplan_mode.add_argument("--title", default="floorplan")
+    floorplan_mode.add_argument("--width", type=int, default=1000)
+    args = parser.parse_args()
+    if args.mode == "routed":
+        routed(args)
+    else:
+        floorplan(args)
+
+
+if __name__ == "__main__":
+    main()

@@ -4,7 +4,7 @@ source $::env(FLOW_LIB)/setup.tcl
 # otherwise count into every arc of the model
 load_stage $::env(VIEW_STAGE)
 
-# past the tree the clocks are propagated, so the model's arcs carry the tile's own insertion
+# past the tree the clocks are propagated, so the model's arcs carry the block's own insertion
 set built [regexp {^[456]_} $::env(VIEW_STAGE)]
 set ::clock_tree_built $built
 load_settings $::env(VIEW_SDC)
@@ -17,7 +17,7 @@ if {[regexp {^[56]_} $::env(VIEW_STAGE)]} {
     estimate_parasitics -placement
 }
 
-set views $build/views
+set views $::env(VIEW_DIR)
 set name [string tolower $corner]
 write_timing_model -library_name ${design}_$name $views/${design}_$name.lib
 if {$corner eq "SS"} {

@@ -13,6 +13,8 @@ register bank on a 400 MHz fabric clock.
 
 ![The top after routing, with its 16 tiles and the SRAMs at the south-west (top run 5, the layout of run 6 differs only in net names)](runs/feq_top.png)
 
+![The top's floorplan: tiles and SRAMs by instance name, the west, east and south strips with the registers of each strip's logic, and the pins by edge (drawn by make DESIGN=feq_top record-floorplan-picture from the final DEF of the top's rebuild after run 6, before the fabric bank's reset-tail change a5f29d6)](runs/feq_top_floorplan.png)
+
 **Status.** The sign-off command gives SIGNOFF PASS at both levels: the tile (tile runs 2 to 4) and the top with its 16 tiles (top run 6, commit c8fc498). The design is not yet signed off in full, because one of the project's own checks (the four-state check of the top alone on its bus) fails and `make signoff` has not yet been run as one command from a clean checkout. See [Closed and open](#closed-and-open).
 
 ## Targets
