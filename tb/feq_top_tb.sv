@@ -44,8 +44,8 @@ module feq_top_tb;
   end
 
   // design
-  logic rst_core_n = 1'b0;
-  logic rst_fabric_n = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_fabric_n = 1'b1;
   logic [ADC_W-1:0] adc_data = '0;
   logic adc_valid = 1'b0;
   logic [EQ_W-1:0] eq_data;
@@ -510,6 +510,13 @@ module feq_top_tb;
     else if (!other_stall) drive_idle();
   end
 
+  // power-up reset with the bus idle: ahb_hreadyout is 1 from cycle 3 whatever the start state
+  logic powerup = 1'b1;
+
+  always @(negedge clk_fabric)
+    if (powerup && fabric_edge >= 2 && ahb_hreadyout !== 1'b1)
+      fail($sformatf("ahb_hreadyout %b in cycle %0d of the power-up reset", ahb_hreadyout, fabric_edge + 1));
+
   function automatic transfer_t make(input logic write, input logic [7:0] addr, input logic [31:0] wdata,
                                      input response_t kind);
     transfer_t transfer;
@@ -850,9 +857,11 @@ module feq_top_tb;
   // own runs: resets
 
   // in_flight: 0 none, 1 a read, 2 a write of COEF_INDEX
-  task automatic fabric_reset_checked(input int target, input int in_flight);
+  // offset: the address phase's edge from m, the first edge that samples the pin at 1
+  task automatic fabric_reset_checked(input int offset, input int in_flight);
     longint first_edge;
     longint release_edge;
+    longint phase_edge;
     int ids[$];
     result_t result;
     transfer_t transfer;
@@ -875,39 +884,58 @@ module feq_top_tb;
     before_fabric_edge();
     rst_fabric_n = 1'b0;
     first_edge = fabric_edge + 1;
-    if (in_flight != 0) bus_wait(ids.pop_front(), result);
-
-    // address phases recorded in reset end with ERROR after the release
-    if (target < 0) begin
-      transfer = make(1'b1, ADDR_BLOCK, 32'h0bad, ERROR_LATE);
-      transfer.at_edge = first_edge + 2;
-      transfer.max_cycles = 20;
-      bus_todo.push_back(transfer);
-      ids.push_back(transfer.id);
-    end
     release_edge = first_edge + 8;
-    while (fabric_edge < release_edge - 2) @(negedge clk_fabric);
-    if (target >= 0) begin
-      transfer = make(1'b0, ADDR_BLOCK, 32'd0, target < 2 ? ERROR_LATE : OKAY);
-      transfer.at_edge = release_edge + target;
-      transfer.max_cycles = 12;
+    phase_edge = release_edge + offset;
+
+    // a data phase running when the reset asserts ends at once with OKAY
+    if (in_flight != 0) begin
+      bus_wait(ids.pop_front(), result);
+      if (result.error || result.addr_edge + result.cycles > first_edge + 1)
+        fail($sformatf("data phase cut by a fabric reset at edge %0d ended in cycle %0d with %s", first_edge,
+                       result.addr_edge + result.cycles, result.error ? "ERROR" : "OKAY"));
+    end
+
+    // a phase while the pin is 0 is let go with OKAY after two wait states and its write is dropped;
+    // one at edge m or m + 1 ends with ERROR in cycles m + 3 and m + 4
+    if (offset < 0) transfer = make(1'b1, ADDR_BLOCK, 32'h0bad, OKAY);
+    else transfer = make(1'b0, ADDR_BLOCK, 32'd0, offset < 2 ? ERROR_LATE : OKAY);
+    transfer.at_edge = phase_edge;
+    transfer.max_cycles = 12;
+    bus_todo.push_back(transfer);
+    ids.push_back(transfer.id);
+    // the next phase follows at once where the first answer after a phase of the reset is defined
+    if (offset == -1 || offset == 0) begin
+      transfer = make(1'b0, ADDR_BLOCK, 32'd0, OKAY);
       bus_todo.push_back(transfer);
       ids.push_back(transfer.id);
     end
+    while (fabric_edge < release_edge - 2) @(negedge clk_fabric);
     before_fabric_edge();
     rst_fabric_n = 1'b1;
     if (fabric_edge + 1 != release_edge) fail("fabric reset released at the wrong edge");
-    foreach (ids[n]) begin
-      bus_wait(ids[n], result);
-      if (result.error && result.error_edge < release_edge + 3)
-        fail($sformatf("ERROR in cycle %0d, before the bank left reset at edge %0d", result.error_edge,
-                       release_edge + 2));
-      if (result.error && result.error_edge > release_edge + 6)
-        fail($sformatf("ERROR in cycle %0d, long after the release at edge %0d", result.error_edge, release_edge));
-      if (!result.error && result.rdata !== 32'h1234)
+
+    bus_wait(ids.pop_front(), result);
+    if (offset < 0) begin
+      if (result.cycles != 3)
+        fail($sformatf("write at edge m%0d of a fabric reset: data phase of %0d cycles, expected 3", offset,
+                       result.cycles));
+    end else if (offset < 2) begin
+      if (result.error_edge != release_edge + 3)
+        fail($sformatf("read at edge m + %0d of a fabric reset: first ERROR cycle m + %0d, expected m + 3", offset,
+                       result.error_edge - release_edge));
+    end else if (result.rdata !== 32'h1234)
+      fail($sformatf("read at edge m + 2 of a fabric reset returned %h, expected 00001234", result.rdata));
+    if (ids.size() > 0) begin
+      longint want = release_edge + (offset < 0 ? 2 : 4);
+      bus_wait(ids.pop_front(), result);
+      if (result.addr_edge != want)
+        fail($sformatf("read after the phase at edge m%s%0d sampled at edge m + %0d, expected m + %0d",
+                       offset < 0 ? "" : " + ", offset, result.addr_edge - release_edge, want - release_edge));
+      if (result.rdata !== 32'h1234)
         fail($sformatf("first read after the fabric reset returned %h, expected 00001234", result.rdata));
     end
     fabric_cycles(2);
+    if (offset < 0) check_reg(ADDR_BLOCK, 32'h1234, "BLOCK after a write in a fabric reset");
     if (in_flight == 2) begin
       read_reg(ADDR_COEF_INDEX, data);
       if (data !== index_before && data !== 32'h3d)
@@ -955,8 +983,11 @@ module feq_top_tb;
     write_reg(ADDR_BLOCK, 32'h1234);
     write_reg(ADDR_STEP, 32'h0305);
     write_reg(ADDR_LATENCY, 32'h123);
-    fabric_reset_checked(-1, 1);
-    for (int target = 0; target < 3; target++) fabric_reset_checked(target, target == 1 ? 1 : target == 2 ? 2 : 0);
+    fabric_reset_checked(-6, 1);
+    fabric_reset_checked(-1, 0);
+    fabric_reset_checked(0, 0);
+    fabric_reset_checked(1, 1);
+    fabric_reset_checked(2, 2);
     check_reg(ADDR_BLOCK, 32'h1234, "BLOCK after fabric resets");
     check_reg(ADDR_STEP, 32'h0305, "STEP after fabric resets");
     check_reg(ADDR_LATENCY, 32'h123, "LATENCY after fabric resets");
@@ -1265,10 +1296,15 @@ module feq_top_tb;
     reset_stored();
     set_now = reset_set();
 
-    // both resets for 30 ns with both clocks running
-    #(30.13);
+    // both resets for 30 ns with both clocks running; the pins fall before the first edge so that
+    // the synchronizers reset at once in every simulator
+    #(0.1);
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    #(30.03);
     rst_core_n = 1'b1;
     rst_fabric_n = 1'b1;
+    powerup = 1'b0;
     fabric_cycles(8);
     bus_check = 1'b1;
     check_stream = 1'b1;
