@@ -1,0 +1,115 @@
+# formal checks of the register handshake, with Yosys and sby
+# check-formal: the fabric end's guarantees, the core end against a capture at every idle edge,
+# the coefficient store's use of the override data, and a reach run beside each proof
+# check-formal-bad: each proof fails with a counterexample on an observable mutant
+FORMAL_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+FORMAL_OUT ?= build/formal
+FORMAL_PYTHON ?= python3
+FORMAL_YOSYS ?= yosys
+FORMAL_SBY ?= sby
+# each proof has its own limit of 540 s in its .sby file; this one catches a hung run
+FORMAL_WALL_S ?= 600
+
+FORMAL_SOURCES = $(FORMAL_OUT)/sources
+FORMAL_CORE_RTL = rtl/feq_pkg.sv rtl/feq_sync.sv rtl/feq_core_regs.sv
+FORMAL_CORE_FILES = $(addprefix $(FORMAL_SOURCES)/,feq_pkg.sv feq_sync.sv feq_core_regs.sv core_miter.sv core_state.svh \
+	feq_core_regs_capture_idle.sv feq_core_regs_capture_idle_data.sv feq_core_regs_capture_never.sv)
+FORMAL_REGBANK_FILES = $(addprefix $(FORMAL_SOURCES)/,feq_pkg.sv feq_sync.sv feq_regbank.sv regbank_check.sv \
+	feq_regbank_write_request_early.sv)
+FORMAL_STORE_FILES = $(addprefix $(FORMAL_SOURCES)/,feq_pkg.sv clock_gate_cell.sv feq_clock_gate.sv feq_coef_store.sv \
+	store_check.sv feq_coef_store_update_not_busy.sv)
+
+.PHONY: check-formal check-formal-bad
+.PHONY: formal-regbank-proof formal-regbank-reach formal-core-environment formal-core-free formal-core-data formal-core-reach
+.PHONY: formal-core-bad formal-regbank-bad formal-store-proof formal-store-reach formal-store-bad
+
+check-formal:
+	@$(call formal_all,formal-regbank-proof formal-regbank-reach formal-core-environment formal-core-free \
+	    formal-core-data formal-core-reach formal-store-proof formal-store-reach)
+
+check-formal-bad:
+	@$(call formal_all,formal-core-bad formal-regbank-bad formal-store-bad)
+
+$(FORMAL_SOURCES)/%.sv: rtl/%.sv
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FORMAL_SOURCES)/%.sv: checks/formal/%.sv
+	@mkdir -p $(@D)
+	cp $< $@
+
+# mutants are made from the RTL whenever it changes, never kept as copies
+$(FORMAL_SOURCES)/feq_core_regs_%.sv: rtl/feq_core_regs.sv checks/formal/mutate.py
+	@mkdir -p $(@D)
+	$(FORMAL_PYTHON) checks/formal/mutate.py $* $< $@ --module feq_core_regs_mutant
+
+$(FORMAL_SOURCES)/feq_regbank_%.sv: rtl/feq_regbank.sv checks/formal/mutate.py
+	@mkdir -p $(@D)
+	$(FORMAL_PYTHON) checks/formal/mutate.py $* $< $@
+
+$(FORMAL_SOURCES)/feq_coef_store_%.sv: rtl/feq_coef_store.sv checks/formal/mutate.py
+	@mkdir -p $(@D)
+	$(FORMAL_PYTHON) checks/formal/mutate.py $* $< $@
+
+$(FORMAL_SOURCES)/core_state.svh: $(FORMAL_CORE_RTL) checks/formal/state_equal.py
+	@mkdir -p $(@D)
+	$(FORMAL_YOSYS) -q -l $(FORMAL_OUT)/core_state.log -p "read_slang $(FORMAL_CORE_RTL) --top feq_core_regs; \
+	    hierarchy -top feq_core_regs; proc; flatten; memory -nomap; opt_clean; write_json $(FORMAL_OUT)/core_state.json"
+	$(FORMAL_PYTHON) checks/formal/state_equal.py $(FORMAL_OUT)/core_state.json feq_core_regs u_original u_mutant $@
+
+# run JOB TASK EXPECTED: one sby task in $(FORMAL_OUT)/JOB_TASK, where EXPECTED is PASS or FAIL.
+# A FAIL is expected only with a counterexample trace; a time-out, an error or an undecided proof fails either way.
+formal_run = cd $(FORMAL_SOURCES) && TMPDIR=/tmp timeout $(FORMAL_WALL_S) $(FORMAL_SBY) -f -d $(abspath $(FORMAL_OUT))/$(1)_$(2) \
+	    $(abspath checks/formal/$(1).sby) $(2) > $(abspath $(FORMAL_OUT))/$(1)_$(2).log 2>&1; \
+	status=$$?; log=$(abspath $(FORMAL_OUT))/$(1)_$(2).log; \
+	grep -E "summary: (engine_|successful|counterexample|  failed|  reached|  unreached)|DONE" $$log | sed 's/^SBY *[0-9:]* [[][^]]*[]] //'; \
+	if [ "$(3)" = PASS ] && [ $$status -eq 0 ] && grep -q "DONE (PASS, rc=0)" $$log; then \
+	    echo "pass formal $(1) $(2)"; \
+	elif [ "$(3)" = FAIL ] && [ $$status -eq 2 ] && grep -q "DONE (FAIL, rc=2)" $$log && grep -q "counterexample trace" $$log; then \
+	    echo "pass formal $(1) $(2): counterexample as expected"; \
+	else \
+	    echo "FAIL formal $(1) $(2): sby exit $$status, expected $(3) (see $$log)"; exit 1; \
+	fi
+
+# every part runs, even after a failure
+formal_all = failed=""; for part in $(1); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$part || failed="$$failed $$part"; done; \
+	if [ -n "$$failed" ]; then echo "$@: FAIL in$$failed"; exit 1; fi; echo "$@: PASS"
+
+formal-regbank-proof: $(FORMAL_REGBANK_FILES)
+	@$(call formal_run,regbank,proof,PASS)
+
+formal-regbank-reach: $(FORMAL_REGBANK_FILES)
+	@$(call formal_run,regbank,reach,PASS)
+
+formal-regbank-bad: $(FORMAL_REGBANK_FILES)
+	@$(call formal_run,regbank,bad,FAIL)
+
+formal-core-environment: $(FORMAL_CORE_FILES)
+	@$(call formal_run,core_miter,environment,PASS)
+
+formal-core-free: $(FORMAL_CORE_FILES)
+	@$(call formal_run,core_miter,free,PASS)
+
+formal-core-data: $(FORMAL_CORE_FILES)
+	@$(call formal_run,core_miter,data,PASS)
+
+formal-core-reach: $(FORMAL_CORE_FILES)
+	@$(call formal_run,core_miter,reach,PASS)
+
+formal-core-bad: $(FORMAL_CORE_FILES)
+	@$(call formal_run,core_miter,bad,FAIL)
+
+formal-store-proof: $(FORMAL_STORE_FILES)
+	@$(call formal_run,store,proof,PASS)
+
+formal-store-reach: $(FORMAL_STORE_FILES)
+	@$(call formal_run,store,reach,PASS)
+
+formal-store-bad: $(FORMAL_STORE_FILES)
+	@$(call formal_run,store,bad,FAIL)
+
+# included in another makefile, its default goal stays
+ifneq ($(firstword $(MAKEFILE_LIST)),$(lastword $(MAKEFILE_LIST)))
+.DEFAULT_GOAL := $(FORMAL_DEFAULT_GOAL)
+endif
