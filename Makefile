@@ -271,7 +271,8 @@ ci-tile:
 	@$(MAKE) --no-print-directory DESIGN=feq_tile ci
 
 # the test of every landing: the model, the function checks with mutants at both levels,
-# the tile through global placement with its checks, and the top's early checks on its netlist
+# the tile through global placement with its checks, the top's early checks on its netlist,
+# and the proofs of the register handshake
 CI_OUT = build/ci
 test:
 	python3 model/feq_model.py --selftest
@@ -283,19 +284,25 @@ test:
 	$(MAKE) --no-print-directory DESIGN=feq_tile finish views
 	$(MAKE) --no-print-directory DESIGN=feq_top synth
 	signoff run signoff/feq_top.toml --early build/feq_top/1_synth.v -j $(THREADS) --out $(CI_OUT)/feq_top_early
+	$(MAKE) --no-print-directory check-formal
 
 # every level from its sources to GDS, the sign-off command at each level, then the project's
 # own checks on the final layouts; every step runs, and the target fails if any failed
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
+SIGNOFF_ARGS ?=
 signoff:
 	@failed=""; \
 	for step in "DESIGN=feq_tile finish views spef" "DESIGN=feq_top finish spef"; do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed build($$step)"; \
 	done; \
 	for level in feq_tile feq_top; do \
-	    signoff run signoff/$$level.toml -j $(THREADS) || failed="$$failed signoff($$level)"; \
+	    signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff($$level)"; \
 	done; \
-	for check in check-scan check-xprop check-targets check-flat; do \
+	for check in check-scan check-xprop check-targets check-flat check-formal; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	for level in feq_top feq_tile; do \
+	    $(MAKE) --no-print-directory DESIGN=$$level handoff || failed="$$failed handoff($$level)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; echo "signoff: PASS"
 
@@ -306,3 +313,5 @@ FORCE:
 
 # project checks: scan shift, unknowns after reset, targets and flat timing
 -include tools/checks.mk
+# proofs of the register bank's request handshake
+-include checks/formal.mk
