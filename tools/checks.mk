@@ -125,7 +125,17 @@ check-targets:
 	    --top $(CHECKS_TOP_BUILD)/$(CHECKS_TOP_STAGE).def \
 	    --tile-chains $(CHECKS_OUT)/targets/tile_chains.json --top-chains $(CHECKS_OUT)/targets/top_chains.json
 
-# flat timing of the top with every tile, one corner a session
+# constraints of each level and mode
+CHECKS_MODES = func shift
+CHECKS_SDC_tile_func ?= constraints/feq_tile.sdc
+CHECKS_SDC_tile_shift ?= constraints/feq_tile_shift.sdc
+CHECKS_SDC_top_func ?= constraints/feq_top.sdc
+CHECKS_SDC_top_shift ?= constraints/feq_top_shift.sdc
+checks_other_mode = $(if $(filter func,$(1)),shift,func)
+
+# flat timing of the top with every tile, one corner and one mode a session
+# A bad input is passed as a copy of the constraints, for example
+# make check-flat-func CHECKS_SDC_top_func=PATH.
 CHECKS_FLAT_CORNERS = SS FF
 CHECKS_VT = LVT RVT SLVT
 checks_libs = $(foreach group,INVBUF SIMPLE AO OA SEQ,$(foreach vt,$(CHECKS_VT),\
@@ -134,14 +144,49 @@ checks_libs = $(foreach group,INVBUF SIMPLE AO OA SEQ,$(foreach vt,$(CHECKS_VT),
 CHECKS_TILE_SPEF ?= $(CHECKS_TILE_BUILD)/$(CHECKS_TILE_STAGE)_$$corner.spef
 CHECKS_TOP_SPEF ?= $(CHECKS_TOP_BUILD)/$(CHECKS_TOP_STAGE)_$$corner.spef
 CHECKS_PNR = laypnr -exit -no_init -no_splash -threads $(CHECKS_THREADS)
+.PHONY: check-flat-func check-flat-shift check-exceptions
 
 check-flat:
+	@$(call checks_all,$(foreach mode,$(CHECKS_MODES),check-flat-$(mode)))
+
+check-flat-func check-flat-shift: check-flat-%:
 	@mkdir -p $(CHECKS_OUT)/flat
+	@$(call checks_need,$(CHECKS_TILE_NETLIST) $(CHECKS_TOP_NETLIST) $(CHECKS_SDC_top_$*))
 	@status=0; for corner in $(CHECKS_FLAT_CORNERS); do \
+	    log=$(CHECKS_OUT)/flat/$*_$$corner.log; \
 	    libs="$(call checks_libs,SS)"; [ $$corner = FF ] && libs="$(call checks_libs,FF)"; \
-	    FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/feq_top.sdc \
+	    FLAT_CORNER=$$corner FLAT_MODE=$* FLAT_LIBS="$$libs" FLAT_SDC=$(CHECKS_SDC_top_$*) \
 	    FLAT_TILE_NETLIST=$(CHECKS_TILE_NETLIST) FLAT_TOP_NETLIST=$(CHECKS_TOP_NETLIST) \
 	    FLAT_TILE_SPEF=$(CHECKS_TILE_SPEF) FLAT_TOP_SPEF=$(CHECKS_TOP_SPEF) \
-	    $(CHECKS_PNR) checks/flat_timing.tcl > $(CHECKS_OUT)/flat/$$corner.log 2>&1 || status=1; \
-	    grep -E "^flat " $(CHECKS_OUT)/flat/$$corner.log || { echo "flat $$corner: no verdict, see $(CHECKS_OUT)/flat/$$corner.log"; status=1; }; \
+	    $(CHECKS_PNR) checks/flat_timing.tcl > $$log 2>&1 || status=1; \
+	    grep -E "^flat " $$log; \
+	    grep -qE "^flat $$corner $*: [0-9]+ failures$$" $$log || { echo "flat $$corner $*: no verdict, see $$log"; status=1; }; \
 	done; exit $$status
+
+# exceptions of each level and mode, then their table; the top is timed with the
+# tile's Liberty view, as sign-off times it
+CHECKS_TILE_VIEWS ?= $(CHECKS_TILE_BUILD)/views
+CHECKS_NETLIST_tile = $(CHECKS_TILE_NETLIST)
+CHECKS_NETLIST_top = $(CHECKS_TOP_NETLIST)
+CHECKS_VIEW_tile =
+CHECKS_VIEW_top = $(CHECKS_TILE_VIEWS)/feq_tile_ss.lib
+
+# one level and mode: the level, then the mode
+checks_exceptions_run = log=$(CHECKS_OUT)/exceptions/$(1)_$(2).log; \
+	EXCEPTIONS_LEVEL=$(1) EXCEPTIONS_MODE=$(2) EXCEPTIONS_OTHER_MODE=$(call checks_other_mode,$(2)) \
+	EXCEPTIONS_SDC=$(CHECKS_SDC_$(1)_$(2)) EXCEPTIONS_OTHER_SDC=$(CHECKS_SDC_$(1)_$(call checks_other_mode,$(2))) \
+	EXCEPTIONS_LIBS="$(call checks_libs,SS) $(CHECKS_VIEW_$(1))" EXCEPTIONS_NETLIST=$(CHECKS_NETLIST_$(1)) \
+	EXCEPTIONS_TOP=feq_$(1) EXCEPTIONS_ROWS=$(CHECKS_OUT)/exceptions/$(1)_$(2).tsv \
+	$(CHECKS_PNR) checks/exceptions.tcl > $$log 2>&1 || status=1; \
+	grep -E "^(exceptions |    )" $$log; \
+	grep -qE "^exceptions $(1) $(2): [0-9]+ failures$$" $$log || { echo "exceptions $(1) $(2): no verdict, see $$log"; status=1; };
+
+check-exceptions:
+	@rm -rf $(CHECKS_OUT)/exceptions && mkdir -p $(CHECKS_OUT)/exceptions
+	@$(call checks_need,$(CHECKS_TILE_NETLIST) $(CHECKS_TOP_NETLIST) $(CHECKS_VIEW_top) \
+	    $(foreach level,tile top,$(foreach mode,$(CHECKS_MODES),$(CHECKS_SDC_$(level)_$(mode)))))
+	@status=0; $(foreach level,tile top,$(foreach mode,$(CHECKS_MODES),$(call checks_exceptions_run,$(level),$(mode)))) \
+	EXCEPTIONS_TABLE="$(foreach level,tile top,$(foreach mode,$(CHECKS_MODES),$(CHECKS_OUT)/exceptions/$(level)_$(mode).tsv))" \
+	    tclsh checks/exceptions.tcl > $(CHECKS_OUT)/exceptions/table.rst || status=1; \
+	cat $(CHECKS_OUT)/exceptions/table.rst; \
+	if [ $$status -eq 0 ]; then echo "check-exceptions: PASS"; else echo "check-exceptions: FAIL"; fi; exit $$status
