@@ -298,7 +298,7 @@ signoff:
 	for level in feq_tile feq_top; do \
 	    signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff($$level)"; \
 	done; \
-	for check in check-scan check-xprop check-targets check-flat check-formal; do \
+	for check in check-scan check-xprop check-targets check-flat check-exceptions check-formal; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	for level in feq_top feq_tile; do \
