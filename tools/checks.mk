@@ -1,5 +1,5 @@
-# project checks: scan shift, unknowns after reset, targets and flat timing
-# Poppy runs the simulations and laypnr the flat timing
+# project checks: scan shift, unknowns after reset, targets, flat timing and timing exceptions
+# Poppy runs the simulations, laypnr the flat timing and the exceptions
 CHECKS_OUT = build/checks
 CHECKS_THREADS ?= 2
 CHECKS_PYTHON ?= python3
