@@ -311,7 +311,7 @@ clean:
 
 FORCE:
 
-# project checks: scan shift, unknowns after reset, targets and flat timing
+# project checks: scan shift, unknowns after reset, targets, flat timing and timing exceptions
 -include tools/checks.mk
 # proofs of the register bank's request handshake
 -include checks/formal.mk
