@@ -64,8 +64,12 @@ module feq_top_tb;
   logic [31:0] ahb_hrdata;
   logic ahb_hreadyout;
   logic ahb_hresp;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [8:0] scan_in = '0;
   logic [8:0] scan_out;
   logic other_stall = 1'b0;
+  int scan_seed = 5;
 
   assign ahb_hready = ahb_hreadyout & !other_stall;
 
@@ -92,9 +96,9 @@ module feq_top_tb;
     .ahb_hrdata(ahb_hrdata),
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hresp(ahb_hresp),
-    .scan_en(1'b0),
-    .test_mode(1'b0),
-    .scan_in(9'd0),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
     .scan_out(scan_out)
   );
 
@@ -139,7 +143,8 @@ module feq_top_tb;
 
   always @(posedge clk_core) begin
     core_edge++;
-    core_in_reset = pin_history != 3'b111;
+    // in test mode the synchronizer is bypassed and the core runs from the edge after the pin's release
+    core_in_reset = test_mode ? !pin_history[0] : pin_history != 3'b111;
     pin_low_at_edge = !rst_core_n;
     pin_history = {pin_history[1:0], rst_core_n};
     if (core_in_reset) begin
@@ -187,6 +192,12 @@ module feq_top_tb;
   } error_t;
 
   error_t error_queue[longint];
+
+  // error flood: one error at every edge, counted by the overrun rule of the error register
+  int flood_left = 0;
+  longint flood_kept_edge = -8;
+  int flood_overruns = 0;
+  int flood_others = 0;
 
   function automatic logic block_matches(input logic [COEF_BUS_W-1:0] set, input block_t block,
                                          input logic [EQ_W-1:0] seen);
@@ -339,12 +350,25 @@ module feq_top_tb;
       adc_valid = traffic_on && $urandom_range(0, 99) >= traffic_gap_percent;
       adc_data = random_block(0);
     end
+    if (!send && flood_left > 0) begin
+      send = 1'b1;
+      error.slot = 4'($urandom);
+      error.tag = TAG_W'($urandom);
+      error.value = {$urandom, $urandom};
+      flood_left--;
+      if (due - flood_kept_edge <= 3) flood_overruns++;
+      else begin
+        flood_others++;
+        flood_kept_edge = due;
+      end
+    end
+    scan_in = 9'($random(scan_seed));
     err_valid = send;
     if (send) begin
       err_slot = error.slot;
       err_tag = error.tag;
       err_value = error.value;
-      decisions.push_back(due + 2);
+      if (flood_left == 0) decisions.push_back(due + 2);
     end else begin
       err_slot = 4'($urandom);
       err_tag = TAG_W'($urandom);
@@ -851,6 +875,35 @@ module feq_top_tb;
     if (data !== 32'h400) fail($sformatf("STATUS %h after a refused override, expected 00000400", data));
     write_reg(ADDR_CTRL, 32'h4);
     check_reg(ADDR_STATUS, 32'd0, "STATUS after clear");
+
+    // DROP_OVERRUN to saturation and past it; no row is written after the power-up reset, so the
+    // errors that are not overruns are mismatches
+    flood_overruns = 0;
+    flood_others = 0;
+    flood(87379);
+    check_drops("65,534 overruns");
+    flood(2);
+    check_drops("65,535 overruns");
+    flood(2);
+    check_drops("65,536 overruns");
+    flood(400);
+    check_drops("65,836 overruns");
+    $display("error flood: %0d overruns, %0d mismatches", flood_overruns, flood_others);
+    foreach (READ_ONLY[r]) if (READ_ONLY[r] != ADDR_DROP_OVERRUN && READ_ONLY[r] != ADDR_DROP_MISMATCH)
+      check_reg(READ_ONLY[r], 32'd0, "other counts after the error flood");
+    write_reg(ADDR_CTRL, 32'h4);
+    foreach (READ_ONLY[r]) check_reg(READ_ONLY[r], 32'd0, "count after clearing a saturated count");
+  endtask
+
+  task automatic flood(input int count);
+    flood_left = count;
+    while (flood_left > 0) @(negedge clk_core);
+    core_cycles(8);
+  endtask
+
+  task automatic check_drops(input string what);
+    check_reg(ADDR_DROP_OVERRUN, 32'(flood_overruns > 65535 ? 65535 : flood_overruns), what);
+    check_reg(ADDR_DROP_MISMATCH, 32'(flood_others), what);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -958,9 +1011,9 @@ module feq_top_tb;
   task automatic after_core_reset(input longint release_edge, input logic early);
     result_t result;
     transfer_t transfer;
-    // the release reaches the bank after edge G + 3
+    // the release reaches the bank after edge G + 3, or G + 1 with the synchronizers bypassed
     transfer = make(1'b0, ADDR_BLOCK, 32'd0, early ? ERROR_NOW : OKAY);
-    transfer.at_edge = release_edge + (early ? 3 : 4);
+    transfer.at_edge = release_edge + (early ? 3 : 4) - (test_mode ? 2 : 0);
     bus_do(transfer, result);
     if (!early && result.rdata !== 32'(BLOCK_RESET))
       fail($sformatf("first read after the core reset returned %h, expected %h", result.rdata, BLOCK_RESET));
@@ -1045,7 +1098,56 @@ module feq_top_tb;
     read_coefs(values);
     foreach (values[k])
       if (values[k] !== stored[k]) fail($sformatf("c_%0d after both resets reads %h", k, values[k]));
+
+    // test mode, set and cleared while both resets are held
+    traffic_gap_percent = 0;
+    both_resets(1'b1);
+    after_core_reset(fabric_edge + 1, 1'b1);
+    check_reset_values("after both resets in test mode");
+    for (int trial = 0; trial < 2; trial++) begin
+      write_reg(ADDR_BLOCK, 32'h1234);
+      core_reset_pulse(fabric_edge + 4, 20.0, release_edge);
+      after_core_reset(release_edge, trial[0]);
+      check_reg(ADDR_BLOCK, 32'(BLOCK_RESET), "BLOCK after a core reset in test mode");
+    end
+    write_reg(ADDR_BLOCK, 32'h1234);
+    fabric_reset_test_mode();
+    check_reg(ADDR_BLOCK, 32'h1234, "BLOCK after a fabric reset in test mode");
+    both_resets(1'b0);
+    after_core_reset(fabric_edge + 1, 1'b0);
+    check_reset_values("after leaving test mode");
     core_cycles(20);
+  endtask
+
+  // both pins low for 20 ns with test_mode changed half-way; returns just before edge G
+  task automatic both_resets(input logic mode);
+    before_fabric_edge();
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    #(10.0);
+    test_mode = mode;
+    #(10.0);
+    rst_core_n = 1'b1;
+    rst_fabric_n = 1'b1;
+  endtask
+
+  // the bank leaves a fabric reset at edge m in test mode, and a phase at m is answered normally
+  task automatic fabric_reset_test_mode();
+    longint release_edge;
+    transfer_t transfer;
+    result_t result;
+    before_fabric_edge();
+    rst_fabric_n = 1'b0;
+    release_edge = fabric_edge + 9;
+    transfer = make(1'b0, ADDR_BLOCK, 32'd0, OKAY);
+    transfer.at_edge = release_edge;
+    bus_todo.push_back(transfer);
+    while (fabric_edge < release_edge - 2) @(negedge clk_fabric);
+    before_fabric_edge();
+    rst_fabric_n = 1'b1;
+    bus_wait(transfer.id, result);
+    if (result.rdata !== 32'h1234)
+      fail($sformatf("read at edge m of a fabric reset in test mode returned %h, expected 00001234", result.rdata));
   endtask
 
   function automatic logic near_edge(input real t);
