@@ -199,11 +199,17 @@ def check(folder):
 def main():
     names = sys.argv[1:] or sorted(p.name for p in CASES.iterdir() if p.is_dir())
     failed = 0
+    skipped = 0
     for name in names:
+        # a sweep writes registers during traffic, which this reading does not follow
+        if (CASES / name / "sweep.hex").exists():
+            print(f"{name}: not read (register writes during traffic)")
+            skipped += 1
+            continue
         problems = check(CASES / name)
         print(f"{name}: " + ("agrees" if not problems else "; ".join(problems)))
         failed += bool(problems)
-    print(f"{len(names) - failed} passed, {failed} failed")
+    print(f"{len(names) - failed - skipped} passed, {failed} failed, {skipped} not read")
     return 1 if failed else 0
 
 

@@ -191,6 +191,7 @@ class Core:
         self.macs = {}
         self.update_start = None
         self.stale_window = None
+        self.offers = deque()
 
     # register access on an idle core
 
@@ -210,6 +211,22 @@ class Core:
     def write(self, address, data):
         if not self.idle():
             raise AssertionError("register writes are modelled on an idle core only")
+        self.register_write(address, data)
+
+    def offer(self, edge, address, data):
+        """A write that reaches the core during traffic.
+
+        The core can take it from the given edge on, and takes it at the first
+        edge at which the store's sequence is idle and no error is decided.
+        Applies are not modelled this way.
+        """
+        if address == ADDR_CTRL and data & 3 == 3:
+            raise ValueError("an apply during traffic is not modelled")
+        if self.offers and edge < self.offers[-1][0]:
+            raise ValueError("writes are offered in order")
+        self.offers.append((edge, address, data))
+
+    def register_write(self, address, data):
         if address == ADDR_CTRL:
             if data & 4:
                 self.counts = dict.fromkeys(COUNT_NAMES, 0)
@@ -299,10 +316,17 @@ class Core:
         self.edge_number = k + 1
 
         if in_reset:
-            if self.update_start is not None or self.flight:
+            if self.update_start is not None or self.flight or self.offers:
                 self.events.append((k, "reset", len(self.flight)))
             self.reset()
             return
+
+        # a register write, held off while the store is busy or an error is decided
+        if (self.offers and self.offers[0][0] <= k and self.update_start is None
+                and k not in self.decisions):
+            _, address, data = self.offers.popleft()
+            self.register_write(address, data)
+            self.events.append((k, "write", address, data))
 
         # tiles: T2 uses the set loaded before this edge
         for block in self.flight:
@@ -524,12 +548,43 @@ def selftest(verbose=True):
         late = {c for n, c in causes.items() if 256 <= n < 600 - 256}
         check(f"loop {loop} after the wrap", late, {cause})
 
+    # freeze offered at a decision edge, while an update runs, and between decisions
+    takes, causes = freeze_takes(offer=0)
+    check("freeze offered at the BLOCK-th decision X", (takes[0], causes[0]), (54, "accepted"))
+    takes, causes = freeze_takes(offer=-1)
+    check("freeze offered at X - 1", (takes[0], causes[0]), (-1, "frozen"))
+    takes, causes = freeze_takes(offer=20)
+    check("freeze offered during the update", (takes[0], causes[0]), (54, "accepted"))
+    takes, causes = freeze_takes(offer=54)
+    check("freeze offered on the edge after the commit", takes[0], 54)
+    takes, causes = freeze_takes(offer=-4)
+    check("freeze offered at the decision before X", (takes[0], causes[0]), (-3, "frozen"))
+
     failed = [c for c in checks if not c[3]]
     if verbose:
         for name, got, want, ok in checks:
             print(f"{'ok  ' if ok else 'FAIL'} {name}: {got}" + ("" if ok else f" (want {want})"))
         print(f"{len(checks) - len(failed)} passed, {len(failed)} failed")
     return not failed
+
+
+def freeze_takes(offer):
+    """Edges, from the BLOCK-th decision X, at which a freeze offered at X + offer is taken,
+    with the cause of the error decided at X.  Loop 40, BLOCK 2, decisions every 4 edges."""
+    core = Core()
+    core.write(ADDR_BLOCK, 2)
+    core.write(ADDR_LATENCY, 60)
+    core.settle()
+    zero = [[0] * LANES for _ in range(SLOTS)]
+    equalizer = Equalizer(lambda g, n, y, e: (40, [1] * LANES))
+    decision = 40 + 4 + 2
+    core.offer(decision + offer, ADDR_CTRL, 1)
+    for k in range(200):
+        core.edge(adc_valid=k < 40, adc=zero, error=equalizer.take(k))
+        equalizer.observe(k, core)
+    takes = [e[0] - decision for e in core.events if e[1] == "write"]
+    causes = {e[0]: e[1] for e in core.events if len(e) == 5}
+    return takes, [causes.get(decision)]
 
 
 def loop_causes(loop, captures):
