@@ -12,6 +12,7 @@ module feq_top_tb;
   localparam int EXPECT_LINES = 8192;
   localparam int TARGET_LINES = 4096;
   localparam int FINAL_WORDS = COEFS + 7;
+  localparam int EPISODES = 16;
   localparam int IDLE_BOUND = 12;
   localparam int BUSY_BOUND = 40;
   localparam int COMMIT_DELAY = COEFS + 1;
@@ -165,8 +166,10 @@ module feq_top_tb;
   logic [511:0] expect_lines [EXPECT_LINES];
   logic [51:0] target_lines [TARGET_LINES];
   logic [15:0] init_lines [COEFS];
-  logic [31:0] final_lines [FINAL_WORDS];
+  logic [31:0] final_lines [FINAL_WORDS * EPISODES];
+  logic [63:0] sweep_lines [EPISODES + 1];
   logic case_mode = 1'b0;
+  int expect_base = 0;
   longint case_base = 0;
   int case_lines = 0;
 
@@ -296,9 +299,9 @@ module feq_top_tb;
     if (eq_valid === 1'b1) begin
       if (case_mode) begin
         if (eq_count >= params[4]) fail($sformatf("valid block %0d is beyond expect.hex", eq_count));
-        else if (eq_data !== expect_lines[eq_count])
+        else if (eq_data !== expect_lines[expect_base + eq_count])
           fail($sformatf("valid block %0d after edge %0d: eq_data %h, expected %h", eq_count, core_edge,
-                         eq_data, expect_lines[eq_count]));
+                         eq_data, expect_lines[expect_base + eq_count]));
       end
       eq_count++;
       if (first_valid_edge < 0) first_valid_edge = core_edge;
@@ -409,7 +412,12 @@ module feq_top_tb;
   } result_t;
 
   longint fabric_edge = 0;
-  always @(posedge clk_fabric) fabric_edge++;
+  always @(posedge clk_fabric) begin
+    fabric_edge++;
+    if (core_edge != core_edges_before(fabric_edge))
+      fail($sformatf("fabric edge %0d comes after %0d core edges, expected %0d", fabric_edge, core_edge,
+                     core_edges_before(fabric_edge)));
+  end
 
   transfer_t bus_todo[$];
   result_t bus_result[int];
@@ -672,33 +680,69 @@ module feq_top_tb;
   // ---------------------------------------------------------------------------
   // case player
 
-  task automatic play_case();
-    string folder = {"tests/cases/", case_name, "/"};
-    logic [31:0] data;
-    int count;
+  // episodes: the sweep's expect.hex and final.hex hold one copy for each
+  task automatic load_case(input string name, input int episodes, output logic ok);
+    string folder = {"tests/cases/", name, "/"};
+    ok = 1'b0;
     params[0] = 32'hffffffff;
     $readmemh({folder, "params.hex"}, params);
     if (params[0] === 32'hffffffff) begin
-      fail($sformatf("no params.hex for case %s", case_name));
+      fail($sformatf("no params.hex for case %s", name));
       return;
     end
-    if (params[0] > STIM_LINES || params[4] > EXPECT_LINES || params[5] > TARGET_LINES) begin
-      fail($sformatf("case %s is larger than the bench's tables", case_name));
+    if (params[0] > STIM_LINES || params[4] * episodes > EXPECT_LINES || params[5] > TARGET_LINES ||
+        episodes > EPISODES) begin
+      fail($sformatf("case %s is larger than the bench's tables", name));
       return;
     end
     case_lines = int'(params[0]);
     $readmemh({folder, "stim.hex"}, stim, 0, case_lines - 1);
-    if (params[4] > 0) $readmemh({folder, "expect.hex"}, expect_lines, 0, int'(params[4]) - 1);
+    if (params[4] > 0) $readmemh({folder, "expect.hex"}, expect_lines, 0, int'(params[4]) * episodes - 1);
     if (params[5] > 0) $readmemh({folder, "target.hex"}, target_lines, 0, int'(params[5]) - 1);
-    $readmemh({folder, "final.hex"}, final_lines);
-    $display("case %s: %0d lines, %0d blocks, %0d captures, drain %0d", case_name, case_lines, params[4],
+    $readmemh({folder, "final.hex"}, final_lines, 0, FINAL_WORDS * episodes - 1);
+    $display("case %s: %0d lines, %0d blocks, %0d captures, drain %0d", name, case_lines, params[4],
              params[5], params[6]);
+    ok = 1'b1;
+  endtask
+
+  // every stored coefficient, then STATUS and the counts, against final.hex from word base
+  task automatic check_final(input int base, input string what);
+    int ids[$];
+    result_t result;
+    for (int k = 0; k < COEFS; k++) begin
+      transfer_t transfer = make(1'b1, ADDR_COEF_INDEX, 32'(k), OKAY);
+      bus_todo.push_back(transfer);
+      transfer = make(1'b0, ADDR_COEF_DATA, 32'd0, OKAY);
+      bus_todo.push_back(transfer);
+      ids.push_back(transfer.id);
+    end
+    foreach (READ_ONLY[r]) begin
+      transfer_t transfer = make(1'b0, READ_ONLY[r], 32'd0, OKAY);
+      bus_todo.push_back(transfer);
+      ids.push_back(transfer.id);
+    end
+    foreach (ids[n]) begin
+      while (!bus_result.exists(ids[n] - (n < COEFS ? 1 : 0))) @(negedge clk_fabric);
+      if (n < COEFS) bus_result.delete(ids[n] - 1);
+      bus_wait(ids[n], result);
+      if (result.rdata !== final_lines[base + n])
+        fail($sformatf("%s: final %s reads %h, expected %h", what,
+                       n < COEFS ? $sformatf("c_%0d", n) : $sformatf("register 0x%02h", READ_ONLY[n - COEFS]),
+                       result.rdata, final_lines[base + n]));
+    end
+  endtask
+
+  task automatic play_case();
+    logic ok;
+    int count;
+    load_case(case_name, 1, ok);
+    if (!ok) return;
 
     write_reg(ADDR_STEP, params[1]);
     write_reg(ADDR_BLOCK, params[2]);
     write_reg(ADDR_LATENCY, params[3]);
     if (params[7] == 1) begin
-      $readmemh({folder, "init.hex"}, init_lines);
+      $readmemh({"tests/cases/", case_name, "/init.hex"}, init_lines);
       for (int k = 0; k < COEFS; k++) stored[k] = init_lines[k];
       check_data = 1'b0;
       apply_stored(1'b0);
@@ -714,16 +758,7 @@ module feq_top_tb;
     first_valid_edge = -1;
     while (core_edge < case_base + case_lines + longint'(params[6])) @(negedge clk_core);
 
-    for (int k = 0; k < COEFS; k++) begin
-      write_reg(ADDR_COEF_INDEX, 32'(k));
-      read_reg(ADDR_COEF_DATA, data);
-      if (data !== final_lines[k]) fail($sformatf("final c_%0d reads %h, expected %h", k, data, final_lines[k]));
-    end
-    foreach (READ_ONLY[r]) begin
-      read_reg(READ_ONLY[r], data);
-      if (data !== final_lines[COEFS + r])
-        fail($sformatf("final register 0x%02h reads %h, expected %h", READ_ONLY[r], data, final_lines[COEFS + r]));
-    end
+    check_final(0, case_name);
     if (eq_count != int'(params[4])) fail($sformatf("%0d valid blocks, expected %0d", eq_count, params[4]));
     if (standin_global != int'(params[5]))
       fail($sformatf("%0d captures seen, target.hex has %0d", standin_global, params[5]));
@@ -970,7 +1005,7 @@ module feq_top_tb;
     bus_wait(ids.pop_front(), result);
     if (offset < 0) begin
       if (result.cycles != 3)
-        fail($sformatf("write at edge m%0d of a fabric reset: data phase of %0d cycles, expected 3", offset,
+        fail($sformatf("write at edge m - %0d of a fabric reset: data phase of %0d cycles, expected 3", -offset,
                        result.cycles));
     end else if (offset < 2) begin
       if (result.error_edge != release_edge + 3)
@@ -982,8 +1017,9 @@ module feq_top_tb;
       longint want = release_edge + (offset < 0 ? 2 : 4);
       bus_wait(ids.pop_front(), result);
       if (result.addr_edge != want)
-        fail($sformatf("read after the phase at edge m%s%0d sampled at edge m + %0d, expected m + %0d",
-                       offset < 0 ? "" : " + ", offset, result.addr_edge - release_edge, want - release_edge));
+        fail($sformatf("read after the phase at edge m %s %0d sampled at edge m + %0d, expected m + %0d",
+                       offset < 0 ? "-" : "+", offset < 0 ? -offset : offset, result.addr_edge - release_edge,
+                       want - release_edge));
       if (result.rdata !== 32'h1234)
         fail($sformatf("first read after the fabric reset returned %h, expected 00001234", result.rdata));
     end
@@ -1304,36 +1340,6 @@ module feq_top_tb;
     $display("FIGURE freeze_held_off %0d", waited);
     if (waited == 0) fail("no freeze write found the store busy");
 
-    // a freeze swept over the edges around the BLOCK-th error of a block
-    write_reg(ADDR_BLOCK, 32'd6);
-    write_reg(ADDR_LATENCY, 32'd60);
-    waited = 0;
-    for (int trial = 0; trial < 12; trial++) begin
-      logic [31:0] count_before;
-      write_reg(ADDR_CTRL, 32'd1);
-      read_counts(status, updates, accepted);
-      count_before = 32'(status[31:16]);
-      write_reg(ADDR_CTRL, 32'd0);
-      core_cycles(100 + 12 * trial);
-      bus_do(make(1'b1, ADDR_CTRL, 32'd1, OKAY), result);
-      if (result.cycles > IDLE_BOUND) waited++;
-      core_cycles(70);
-      read_counts(status, later, data);
-      if (status[1:0] !== 2'b01 || status[31:16] >= 6)
-        fail($sformatf("frozen STATUS %h in trial %0d", status, trial));
-      if (data - accepted != 6 * (later - updates) + 32'(status[31:16]) - count_before)
-        fail($sformatf("trial %0d: %0d accepted and %0d updates do not fit blocks of 6", trial, data - accepted,
-                       later - updates));
-      core_cycles(100);
-      check_reg(ADDR_UPDATES, later, "UPDATES while frozen");
-      write_reg(ADDR_CTRL, 32'd0);
-      core_cycles(400);
-      read_reg(ADDR_UPDATES, updates);
-      if (updates <= later) fail($sformatf("trial %0d: UPDATES stays at %0d after freeze is cleared", trial, updates));
-    end
-    $display("FIGURE freeze_after_block_held_off %0d", waited);
-    if (waited == 0) fail("no freeze of the sweep landed on a running update");
-
     // BLOCK 0 counts as 1, so every accepted error makes its own update
     write_reg(ADDR_CTRL, 32'd1);
     core_cycles(70);
@@ -1380,6 +1386,170 @@ module feq_top_tb;
     write_reg(ADDR_CTRL, 32'd0);
     standin_stop();
     bus_bound = IDLE_BOUND;
+
+    freeze_sweep();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // freeze sweep against the reference model
+
+  // core edges before fabric edge n, and the fabric edge's phase in the core cycle
+  function automatic longint core_edges_before(input longint n);
+    real t = FABRIC_PHASE_NS + FABRIC_NS * real'(n - 1);
+    return longint'($floor(t / period_ns + 0.5));
+  endfunction
+
+  function automatic int fabric_phase_ps(input longint n);
+    real t = FABRIC_PHASE_NS + FABRIC_NS * real'(n - 1);
+    return int'(1000.0 * (t - period_ns * $floor(t / period_ns)));
+  endfunction
+
+  // core edges from a write's address phase to the edge at which an idle core takes it, by the
+  // phase of the address phase's fabric edge; the bus must be idle for 8 cycles before the write
+  int take_delay[int];
+
+  // an apply on an idle core is taken at edge C - COEFS - 1, and full-rate traffic shows C exactly
+  task automatic calibrate_take();
+    result_t result;
+    transfer_t transfer;
+    longint address_edge;
+    longint take;
+    int phase;
+    for (int trial = 0; trial < 4; trial++) begin
+      write_reg(ADDR_CTRL, 32'd1);
+      write_reg(ADDR_COEF_INDEX, 32'd0);
+      stored[0] = trial[0] ? STORE_ONE : STORE_ONE / 2;
+      write_reg(ADDR_COEF_DATA, 32'(stored[0]));
+      fabric_cycles(8);
+      address_edge = fabric_edge + 2 + ((fabric_edge + trial) % 2);
+      pending_set = stored_to_bus(stored);
+      pending_low = core_edge + COMMIT_DELAY + 2;
+      pending_high = 64'h7fffffffffffffff;
+      pending_switched = 1'b0;
+      commit_low = pending_low;
+      commit_high = 0;
+      pending = 1'b1;
+      transfer = make(1'b1, ADDR_CTRL, 32'd3, OKAY);
+      transfer.at_edge = address_edge;
+      transfer.max_cycles = BUSY_BOUND;
+      bus_do(transfer, result);
+      if (pending) pending_high = result.end_core_edge;
+      core_cycles(10);
+      if (pending || commit_low != commit_high) begin
+        fail($sformatf("apply at fabric edge %0d: commit edge between %0d and %0d, not exact", address_edge,
+                       commit_low, commit_high));
+        continue;
+      end
+      take = commit_high - COMMIT_DELAY;
+      phase = fabric_phase_ps(address_edge);
+      if (take_delay.exists(phase) && take_delay[phase] != int'(take - core_edges_before(address_edge)))
+        fail($sformatf("apply at fabric edge %0d taken %0d core edges after it, earlier %0d", address_edge,
+                       take - core_edges_before(address_edge), take_delay[phase]));
+      take_delay[phase] = int'(take - core_edges_before(address_edge));
+      $display("apply at fabric edge %0d (phase %0d ps) taken at core edge %0d, %0d after it", address_edge, phase,
+               take, take_delay[phase]);
+      write_reg(ADDR_CTRL, 32'd0);
+    end
+  endtask
+
+  // a fabric edge from which a write reaches an idle core at core edge base + line, for line in
+  // [low, high] and base at least earliest; base is moved to fit when movable
+  task automatic plan_write(input longint from_edge, input int low, input int high, inout longint base,
+                            input logic movable, input longint earliest, output longint address_edge);
+    address_edge = 0;
+    for (longint n = from_edge; n < from_edge + 400; n++) begin
+      int phase = fabric_phase_ps(n);
+      longint take;
+      if (!take_delay.exists(phase)) continue;
+      take = core_edges_before(n) + take_delay[phase];
+      if (movable) begin
+        if (take - low < earliest) continue;
+        base = take - low;
+      end
+      if (take - base >= low && take - base <= high) begin
+        address_edge = n;
+        return;
+      end
+    end
+    fail($sformatf("no fabric edge from %0d reaches core lines %0d to %0d", from_edge, low, high));
+  endtask
+
+  task automatic freeze_sweep();
+    logic ok;
+    int episodes;
+    int held = 0;
+    result_t result;
+    longint release_edge;
+
+    // a core reset gives a known set for the calibration
+    traffic_on = 1'b0;
+    core_cycles(10);
+    core_reset_pulse(fabric_edge + 2, 20.0, release_edge);
+    after_core_reset(release_edge, 1'b0);
+    traffic_on = 1'b1;
+    traffic_gap_percent = 0;
+    check_data = 1'b1;
+    calibrate_take();
+    check_data = 1'b0;
+    traffic_on = 1'b0;
+
+    sweep_lines[0] = '0;
+    $readmemh("tests/cases/freeze_sweep/sweep.hex", sweep_lines);
+    episodes = int'(sweep_lines[0]);
+    if (episodes < 1 || episodes > EPISODES) begin
+      fail($sformatf("sweep.hex holds %0d episodes", episodes));
+      return;
+    end
+    load_case("freeze_sweep", episodes, ok);
+    if (!ok) return;
+    for (int episode = 0; episode < episodes; episode++) begin
+      logic [63:0] line = sweep_lines[episode + 1];
+      int offer = int'(line[15:0]);
+      longint freeze_edge;
+      longint unfreeze_edge;
+      longint base;
+      transfer_t transfer;
+
+      // each episode starts from a core reset and the case's STEP, BLOCK and LATENCY
+      core_cycles(10);
+      core_reset_pulse(fabric_edge + 2, 20.0, release_edge);
+      after_core_reset(release_edge, 1'b0);
+      write_reg(ADDR_STEP, params[1]);
+      write_reg(ADDR_BLOCK, params[2]);
+      write_reg(ADDR_LATENCY, params[3]);
+      fabric_cycles(8);
+
+      // the freeze reaches the core at line offer exactly, and the clear in the pause
+      plan_write(fabric_edge + 2, offer, offer, base, 1'b1, core_edge + 4, freeze_edge);
+      case_base = base;
+      expect_base = episode * int'(params[4]);
+      standin_global = 0;
+      standin_count = 0;
+      eq_count = 0;
+      case_mode = 1'b1;
+      transfer = make(1'b1, ADDR_CTRL, 32'd1, OKAY);
+      transfer.at_edge = freeze_edge;
+      transfer.max_cycles = BUSY_BOUND;
+      bus_do(transfer, result);
+      if (result.cycles > IDLE_BOUND) held++;
+      fabric_cycles(8);
+      plan_write(fabric_edge + 2, int'(line[31:16]), int'(line[47:32]), base, 1'b0, 0, unfreeze_edge);
+      transfer = make(1'b1, ADDR_CTRL, 32'd0, OKAY);
+      transfer.at_edge = unfreeze_edge;
+      bus_do(transfer, result);
+      $display("episode %0d: freeze offered at line %0d (modelled take %0d), clear at line %0d", episode, offer,
+               line[63:48], core_edges_before(unfreeze_edge) + take_delay[fabric_phase_ps(unfreeze_edge)] - base);
+
+      while (core_edge < case_base + case_lines + longint'(params[6])) @(negedge clk_core);
+      case_mode = 1'b0;
+      check_final(episode * FINAL_WORDS, $sformatf("freeze at line %0d", offer));
+      if (eq_count != int'(params[4])) fail($sformatf("%0d valid blocks, expected %0d", eq_count, params[4]));
+      if (standin_global != int'(params[5]))
+        fail($sformatf("%0d captures seen, target.hex has %0d", standin_global, params[5]));
+    end
+    expect_base = 0;
+    $display("FIGURE freeze_after_block_held_off %0d", held);
+    if (held == 0) fail("no freeze of the sweep waited on a running update");
   endtask
 
   // ---------------------------------------------------------------------------
