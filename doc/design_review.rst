@@ -121,10 +121,14 @@ Second review
        is lost but answered OKAY.
      - medium
      - A flop that works during the bank's reset records every selected
-       address phase. Its data phase is held with ``ahb_hreadyout`` low
-       and ends with the two-cycle ERROR after the release.
-     - ``+test=resets`` (an address phase in each cycle of the reset's
-       tail)
+       address phase. A phase of the reset's two tail edges is held with
+       ``ahb_hreadyout`` low and ends with the two-cycle ERROR after the
+       release; one sampled earlier, while the master is in reset too, is
+       let go with OKAY. A second flop limits the hold, so that the record
+       is defined within the first reset whatever its power-up value.
+     - ``+test=resets`` (an address phase in the middle of the reset and
+       at each edge of its tail) and ``make check-xprop`` (the top alone on
+       its bus)
    * - An override that follows a freeze can be overwritten by an update
        still in progress, and an apply during an update clears the
        remaining gradient.
