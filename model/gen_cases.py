@@ -628,7 +628,6 @@ def run_episode(sweep, freeze_edge, release_edge):
 
 def simulate_sweep(sweep):
     reference = run_episode(sweep, None, None)
-    decisions = {event[0] for event in reference["events"] if len(event) == 5}
     block_th = [event[0] for event in reference["events"] if event[1] == "update"][0]
     result = Result()
     result.episodes = []
@@ -648,7 +647,6 @@ def simulate_sweep(sweep):
         first["take"] = first["writes"][0]
         result.episodes.append(first)
     result.block_th = block_th
-    result.decisions = decisions
     require(len({len(e["expect"]) for e in result.episodes}) == 1, "episodes differ in blocks")
     require(len({len(e["targets"]) for e in result.episodes}) == 1, "episodes differ in captures")
     require(all(e["targets"] == result.episodes[0]["targets"] for e in result.episodes),
@@ -693,15 +691,13 @@ def freeze_sweep():
     def check(result):
         notes = []
         for episode in result.episodes:
-            events = episode["events"]
-            decided = {event[0]: event[1] for event in events if len(event) == 5}
-            updates = [event[0] for event in events if event[1] == "update"]
+            updates = [event[0] for event in episode["events"] if event[1] == "update"]
             counts = dict(zip(fm.COUNT_NAMES, episode["final"][-6:]))
             require(any(u > episode["writes"][1] for u in updates),
                     f"offset {episode['offset']}: no update after the release")
             require(counts["frozen"] > 0, f"offset {episode['offset']}: nothing dropped as frozen")
             require(not episode["final"][-7] & 0x300, f"offset {episode['offset']}: saturation")
-            cause = decided.get(result.block_th)
+            cause = decided_cause(episode, result.block_th)
             notes.append(f"{episode['offset']:+d}:{episode['take'] - episode['offer']}{cause[0]}")
         moved = min(max(abs(fm.signed(w, 16) - r) for w, r in zip(e["final"][:fm.COEFS], fm.reset_store()))
                     for e in result.episodes)
