@@ -11,8 +11,6 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
-# functional mode holds scan shift off, so the scan muxes and clock gates see capture values
-set_case_analysis 0 [get_ports scan_en]
 
 # port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -50,3 +48,9 @@ set_input_delay {*}$outside -max 600 [get_ports {scan_in[*] test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*] test_mode}]
 set_output_delay {*}$outside -max 550 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# scan_en is held low in mission mode and switches only in test, between a shift and a capture edge;
+# it is bounded like an asynchronous input, with the tile's share of the top's one-period bound, and
+# has no hold check
+set_max_delay 350 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]

@@ -60,14 +60,12 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 
 # scan ports
-# the chains carry data only in shift mode, so here scan_in and scan_out are bounded like asynchronous pins without a hold check; shift mode times them against their budgets
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]
+# scan_en is static and the chains carry data only in shift mode, so here they are bounded like asynchronous pins without a hold check; shift mode times them against their budgets
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_en scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_en scan_in[*]}]
 set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out[*]]
 set_false_path -hold -to [get_ports scan_out[*]]
 
-# scan_en is held in mission mode and switches only in test, between the last shift edge and the capture
-# edge of the 100 MHz test clock; after the tester's 4,000 ps, as for scan_in, 6,000 ps are left to reach
-# every scan flop and clock gate in the tiles, whose views carry no arc for it
-set_max_delay 6000 -ignore_clock_latency -from [get_ports scan_en]
-set_false_path -hold -from [get_ports scan_en]
+# inside the tiles scan_en has 350 ps to every scan flop and clock gate by their own constraints,
+# and its arcs in their views count from their clock pins, so the top's share of the bound ends at the tile pins
+set_max_delay 550 -ignore_clock_latency -from [get_ports scan_en] -to [get_pins u_tile_*/scan_en]
