@@ -25,7 +25,7 @@ set_design_rules -same_polarity
 read_rtl -top $top {*}$::env(VERILOG_FILES)
 link_design $top
 
-# the SDC sources the sign-off procedures for its port budgets
+# the SDC sources the sign-off helper for its port budgets
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 file mkdir $build/synth_stages
