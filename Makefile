@@ -301,7 +301,7 @@ signoff:
 	for check in check-scan check-xprop check-targets check-flat check-exceptions check-formal; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	for level in feq_top feq_tile; do \
+	for level in feq_tile feq_top; do \
 	    $(MAKE) --no-print-directory DESIGN=$$level handoff || failed="$$failed handoff($$level)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; echo "signoff: PASS"
