@@ -26,6 +26,14 @@ set core_height [expr {(-$linear + sqrt($linear * $linear + 4 * $aspect * $core_
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width [expr {$core_area / $core_height}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
+puts [format "outline: cell area %.1f um2 at %s%% would give a core of %.3f x %.3f um" \
+    $cell_area $::env(CORE_UTILIZATION) $core_width $core_height]
+
+# The outline was frozen with the RTL, so that the top's floorplan stays put. The core
+# derived above is printed beside it, and the floorplan check holds the utilization of
+# the frozen core to CORE_UTILIZATION within one point.
+set core_width $::env(CORE_WIDTH_UM)
+set core_height $::env(CORE_HEIGHT_UM)
 
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
