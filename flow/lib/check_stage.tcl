@@ -17,16 +17,59 @@ proc fail {text} {
 }
 
 # timing gaps; names that match nothing are found in the log by the Makefile
+# An input that the constraints bound only by set_max_delay, as they bound asynchronous and
+# static pins, has no input delay, and its endpoints have no clocked check. Such an input
+# passes when the timer reports a path delay from it, and so do the endpoints of those paths.
+proc listed {text} {
+    set names {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s+(\S+)$} $line -> name]} { lappend names $name }
+    }
+    return $names
+}
+proc bounded {port report} {
+    report_checks -from [get_ports $port] -format end -group_path_count 100000 -endpoint_path_count 1 > $report
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    if {![regexp {max_delay/setup group path delay} $text]} { return {} }
+    set endpoints {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \((MET|VIOLATED)\)} $line -> pin]} { lappend endpoints $pin }
+    }
+    return $endpoints
+}
+set reports {}
 foreach check {-unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -generated_clocks -multiple_clock} {
     set report [file join [file dirname $::env(CHECK_DEF)] reports check_setup[string map {- _} $check].txt]
     check_setup -verbose $check > $report
     set handle [open $report]
-    set text [read $handle]
+    dict set reports $check [read $handle]
     close $handle
-    if {[string trim $text] ne ""} {
-        fail "check_setup $check:\n$text"
-    } else {
+}
+set bounded_ports {}
+set bounded_endpoints {}
+foreach port [listed [dict get $reports -no_input_delay]] {
+    set report [file join [file dirname $::env(CHECK_DEF)] reports check_setup_bound_$port.txt]
+    set endpoints [bounded $port $report]
+    if {![llength $endpoints]} continue
+    lappend bounded_ports $port
+    lappend bounded_endpoints {*}$endpoints
+}
+foreach check [dict keys $reports] {
+    set text [dict get $reports $check]
+    set left [listed $text]
+    if {$check eq "-no_input_delay"} {
+        set left [lmap name $left { expr {$name in $bounded_ports ? [continue] : $name} }]
+    } elseif {$check eq "-unconstrained_endpoints"} {
+        set left [lmap name $left { expr {$name in $bounded_endpoints ? [continue] : $name} }]
+    }
+    if {[string trim $text] eq ""} {
         puts "pass check_setup $check"
+    } elseif {![llength $left] && [llength [listed $text]]} {
+        puts "pass check_setup $check: [llength [listed $text]] listed, each bounded by set_max_delay from [join $bounded_ports {, }]"
+    } else {
+        fail "check_setup $check:\n$text"
     }
 }
 
