@@ -175,6 +175,17 @@ proc clock_root {inst} {
     }
     return undriven
 }
+# buffers and inverters that repair puts on a chain net are stepped over
+proc behind_buffers {net} {
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
+        set inputs [lmap pin [$driver getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+        if {[llength $inputs] != 1} break
+        set net [[lindex $inputs 0] getNet]
+    }
+    return $net
+}
 set scan_flops [lmap inst [$block getInsts] { expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]} }]
 set seen {}
 set lengths {}
@@ -185,6 +196,7 @@ for {set chain 0} {[$block findBTerm "scan_out\[$chain\]"] ne "NULL"} {incr chai
     set problem ""
     set last ""
     while {1} {
+        set net [behind_buffers $net]
         if {$net eq "NULL"} { set problem "an open"; break }
         if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] "scan_in\[$chain\]"] >= 0} break
         set flop [driver_of $net]
