@@ -14,22 +14,86 @@ Neighbours
 Neighbour               What it must do
 ======================  ===============================================================
 gearbox (west)          drive ``adc_data`` and ``adc_valid`` from registers on
-                        ``clk_core`` so that they arrive within 400 ps of the mean
-                        clock arrival at Basketry-FEQ's input registers; hold no
-                        sample back, since a cycle without ``adc_valid`` is passed on
-                        as a gap
-equalizer (east)        take ``eq_data`` and ``eq_valid`` within 400 ps; count valid
-                        blocks from the end of each core reset, and return the error
-                        of every fourth block with its tag and slot, at most one
-                        error every fourth cycle, within 550 ps of the mean arrival;
-                        a loop of at most 1,024 cycles is served
+                        ``clk_core``; hold no sample back, since a cycle without
+                        ``adc_valid`` is passed on as a gap
+equalizer (east)        take ``eq_data`` and ``eq_valid``; count valid blocks from
+                        the end of each core reset, and return the error of every
+                        fourth block with its tag and slot, at most one error every
+                        fourth cycle; a loop of at most 1,024 cycles is served
 fabric (south)          an AHB-Lite manager on ``clk_fabric`` (400 MHz), 32-bit word
-                        accesses only, with 1,250 ps each way; ``ahb_hready`` comes
-                        from the fabric's interconnect
-clock spine             ``clk_core`` at the south-west corner pin; the partition's
-                        insertion from that pin is at most 595 ps with a skew within
-                        100 ps, for balancing with the gearbox and the equalizer
+                        accesses only; ``ahb_hready`` comes from the fabric's
+                        interconnect
+clock spine             ``clk_core`` at the south-west corner pin, balanced to the
+                        partition's insertion in the section Clocks below
 ======================  ===============================================================
+
+Clocks
+------
+
+``clk_core`` enters at the south-west corner pin. The top's trunk and
+H-tree reach the 16 tile clock pins and the strips' register trees, and
+each tile's own tree reaches its registers. The insertion and skew below
+are measured from the corner pin to every register of the top and the
+tiles, by the flat timing check (``make check-flat``) on the released
+layout with extracted wires, each register's arrival taken midway between
+its early and late figure under the 5% derates. The gearbox's and the
+equalizer's port registers should be balanced to the mean insertion, since
+every port budget counts from the mean clock arrival.
+
+======  ==========================  =======  =====================
+Corner  Insertion, earliest-latest  Skew     SRAM clock pins
+======  ==========================  =======  =====================
+SS      335.8 to 380.1 ps           44.3 ps  385.3 to 386.8 ps
+FF      191.6 to 228.8 ps           37.2 ps  229.4 to 231.1 ps
+======  ==========================  =======  =====================
+
+The figures count 23,626 registers, 19,520 of them in the tiles, against
+the specification's limits of an insertion of at most 595 ps and a skew
+within 100 ps at every corner. The SRAMs' clock pins are listed apart,
+since the SRAMs are not registers, and are clocked within 7 ps of the
+latest register.
+
+``clk_fabric`` enters at the south edge under the register bank and has a
+tree of its own in the south strip for the bank's 65 registers. Its
+insertion is 54.3 to 61.3 ps at SS and 31.8 to 35.6 ps at FF, with a skew
+of 7.0 and 3.8 ps (``make DESIGN=feq_top clock-report``, without derates).
+The two clocks are asynchronous, and every crossing is a two-flop
+synchronizer or data held stable under one.
+
+Port budgets
+------------
+
+Each budget counts from the mean clock arrival at the partition's
+registers on the port's clock. An input budget is the share of the cycle
+that the neighbour takes from its register's clock edge to the pin; an
+output budget is the share that the neighbour needs from the pin to its
+register. The minimum is 0 on every port, so the neighbour's own clock to
+output must cover hold against its balance to the mean insertion.
+
+========================================  =========  ======  ===============================
+Ports                                     Clock      Budget  Neighbour's side
+========================================  =========  ======  ===============================
+``adc_data``, ``adc_valid``               core       400 ps  gearbox launches from registers
+                                                             and reaches the pins within
+                                                             400 ps
+``err_valid``, ``err_slot``,              core       550 ps  equalizer reaches the pins
+``err_tag``, ``err_value``                                   within 550 ps
+``eq_data``, ``eq_valid``                 core       400 ps  equalizer captures with 400 ps
+                                                             from the pins to its registers
+AHB inputs (``ahb_hsel`` to               fabric     1,250   fabric interconnect reaches the
+``ahb_hready``)                                      ps      pins within 1,250 ps
+``ahb_hrdata``, ``ahb_hreadyout``,        fabric     1,250   interconnect captures with
+``ahb_hresp``                                        ps      1,250 ps to its registers
+``rst_core_n``, ``rst_fabric_n``          none       1 ns    asynchronous; each enters a
+                                                             synchronizer
+``scan_en``, ``scan_in``, ``scan_out``    none       1 ns    static in mission mode; in
+                                                             shift the chains have 4 ns each
+                                                             way at 100 MHz
+========================================  =========  ======  ===============================
+
+The sign-off command judges every budget at SS and FF in both modes, on the
+final layout with extracted wires. The partition's loads are 4 fF at each
+output and a ``BUFx2`` driver at each input.
 
 Loop and latency
 ----------------
@@ -43,27 +107,109 @@ value of 1,025 covers the longest loop. A loop longer than 1,024 cycles
 finds its history row overwritten at full rate, and its errors are dropped
 as mismatches and counted.
 
-Resets and test
----------------
+Resets
+------
 
 Both resets are asynchronous and active low, and each must be held for at
-least 20 ns with both clocks running. Either may be applied alone: the
-other domain keeps working and the register access in flight ends with an
-ERROR response. In mission mode ``test_mode`` and ``scan_en`` are tied to
-0. In test mode the reset synchronizers are bypassed, and scan shift runs
-both clocks at 100 MHz with both resets held at 1. Chains 0 to 7 are on
-``clk_core`` and chain 8 on ``clk_fabric``. The ASAP7 scan flop has an
-inverting output, so a chain inverts once for each flop.
+least 20 ns with both clocks running. Either may be applied alone.
+
+========================  ==========================================================
+Reset                     Effect and first accepted transfer
+========================  ==========================================================
+``rst_core_n`` alone      The core logic resets at core edges j + 1 to m + 2 (pin 0
+                          in cycles j to m - 1). ``adc_valid`` and ``err_valid`` are
+                          taken from edge m + 3, and ``eq_valid`` is 0 from cycle
+                          j + 2 until the first block after the reset reaches the
+                          output. Every register of the map returns to its reset
+                          value and the counts clear. The register bank ends an
+                          access that waits on the core with ERROR, answers every
+                          access that needs the core with ERROR until it sees the
+                          release, and takes an address phase sampled at fabric
+                          edge G + 4 or later (G the first fabric edge that samples
+                          the pin at 1).
+``rst_fabric_n`` alone    The bank is in reset from fabric edge j to m + 1. An
+                          address phase at edge m or m + 1 ends with the two-cycle
+                          ERROR, and the first phase answered normally is sampled
+                          at edge m + 2, or m + 4 after such a phase. The core's
+                          registers keep their values, and a write cut by the reset
+                          may or may not have been applied.
+both                      each as above; the core's reset set is loaded into the
+                          tiles before the core leaves reset
+========================  ==========================================================
+
+With ``test_mode`` at 1 each synchronizer output is taken from its pin,
+so every release comes two edges earlier.
+
+Test
+----
+
+In mission mode ``test_mode`` and ``scan_en`` are tied to 0. In the shift
+mode both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1 and
+both resets held at 1, and ``scan_en`` at 1 also opens every clock gate.
+The ASAP7 scan flop has an inverting output, so a chain inverts once for
+each flop. No chain mixes clocks or ends on the first stage of a
+synchronizer.
+
+=====  ==========  ======  ==============================================  ================
+Chain  Clock       Flops   Path                                            Ports
+=====  ==========  ======  ==============================================  ================
+0-5    clk_core    2,953   a top segment of 513 flops, then the two        ``scan_in[k]``,
+                           chains of tile 2k and the two of tile 2k + 1    ``scan_out[k]``
+6-7    clk_core    2,952   a top segment of 512 flops, then the tiles      as above
+                           as above
+8      clk_fabric  65      the fabric registers                            ``scan_in[8]``,
+                                                                           ``scan_out[8]``
+=====  ==========  ======  ==============================================  ================
+
+Each tile has two chains of 610 flops (``scan_in[1:0]`` to
+``scan_out[1:0]``). The chain order is in ``reports/scan_chains.txt`` of
+each level's build. ``make check-scan`` shifts a pattern through every
+chain of the final netlists of both levels.
+
+Power
+-----
+
+The top's M8 and M9 mesh is fed from bump points on M9 at a 40 um pitch,
+under 16 um pads: 51 for VDD and 49 for VSS, whose
+positions are the power sources in the top's sign-off configuration. The
+static drop limit of 3% per rail is shared as 1% inside a tile and 2% in
+the top, measured with 1.5 mW for each SRAM. The figures below are from the
+sign-off runs of the release at TT, with the activity of the tile bench's
+``+test=random`` run and of the top's ``+case=workload``, the sustained
+workload at full rate.
+
+=====  =================  =====================================================
+Level  Static drop        Power at the sustained workload
+=====  =================  =====================================================
+tile   0.14%              4.06 mW for each tile
+top    1.16% VDD,         87.47 mW in all: 9.51 mW in the top's own cells and
+       1.70% VSS          77.97 mW in the 16 tiles and three SRAMs, as the
+                          sign-off command counts the macros
+=====  =================  =====================================================
+
+The top's drop is measured from its bump points, with 1.5 mW counted for
+each SRAM, and peaks at the SRAMs in the south-west corner. The tile's drop is measured from its
+own M5 straps, so the two figures add for a cell inside a tile, to under
+the 3% per rail.
+
+Physical
+--------
+
+The outline, the pin plan, the strips, the power mesh and the bump points
+are in Basketry-FEQ physical plan. Signals use M1 to M7, with M6 and M7 over
+the tiles, and M8 and M9 carry power only.
 
 Timing exceptions
 -----------------
 
 Each level is timed in a functional mode and in a shift mode, each with
-its own constraints. The tile's constraints hold ``scan_en`` at 0 in the
-functional mode and at 1 in shift, and have no other exception. The top's
+its own constraints. The tile's functional constraints bound ``scan_en``
+to 350 ps with ``set_max_delay -ignore_clock_latency`` and remove its hold
+check, and its shift constraints hold ``scan_en`` at 1. The top's
 functional constraints hold ``test_mode`` at 0. They bound both reset pins,
 every crossing between ``clk_core`` and ``clk_fabric``, and the scan ports
-to one core period with ``set_max_delay -ignore_clock_latency``, and remove
+to one core period with ``set_max_delay -ignore_clock_latency``, bound
+``scan_en`` to 550 ps at the tile pins within that period, and remove
 their hold check. The top's shift constraints hold ``scan_en``,
 ``test_mode`` and both resets at 1, keep the crossing bounds, and bound the
 functional ports in the same way, because the tester holds them while the
@@ -76,7 +222,7 @@ endpoints, all through the gates that select each reset by ``test_mode``,
 and the functional mode times every one of them.
 
 The tables below are printed by ``make check-exceptions`` from the layouts
-of tile run 3 and top run 6. The check times each level and mode in a
+of the release run. The check times each level and mode in a
 session of its own at SS, the top with the tile's Liberty view as in
 sign-off. The endpoints of a bound or false path are those of the paths in
 its scope. Those of a case analysis are the endpoints that it holds
@@ -85,7 +231,8 @@ constant or cuts off from a path.
 =====  =====  ========================  =========  ============================================================
 Level  Mode   Class                     Endpoints  Exception
 =====  =====  ========================  =========  ============================================================
-tile   func   scan port                     1,225  ``set_case_analysis 0 [get_ports scan_en]``
+tile   func   scan port                     1,225  ``set_max_delay 350 -ignore_clock_latency -from [get_ports scan_en]``
+tile   func   scan port                     1,225  ``set_false_path -hold -from [get_ports scan_en]``
 tile   shift  scan port                     1,225  ``set_case_analysis 1 [get_ports scan_en]``
 top    func   reset                            14  ``set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]``
 top    func   reset                            14  ``set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]``
@@ -93,20 +240,21 @@ top    func   clock crossing                   33  ``set_max_delay 1000 -ignore_
 top    func   clock crossing                   24  ``set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]``
 top    func   clock crossing                   33  ``set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]``
 top    func   clock crossing                   24  ``set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]``
-top    func   scan port                        65  ``set_case_analysis 0 [get_ports test_mode]``
-top    func   scan port                     4,313  ``set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_en scan_in[*]}]``
-top    func   scan port                     4,313  ``set_false_path -hold -from [get_ports {scan_en scan_in[*]}]``
+top    func   scan port                        66  ``set_case_analysis 0 [get_ports test_mode]``
+top    func   scan port                     4,314  ``set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_en scan_in[*]}]``
+top    func   scan port                     4,314  ``set_false_path -hold -from [get_ports {scan_en scan_in[*]}]``
 top    func   scan port                         9  ``set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out[*]]``
 top    func   scan port                         9  ``set_false_path -hold -to [get_ports scan_out[*]]``
+top    func   other                            16  ``set_max_delay 550 -ignore_clock_latency -from [get_ports scan_en] -to [get_pins u_tile_*/scan_en]``
 top    shift  reset                            10  ``set_case_analysis 1 [get_ports {rst_core_n rst_fabric_n}]``
 top    shift  clock crossing                   33  ``set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]``
 top    shift  clock crossing                   24  ``set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]``
 top    shift  clock crossing                   33  ``set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]``
 top    shift  clock crossing                   24  ``set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]``
-top    shift  scan port                     4,304  ``set_case_analysis 1 [get_ports scan_en]``
-top    shift  scan port                        65  ``set_case_analysis 1 [get_ports test_mode]``
-top    shift  functional port in shift        552  ``set_max_delay 1000 -ignore_clock_latency -from [get_ports {adc_* err_* ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]``
-top    shift  functional port in shift        552  ``set_false_path -hold -from [get_ports {adc_* err_* ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]``
+top    shift  scan port                     4,305  ``set_case_analysis 1 [get_ports scan_en]``
+top    shift  scan port                        66  ``set_case_analysis 1 [get_ports test_mode]``
+top    shift  functional port in shift        553  ``set_max_delay 1000 -ignore_clock_latency -from [get_ports {adc_* err_* ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]``
+top    shift  functional port in shift        553  ``set_false_path -hold -from [get_ports {adc_* err_* ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]``
 top    shift  functional port in shift        547  ``set_max_delay 1000 -ignore_clock_latency -to [get_ports {eq_* ahb_hrdata[*] ahb_hreadyout ahb_hresp}]``
 top    shift  functional port in shift        547  ``set_false_path -hold -to [get_ports {eq_* ahb_hrdata[*] ahb_hreadyout ahb_hresp}]``
 =====  =====  ========================  =========  ============================================================
@@ -114,18 +262,20 @@ top    shift  functional port in shift        547  ``set_false_path -hold -to [g
 =====  =====  ==========  ===============  =========  =========
 Level  Mode   Exceptions  Path exceptions  Constants  Endpoints
 =====  =====  ==========  ===============  =========  =========
-tile   func            1                0      1,225      2,480
+tile   func            2            1,225          0      3,705
 tile   shift           1                0      1,225      2,480
-top    func           11            4,393         65     20,852
-top    shift          11            1,156      4,377     16,541
+top    func           12            4,394         66     20,890
+top    shift          11            1,157      4,379     16,578
 =====  =====  ==========  ===============  =========  =========
 
 In the second table, the endpoints under any path exception and those held
 or cut off by a constant are counted once each, against all endpoints of
 the mode. Every endpoint under a path exception here has one bound for
-setup and one exception for hold. The 5,549 such endpoints of the top's two
-modes are half of the 11,098 that sign-off reports, which is the figure that
-counting setup and hold apart gives.
+setup and one exception for hold, except the 16 tile pins under the
+``scan_en`` share, which the check classes as other. Sign-off reports
+11,118 excepted endpoints at the top over both modes, against the 5,551
+endpoints under path exceptions that the check counts; the two counts were
+not compared further.
 
 The check applies each path exception alone, as a bound of -1 us for setup
 or +1 us for hold over the same from, through and to lists, so that every
@@ -138,29 +288,68 @@ copy of the top's functional constraints whose first crossing bound ended
 at ``clk_core``, where 15,291 of the 16,327 endpoints under that bound had
 a register path of one clock.
 
-Because the tile holds ``scan_en`` in both modes, its Liberty view has no
-timing arc from ``scan_en``, and the scan enables inside the tiles are
-bounded by neither level's sign-off. Only the flat timing (``make
-check-flat``) bounds them, with the top's functional constraints. On the
-layouts of tile run 3 and top run 6, 6,457 of them miss the bound of one
-core period at SS, by up to 399.5 ps at a clock gate of ``u_tile_14``, so
-that check fails.
-
-Physical
---------
-
-The outline, the pin plan, the strips, the power mesh and the bump points
-are in Basketry-FEQ physical plan. Signals use M1 to M7, with M6 and M7 over
-the tiles, and M8 and M9 carry power only. The static drop budget of 3% per
-rail is shared as 1% inside the tiles and 2% in the top, measured with
-1.5 mW per SRAM.
+The scan enables inside the tiles are bounded in two shares. The tile's
+functional constraints give ``scan_en`` 350 ps to every scan flop and
+clock gate, and the top's give it 550 ps to the tile pins within the
+one-period bound from the port. The flat timing check times the whole
+path from the port at SS and FF and finds the worst scan-enable pin at
++151.1 ps at SS, a scan flop of the top (release run).
 
 Hand-off files
 --------------
 
 ``make DESIGN=feq_tile handoff`` and ``make DESIGN=feq_top handoff`` gather
-each level's GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF at
-each corner, the SDC of both modes and the pin order file into
-``build/DESIGN/handoff``. The Liberty views of the tile are written from
-its routed layout, one corner a session, from an SDC without a driving
-cell, and carry the tile's own clock insertion.
+each level's views into ``build/DESIGN/handoff``, each under the block's
+name, with a checksum file. Every source is checked before any is copied,
+and a missing or empty one fails the target and leaves the folder empty.
+``make signoff`` runs both after sign-off. The tile's hand-off also runs
+the pin order check against the tile's LEF and the tile pins placed in the
+top.
+
+==========================  ==================  ================================================  ========
+File                        Built by            Rests on                                          Estimate
+==========================  ==================  ================================================  ========
+``NAME.gds``                ``gds``             final DEF, the kit's cell layouts; at the top     top: yes
+                                                also the tile's GDS, and each SRAM as an empty
+                                                cell
+``NAME.lef``                ``views``           abstract of the final database                    no
+``NAME_ss.lib``, ``_tt``,   ``views``, one      final database, wires extracted by the kit's one  yes
+``_ff``                     corner a session    rule set, constraints without a driving cell; at
+                                                the top also the tile's views and the SRAM's
+                                                typical view at every corner
+``NAME.v``                  ``finish``          final netlist with fill and taps                  no
+``NAME_ss.spef``, ``_tt``,  ``spef``            final database, the kit's one rule set            yes
+``_ff``
+``NAME.sdc``,               ``handoff``         the constraints of each mode; they source the     no
+``NAME_shift.sdc``                              sign-off command's SDC procedures in
+                                                ``/opt/signoff/sdc.tcl``
+``NAME.pins``               ``pin-order``       final DEF; the tile's is checked by               no
+                                                ``check-pin-order``
+==========================  ==================  ================================================  ========
+
+The SPEF and Liberty of SS and FF hold the same wires as TT, because the
+kit has one extraction rule set. The top's Liberty views leave out the
+exceptions that use ``-through`` or ``-to``, so their model may be tighter
+than the layout. Figures that rest on the SRAM's typical-only view or its
+empty layout are estimates.
+
+Open items
+----------
+
+- The SRAM ``fakeram7_256x32`` has a typical Liberty view only and no
+  layout, so every figure that rests on it (the top's SS and FF timing into
+  and out of the SRAMs, under a 10% derate, its power and the top's GDS) is
+  an estimate, and the top's GDS holds an empty cell in its place.
+- The kit has one extraction rule set, so the SPEF and Liberty of SS and FF
+  hold the same wires as TT. It has no LVS deck, so the sign-off command's
+  LVS traces metal and vias to the cells' pins only.
+- The tile's Liberty views give ``scan_en`` arcs that count from the tile's
+  clock pin, so the top's constraints end their share of the ``scan_en``
+  bound at the tile pins. Only the flat timing check times the path from
+  the port to the scan flops inside the tiles.
+- The top's Liberty views leave out the exceptions that use ``-through``
+  or ``-to``; a block above the top that reads them sees those paths
+  tighter than the layout.
+- The placer put part of P5 in the channel between tile columns 2 and 3 and
+  the SRAM capture logic beside P0 in the west strip, not in the regions
+  that the physical plan names; timing is met with them there.

@@ -75,25 +75,25 @@ All registers are 32 bits wide. Fields not listed read 0 and ignore
 writes. Every register lives in the core domain and is reset by the core
 reset.
 
-============  ===============  ====  ========================================================
-Address       Register         Type  Fields
-============  ===============  ====  ========================================================
-``0x00``      ``CTRL``         RW    [0] freeze; [1] apply, reads 0; [2] clear, reads 0
-``0x04``      ``STEP``         RW    [4:0] step shift, reset 12; [12:8] leak shift, reset 0
-``0x08``      ``BLOCK``        RW    [15:0] accepted errors per update, reset 64
-``0x0C``      ``LATENCY``      RW    [11:0] stale window after a commit in core cycles, reset 1025
-``0x10``      ``COEF_INDEX``   RW    [5:0] coefficient k, reset 0
-``0x14``      ``COEF_DATA``    RW    [15:0] stored coefficient c_k; bits 31:16 read 0
-``0x18``      ``STATUS``       RO    [0] frozen; [2] stale; [8] saturated accumulator;
-                                     [9] saturated coefficient; [10] refused;
-                                     [31:16] accepted errors since the last commit
-``0x1C``      ``UPDATES``      RO    [15:0] updates committed
-``0x20``      ``ACCEPTED``     RO    [15:0] errors accepted
-``0x24``      ``DROP_OVERRUN``  RO   [15:0] errors dropped as overruns
-``0x28``      ``DROP_MISMATCH`` RO   [15:0] errors dropped as mismatches
-``0x2C``      ``DROP_STALE``   RO    [15:0] errors dropped as stale
-``0x30``      ``DROP_FROZEN``  RO    [15:0] errors dropped while frozen
-============  ===============  ====  ========================================================
+============  =================  ====  ========================================================
+Address       Register           Type  Fields
+============  =================  ====  ========================================================
+``0x00``      ``CTRL``           RW    [0] freeze; [1] apply, reads 0; [2] clear, reads 0
+``0x04``      ``STEP``           RW    [4:0] step shift, reset 12; [12:8] leak shift, reset 0
+``0x08``      ``BLOCK``          RW    [15:0] accepted errors per update, reset 64
+``0x0C``      ``LATENCY``        RW    [11:0] stale window after a commit in core cycles, reset 1025
+``0x10``      ``COEF_INDEX``     RW    [5:0] coefficient k, reset 0
+``0x14``      ``COEF_DATA``      RW    [15:0] stored coefficient c_k; bits 31:16 read 0
+``0x18``      ``STATUS``         RO    [0] frozen; [2] stale; [8] saturated accumulator;
+                                       [9] saturated coefficient; [10] refused;
+                                       [31:16] accepted errors since the last commit
+``0x1C``      ``UPDATES``        RO    [15:0] updates committed
+``0x20``      ``ACCEPTED``       RO    [15:0] errors accepted
+``0x24``      ``DROP_OVERRUN``   RO    [15:0] errors dropped as overruns
+``0x28``      ``DROP_MISMATCH``  RO    [15:0] errors dropped as mismatches
+``0x2C``      ``DROP_STALE``     RO    [15:0] errors dropped as stale
+``0x30``      ``DROP_FROZEN``    RO    [15:0] errors dropped while frozen
+============  =================  ====  ========================================================
 
 Every count saturates at 65,535. A write of ``CTRL`` with bit 2 set clears
 the counts of ``UPDATES`` to ``DROP_FROZEN`` and the three sticky flags of

@@ -23,9 +23,13 @@ With c = 8 um and W = 1.2 H, this gives w = 1.2 h + 9. The plan's
 estimate of 24,000 cells of 0.11 um2 each would have given a tile of
 79 by 58 um. The tile synthesizes to 6,946 cells and 1,051.6 um2 at TAPS 3
 (the tile's first synthesis, run 1 of the tile), so at 58% its core is
-1,813 um2, and the flow computes a tile of 52.758 by 36.180 um (a core of
+1,813 um2, and the flow computed a tile of 52.758 by 36.180 um (a core of
 51.678 by 35.100 um inside a 0.54 um margin, 130 rows of 957 sites) and a
 die of 259.0 by 214.7 um (aspect 1.206, the height snapped to whole rows).
+That outline was frozen with the RTL, and the flow keeps it. The released
+netlist, whose scan-enable tree is timed, has 7,034 cells and 1,058.8 um2,
+58.4% of the frozen core. The top snaps the tile pitch to a 2.16 um grid,
+so the die is 259.632 by 214.920 um (55,800 um2, aspect 1.208).
 
 ============  ==========================================================
 Region        Content
@@ -75,11 +79,11 @@ west        ``adc_data`` at the height of each tile row,      M4
 east        ``eq_data`` at the height of each tile row,       M4
             ``eq_valid`` beside the middle channel, the
             ``err_*`` pins at the south end
-south       ``clk_core`` and ``rst_core_n`` at the south-west  M5
-            corner; the AHB pins, ``clk_fabric``,
-            ``rst_fabric_n`` and scan chain 8 under the
-            register bank; ``test_mode``, ``scan_en`` and
-            chains 0 to 7 in the middle
+south       ``clk_core`` and ``rst_core_n`` at the            M5
+            south-west corner; the AHB pins,
+            ``clk_fabric``, ``rst_fabric_n`` and scan chain
+            8 under the register bank; ``test_mode``,
+            ``scan_en`` and chains 0 to 7 in the middle
 ==========  ===============================================  ======
 
 Routing over the tiles
