@@ -205,10 +205,11 @@ $(PICTURES)/%.png: $(BUILD)/%.odb $(FLOW_LIB)/picture.tcl
 	PICTURE_DEF=$(BUILD)/$*.def PICTURE=$(abspath $@) $(OPENROAD) $(FLOW_LIB)/picture.tcl > $(PICTURES)/logs/picture_$*.log 2>&1 || \
 	    (tail -20 $(PICTURES)/logs/picture_$*.log; exit 1)
 
-# the layout picture of the run records, at 0.1 um a pixel
+# the layout picture of the run records, about 1,000 pixels wide at either level
+RECORD_RESOLUTION ?= 0.1
 record-picture: $(BUILD)/6_final.odb $(FLOW_LIB)/picture.tcl
 	@mkdir -p runs $(PICTURES)/logs
-	PICTURE_DEF=$(BUILD)/6_final.def PICTURE=$(abspath runs/$(DESIGN).png) PICTURE_RESOLUTION=0.1 \
+	PICTURE_DEF=$(BUILD)/6_final.def PICTURE=$(abspath runs/$(DESIGN).png) PICTURE_RESOLUTION=$(RECORD_RESOLUTION) \
 	    $(OPENROAD) $(FLOW_LIB)/picture.tcl > $(PICTURES)/logs/picture_record.log 2>&1 || (tail -20 $(PICTURES)/logs/picture_record.log; exit 1)
 
 # floorplan of a block with hardened blocks from its final DEF: macros, strips, the logic

@@ -9,6 +9,7 @@ TILE_VIEWS ?= build/feq_tile/views
 MACRO_GDS ?= build/feq_tile/6_final.gds
 # the SRAM has no layout in the kit and stays an empty cell in the stream
 GDS_EMPTY_CELLS = fakeram7_256x32
+RECORD_RESOLUTION = 0.4
 SRAM_LIB = $(LIB_DIR)/fakeram7_256x32.lib
 MACRO_LEFS = $(TILE_VIEWS)/feq_tile.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 SS_MACRO_LIBS = $(TILE_VIEWS)/feq_tile_ss.lib $(SRAM_LIB)
