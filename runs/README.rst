@@ -151,6 +151,56 @@ files built the run.
      - 0
      - 4,612
      - SIGNOFF PASS
+   * - Clean run, first (no record)
+     - d86863a
+     - final, GDS, both levels
+     - +32.2 (top)
+     - 0
+     - +7.8 (top)
+     - 0
+     - 0
+     - 1,217.4 (tile)
+     - stopped: the bench's resets run still expected the old reset tail
+   * - Clean run with ``scan_en`` bounded by the test clock (no record)
+     - 4a2960b
+     - final, GDS, both levels
+     - +42.1 (top)
+     - 0
+     - +8.9 (top)
+     - 0
+     - 0
+     - 1,217.4 (tile)
+     - tile PASS; top SIGNOFF FAIL (sdc: set_max_delay 6 ns, at most 1)
+   * - Clean run with the outline derived from synthesis (no record)
+     - 294eb5d
+     - tile sign-off
+     - +37.1 (tile)
+     - 0
+     - +11.4 (tile)
+     - 0
+     - 0
+     - 1,224.5 (tile)
+     - stopped: top die 57,552 um2, over the 56,500 um2 goal
+   * - Release run, the commit before (:doc:`release_1`)
+     - f6cbb6c
+     - final, GDS, both levels, hand-off
+     - +25.3 (top)
+     - 0
+     - +8.7 (top)
+     - 0
+     - 0
+     - 1,231.1 / 5,100.4
+     - SIGNOFF PASS at both levels, every project check passed
+   * - Release run (:doc:`release_1`)
+     - 88d3859
+     - final, GDS, both levels, hand-off
+     - +66.1 / +25.3
+     - 0
+     - +9.7 / +8.7
+     - 0
+     - 0
+     - 1,231.1 / 5,100.4
+     - SIGNOFF PASS at both levels, every project check passed; release 1.0
 
 Tile run 4 judged the unchanged layout of run 3 once more, because run 3's
 report, which the top's levels check reads, had been removed by a run
@@ -168,3 +218,9 @@ busy bit). The outline that the 58% tile utilization gave is a tile of
 52.758 by 36.180 um (1,908.8 um2) and a die of 259.632 by 214.920 um
 (55,800 um2, aspect 1.208). An RTL change after the freeze needs a reason
 from a report, a review or a failing test, named in its commit.
+
+One RTL change followed the freeze: commit a5f29d6 gives the fabric bank's
+reset-tail record a defined state within the first reset, because the
+four-state check failed for the top alone on its bus. The outline stays
+the frozen one, which the tile's flow now holds instead of deriving it
+from each synthesis (commit 78315e7).

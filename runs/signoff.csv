@@ -1,31 +1,32 @@
 name,figure,value
-feq_tile,cell_area_um2,1217.44
+feq_tile,cell_area_um2,1231.06
 feq_tile,core_area_um2,1813.9
 feq_tile,die_area_um2,1908.78
-feq_tile,excepted_endpoints,0
-feq_tile,exceptions,2
-feq_tile,hold_slack_ns,0.008243
+feq_tile,excepted_endpoints,2450
+feq_tile,exceptions,3
+feq_tile,hold_slack_ns,0.009657
+feq_tile,max_delays_ns,0.35
 feq_tile,period_ns,1
-feq_tile,power_mw,4.00778
-feq_tile,setup_slack_ns,0.033246
-feq_tile,synth_cells,6946
-feq_tile,timed_endpoints,4960
-feq_tile,wire_length_um,40347.6
+feq_tile,power_mw,4.06004
+feq_tile,setup_slack_ns,0.066125
+feq_tile,synth_cells,7034
+feq_tile,timed_endpoints,6185
+feq_tile,wire_length_um,40818.1
 feq_top,bench_freeze_after_block_held_off,3
-feq_top,bench_freeze_held_off,5
+feq_top,bench_freeze_held_off,7
 feq_top,bench_read_cycles,7
 feq_top,bench_samples_per_cycle,16
-feq_top,bench_status_reads_held_off,19
-feq_top,cell_area_um2,4611.68
+feq_top,bench_status_reads_held_off,13
+feq_top,cell_area_um2,5100.39
 feq_top,core_area_um2,54779.7
 feq_top,die_area_um2,55800.1
-feq_top,excepted_endpoints,11098
-feq_top,exceptions,22
-feq_top,hold_slack_ns,0.00725
-feq_top,max_delays_ns,1
+feq_top,excepted_endpoints,11118
+feq_top,exceptions,23
+feq_top,hold_slack_ns,0.00869
+feq_top,max_delays_ns,1.55
 feq_top,period_ns,1
-feq_top,power_mw,86.1594
-feq_top,setup_slack_ns,0.034058
-feq_top,synth_cells,13353
-feq_top,timed_endpoints,37330
-feq_top,wire_length_um,633267
+feq_top,power_mw,87.4715
+feq_top,setup_slack_ns,0.02527
+feq_top,synth_cells,13225
+feq_top,timed_endpoints,37335
+feq_top,wire_length_um,663367

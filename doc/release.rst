@@ -1,0 +1,86 @@
+Basketry-FEQ release 1.0
+========================
+
+Release 1.0 of Basketry-FEQ is commit 88d3859 on ``main``: the RTL of
+both levels with TAPS 3, their constraints, the layout flow and the
+project's checks. From a clean clone of that commit, with an empty build
+folder, ``make signoff SIGNOFF_ARGS=--record`` built both levels from the
+RTL to GDS, ran the sign-off command at each level and the project's own
+checks on the final layouts, and gathered both levels' hand-off files. It
+ended in ``signoff: PASS`` after 72 minutes (4,322 s) on 24 December 2026. The run record is "Release run:
+clean build and sign-off of release 1.0" in ``runs/``.
+
+Sign-off
+--------
+
+=========  ==============================================================
+Level      Verdict of the sign-off command
+=========  ==============================================================
+feq_tile   SIGNOFF PASS, 27 checks passed: setup +66.1 ps at SS, hold
+           +9.7 ps at FF, drop 0.14%, DRC 0, 7,034 synthesized cells
+feq_top    SIGNOFF PASS, 29 checks passed, the levels check reading the
+           tile's PASS: setup +25.3 ps at SS, hold +8.7 ps at FF, drop
+           1.70%, DRC 0, 13,225 synthesized cells of its own, die
+           55,800 um2
+=========  ==============================================================
+
+Project checks
+--------------
+
+====================  =====================================================
+Check                 Result in the release run
+====================  =====================================================
+scan shift            11 chains (2 of the tile, 9 of the top), 0 mismatches
+four-state            12 runs on the RTL and the synthesized, placed and
+                      final netlists of the tile and of the top, alone on
+                      its bus and beside other subordinates: 0 unknown
+layout targets        14 of 14 pass
+flat timing           every endpoint of the top and 16 tiles, both modes:
+                      setup +24.9 ps at SS, hold +5.9 ps at FF; insertion
+                      380.1 ps and skew 44.3 ps at SS
+timing exceptions     no exception covers a register path of one clock
+handshake proofs      every proof passes (PDR, no bound)
+pin order             the tile's pins against its LEF and the 16 instances
+                      in the top
+====================  =====================================================
+
+Hand-off files
+--------------
+
+``make DESIGN=feq_tile handoff`` and ``make DESIGN=feq_top handoff`` put
+the files below into ``build/DESIGN/handoff``, each under the block's
+name, with ``NAME.sha256`` over them. What each rests on, and which are
+estimates, is in Basketry-FEQ integration notes, section Hand-off files.
+
+==========================  ================================================
+File                        Content
+==========================  ================================================
+``NAME.gds``                final layout, the kit's cells merged in
+``NAME.lef``                abstract
+``NAME_ss.lib``, ``_tt``,   timing views, one corner a session
+``_ff``
+``NAME.v``                  final netlist
+``NAME_ss.spef``, ``_tt``,  extracted wires
+``_ff``
+``NAME.sdc``,               constraints of the functional and shift modes
+``NAME_shift.sdc``
+``NAME.pins``               pin order (edge, layer, position, name)
+==========================  ================================================
+
+Listed items
+------------
+
+The sign-off command lists no open item at either level. The items below
+are listed in the README and in Basketry-FEQ integration notes, section
+Open items.
+
+- Top control mutant 92 survives the mutant check. The handshake proofs
+  show that it does not change the port behaviour in mission mode; the
+  proof of the coefficient store that this rests on assumes that no update
+  or apply starts while the store is busy, which is not proved.
+- The SRAM has a typical view only and no layout, and the kit has one
+  extraction rule set and no LVS deck, so the figures that rest on them
+  are estimates and LVS traces metal only.
+- Some bench cases are not covered: the other counts' saturation,
+  ``scan_en`` at 1 in the functional bench, and a write lost to a fabric
+  reset.

@@ -11,83 +11,99 @@ which holds sample distribution, the coefficient store, a regressor history
 in three `fakeram7_256x32` SRAMs, the gradient engine and an AHB-Lite
 register bank on a 400 MHz fabric clock.
 
-![The top after routing, with its 16 tiles and the SRAMs at the south-west (top run 5, the layout of run 6 differs only in net names)](runs/feq_top.png)
+![The top's floorplan: tiles, SRAMs, strips and the registers of each group of the plan, pins and bump points (release run)](runs/feq_top_floorplan.png)
 
-![The top's floorplan: tiles and SRAMs by instance name, the west, east and south strips with the registers of each strip's logic, and the pins by edge (drawn by make DESIGN=feq_top record-floorplan-picture from the final DEF of the top's rebuild after run 6, before the fabric bank's reset-tail change a5f29d6)](runs/feq_top_floorplan.png)
+The routed top of the same run is in `runs/feq_top.png`, and the routed
+tile in `runs/feq_tile.png`.
 
-**Status.** The sign-off command gives SIGNOFF PASS at both levels: the tile (tile runs 2 to 4) and the top with its 16 tiles (top run 6, commit c8fc498). The design is not yet signed off in full, because one of the project's own checks (the four-state check of the top alone on its bus) fails and `make signoff` has not yet been run as one command from a clean checkout. See [Closed and open](#closed-and-open).
+## Release 1.0
+
+Release 1.0 is commit 88d3859 on `main`. From a clean clone of it, with an
+empty build folder, `make signoff SIGNOFF_ARGS=--record` built both levels
+from the RTL to GDS, gave SIGNOFF PASS at both levels, passed every one
+of the project's own checks and gathered both levels' hand-off files, ending in
+`signoff: PASS` after 72 minutes; its record is `runs/release_1.rst`. The
+release note is `doc/release.rst`, and the integration notes are
+`doc/integration.rst`. The figures below are the release run's.
 
 ## Targets
 
-Figures name the run that made them. The runs, with the commit that built each, are listed in [runs/README.rst](runs/README.rst). The flat checks ran on the final layout of top run 6.
-
-| Target | Required | Tile | Top | Run |
+| Target | Required | Tile | Top | Source |
 |---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, setup slack at least 0 | +33.2 ps | +34.1 ps | tile run 4, top run 6 (sign-off) |
-| Hold at FF, 8 ps uncertainty | at least 0 | +8.2 ps | +7.3 ps | tile run 4, top run 6 (sign-off) |
-| Clock insertion from the corner pin, both levels | at most 595 ps | 131 ps mean at SS (tile alone) | 382.6 ps SS, 229.3 ps FF (flat) | flat check on top run 6's layout |
-| Skew over top and tile registers | within 100 ps | 7.2 ps (tile alone) | 38.1 ps SS, 27.6 ps FF (flat) | flat check on top run 6's layout |
-| Valid and commit to every tile register, flat | setup and hold met at SS and FF | | worst: broadcast register hold +24.4 ps FF, setup +103.5 ps SS | flat check on top run 6's layout |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, setup slack at least 0 | +66.1 ps | +25.3 ps | sign-off |
+| Hold at FF, 8 ps uncertainty | at least 0 | +9.7 ps | +8.7 ps | sign-off |
+| Shift mode at 100 MHz, SS setup and FF hold | at least 0 | +5,721 ps, +9.7 ps | +426.8 ps, +9.5 ps | sign-off |
+| Every endpoint of top and 16 tiles, flat, both modes | setup at SS and hold at FF at least 0 | hold inside tiles +9.9 ps FF (+9.7 ps alone) | setup +24.9 ps SS, hold +5.9 ps FF (shift, at scan_out[0]) | flat check |
+| Clock insertion from the corner pin, both levels | at most 595 ps | | 380.1 ps SS, 228.8 ps FF | flat check |
+| Skew over top and tile registers | within 100 ps | | 44.3 ps SS, 37.2 ps FF | flat check |
+| Valid and commit to every tile register, flat | setup and hold met at SS and FF | | worst: broadcast register setup +118.7 ps SS, hold +25.0 ps FF | flat check |
 | Input-to-output latency | at most 9 cycles | | 5 cycles | testbench, every run |
 | Valid and commit in all tiles after entry | same cycle, at most 3 | | 1 cycle, one register to all tiles | specification, testbench |
-| Throughput | 16 samples per tributary per cycle | | 16.0 | `+case=workload`, top run 6 (goal check) |
-| Outputs against the model on the sustained workload | bit-exact | | bit-exact | `+case=workload` and eight other cases |
-| Tile utilization | 58% | 58.0% of synthesized cells (62.9% with scan flops at the floorplan, 67.7% final) | | tile run 2, targets check |
-| Channels between tiles | at most 10 um | | 7.0 to 8.2 um | targets check on top run 6's layout |
-| Outline | about 1.2:1, wider east-west | | 259.632 x 214.920 um, 1.208:1 | top run 6 |
+| Throughput | 16 samples per tributary per cycle | | 16.0 | `+case=workload` (goal check) |
+| Outputs against the model on the sustained workload | bit-exact | | bit-exact | `+case=workload` and nine other cases |
+| Tile utilization | 58% | 58.4% of synthesized cells (63.3% at the floorplan, 67.9% final) | | targets check |
+| Channels between tiles | at most 10 um | | 7.0 to 8.2 um | targets check |
+| Die | about 1.2:1, wider east-west; tile at most 1,930 um2, top at most 56,500 um2 | 52.758 x 36.180 um, 1,908.8 um2 | 259.632 x 214.920 um, 1.208:1, 55,800 um2 | sign-off goals, targets check |
 | SLVT share | at most 35% at each level | 0% | 0% | targets check |
-| Static IR drop, 1.5 mW per SRAM | 1% tile, 2% top (3% per rail in all) | 0.14% | 1.15% VDD, 1.69% VSS at the bumps | tile run 4, top run 6 |
-| Cells, TAPS 3 | tile 24,000, top 19,000 (estimates) | 6,946 | 13,353 own | synthesis record; off the estimate |
-| Sign-off | SIGNOFF PASS at every level | PASS | PASS | tile run 4, top run 6 |
+| Static IR drop, 1.5 mW per SRAM | 1% tile, 2% top (3% per rail in all) | 0.14% | 1.16% VDD, 1.70% VSS at the bumps | sign-off |
+| Synthesized cells, TAPS 3 | planned about 7,000 a tile and 14,000 for the top (at most 14,000 and 28,000); first estimate 24,000 and 19,000 | 7,034 | 13,225 own | sign-off size check |
+| Power at the sustained workload, TT | none set | 4.06 mW | 87.47 mW with the tiles and SRAMs | sign-off |
+| Sign-off | SIGNOFF PASS at every level | PASS | PASS | release run |
+| Project checks | pass | scan shift, four-state, targets, flat timing, exceptions, handshake proofs, pin order: all pass | | release run |
 
 ## Closed and open
 
 Closed:
 
-- Both levels sign off: `signoff run signoff/feq_tile.toml` gives SIGNOFF
-  PASS (tile runs 2 to 4) and `signoff run signoff/feq_top.toml` gives
-  SIGNOFF PASS with the tile as a hardened block (top run 6), mutants,
-  coverage, gate simulation, equivalence, crossings, both modes at SS, TT
-  and FF, drop, DRC and LVS included.
-- The benches of both levels pass every run in the sign-off command, in
-  Verilator and in the simulator, on RTL and on the synthesized and final
-  netlists from random starts (gate simulation of top run 6). Mutants:
-  tile 100%, top 30 of 30 and 19 of 20 in control logic.
-- The project's own checks on the final layouts of top run 6: scan shift
-  through all nine chains of the top and both of the tile (0 mismatches),
-  flat timing of valid and commit to every tile register at SS and FF,
-  insertion and skew over both levels, and the 14 layout targets
-  (`make check-scan check-flat check-targets`).
+- Both levels sign off in the release run: 27 checks at the tile and 29 at
+  the top pass, mutants, coverage, gate simulation, equivalence, crossings,
+  both modes at SS, TT and FF, drop, DRC, LVS, the locked limits and the
+  die-area goals included, and the top's levels check reads the tile's
+  PASS.
+- The project's own checks pass on the release layouts: scan shift through
+  the nine chains of the top and the two of the tile (0 mismatches), the
+  four-state check on the RTL and on the synthesized, placed and final
+  netlists of the tile and of the top alone on its bus and beside other
+  subordinates, the 14 layout targets, flat timing of every endpoint in
+  both modes, the exceptions table with no exception on a register path of
+  one clock, the handshake proofs, and the pin order of the tile against
+  its LEF and the top's placement.
+- The benches of both levels pass every run on RTL and on the synthesized
+  and final netlists from random starts and all ones. Mutants: tile 100%,
+  top 30 of 30 and 19 of 20 in control logic; the survivor is proved
+  unobservable at the ports in mission mode (below).
 - The design review's twelve cases each have their fix and covering run
   (`doc/design_review.rst`).
-- RTL freeze is declared in `runs/README.rst`, with the outline.
+- RTL freeze and its one later change, with the reason, are in
+  `runs/README.rst`.
 
-Open:
+Open, listed and not blocking the release:
 
-- `make signoff` as one command from a clean checkout was not run in this
-  form; the runs above were made stage by stage with the same scripts.
-  The top's build was rerun from synthesis after run 6 by the same flow
-  with the same inputs, and its GDS stream now runs from make.
-- The four-state check fails for the top alone on its bus, where
-  `ahb_hready` is its own `ahb_hreadyout`: the fabric reset's record flop
-  has no reset by design, so its unknown power-up value holds
-  `ahb_hreadyout` unknown through the first reset (`signoff/pending`, row
-  `xprop-top-single`). It passes on the RTL, on the tile, and with the bank
-  beside other subordinates.
-- The design is off its cell estimate at TAPS 3, the largest value that
-  the 96-bit history row holds: a tile has 6,946 cells against 24,000 and
-  the top 13,353 of its own against 19,000 (`runs/synthesis_taps.rst`).
-  Nothing was added or cut to move it.
-- Control mutant 92 of the top survives. It changes when the core copies
-  the held request fields, and no port can show it (`tb/README.rst`).
+- Top control mutant 92 survives the sign-off command's mutant check. The
+  handshake proofs (`make check-formal`) show that it gives the same port
+  behaviour from every reachable state in mission mode. The proof of the
+  coefficient store that carries that to the ports assumes that no update
+  or apply starts while the store is busy, which is read from the RTL and
+  not proved, and with `scan_en` at 1 the mutant can reach a coefficient.
+- Not covered by the bench: the other counts' saturation (each needs
+  262,140 cycles or more), `scan_en` at 1 and `scan_out` in the functional
+  bench (the specification defines them only in shift), a write lost to a
+  fabric reset (allowed, never seen in either simulator), and register
+  writes other than freeze timed against the model during traffic
+  (`tb/README.rst`). Branch coverage at the top is 176 of 177.
 - Notes that the sign-off command prints and that stay open: ASAP7 has no
   LVS deck, so lvs traces metal and vias to the cells' pins only; the rtl
-  check rests the product registers (536 in the tile, 195 in the top) on
-  20,000 random cycles; the kit's SRAM has no layout and stays an empty
-  cell in the GDS; the kit has one extraction rule set, so the three SPEF
+  check rests the product registers on random cycles; the kit's SRAM has
+  no layout and a typical view only, so figures that rest on it are
+  estimates; the kit has one extraction rule set, so the three SPEF
   corners hold the same wires.
-- CI does not run the whole flow or the flat timing; `make test` took 15
-  minutes in a rehearsal from a clean clone.
+- The placer put part of P5 in the channel between tile columns 2 and 3
+  and the SRAM capture logic beside P0, not in the regions of the physical
+  plan; timing is met with them there.
+- The design holds about 126,000 cells in all (7,034 a tile and 13,225 of
+  the top's own), against the first estimate of 403,000; the planned size
+  was corrected to it after the first synthesis, and nothing was added or
+  cut to move it (`runs/synthesis_taps.rst`).
 
 ## Building and testing
 
@@ -96,20 +112,26 @@ The test of every landing (CI) is
     make test
 
 It runs the reference model's self-test and case check, the sign-off
-command's function checks (lock, design, bench, mutants) at both levels,
-the tile through global placement with its constraint, floorplan, scan and
-equivalence checks and sign-off's early run, and sign-off's early run on
-the top's synthesized netlist. `.ci/run` calls it.
+command's function checks (lock, design, bench, coverage, mutants) at both
+levels, the tile through global placement with its constraint, floorplan,
+scan and equivalence checks and sign-off's early run, sign-off's early run
+on the top's synthesized netlist, and the handshake proofs. `.ci/run` calls
+it; from a fresh clone with an empty HOME it passed in 1,011 s at commit
+88d3859.
 
 A whole build and sign-off of both levels, from a clean checkout to GDS,
 followed by the project's own checks on the final layouts (scan shift,
-unknowns after reset, layout targets, flat timing), is
+unknowns after reset, layout targets, flat timing, timing exceptions, the
+handshake proofs) and the hand-off of both levels, is
 
     make signoff
 
-It fails if any step fails. The hand-off views of a level (GDS, LEF,
-Liberty, netlist, SPEF, SDC and pin order) are gathered by
-`make DESIGN=feq_tile handoff` and `make DESIGN=feq_top handoff`.
+It fails if any step fails; `SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv`. The hand-off views of a level (GDS, LEF, Liberty,
+netlist, SPEF, SDC and pin order) are gathered by
+`make DESIGN=feq_tile handoff` and `make DESIGN=feq_top handoff`, and
+`make DESIGN=feq_top record-picture record-floorplan-picture` draws the
+pictures above.
 
 The flow's stages, databases and variables are in `flow/README.rst`.
 
@@ -119,21 +141,23 @@ The project needs the installed sign-off command `signoff`, which judges
 every level (configurations in `signoff/`), and the team's synthesis,
 layout, simulation and equivalence tools, whose versions, commands and the
 step that each runs are in `tools/README.rst`. Stock OpenROAD, KLayout,
-Verilator and Python 3 (with NumPy) do the rest, on the ASAP7 kit of
-OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
+Verilator, Yosys with sby (the proofs) and Python 3 with KLayout's module
+(`$PYTHON_EXE`, for the GDS stream and the pictures) do the rest, on the
+ASAP7 kit of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. No
+script imports any other Python package.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, physical plan, verification plan, design review, integration notes |
+| `doc/` | specification, interface, physical plan, verification plan, design review, integration notes, release note |
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `model/` | the bit-exact, cycle-exact reference model and the case generator |
 | `tests/cases/` | the generated cases that the top-level testbench plays |
 | `tb/` | testbenches of both levels, the SRAM's simulation model and the open items of the benches |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | the layout flow: shared stage scripts and each block's settings |
-| `checks/` | the project's own checks: scan shift, unknowns after reset, targets, flat timing |
-| `signoff/` | sign-off configurations, the locked limits and the open items |
+| `checks/` | the project's own checks: scan shift, unknowns after reset, targets, flat timing, timing exceptions, pin order, the handshake proofs |
+| `signoff/` | sign-off configurations and the locked limits |
 | `runs/` | run table, run records, layout pictures and sign-off figures |
 | `tools/` | everything that names the team's tools |
