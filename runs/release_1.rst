@@ -84,6 +84,12 @@ clock insertion and skew, both levels                            380.1 / 228.8 p
                                                                  44.3 / 37.2 ps
 ============================================  =================  =====================
 
+In the flat timing of the whole design, the worst hold inside the tiles is
++9.9 ps at FF (``u_tile_15``, a scan input), against +9.7 ps in the tile's
+own sign-off, so the tile loses no hold margin in context. Before the
+scan-enable change the tile alone had +8.2 ps (tile run 4) and the flat
+check gave +8.4 ps inside the tiles.
+
 Global routing of the top left 62 gcell edges over the adjusted capacity
 (30% of each layer held back) by 62 tracks in all, each within its real
 track count, and the router finished with 0 violations at both levels.

@@ -40,7 +40,7 @@ release note is `doc/release.rst`, and the integration notes are
 | Input-to-output latency | at most 9 cycles | | 5 cycles | testbench, every run |
 | Valid and commit in all tiles after entry | same cycle, at most 3 | | 1 cycle, one register to all tiles | specification, testbench |
 | Throughput | 16 samples per tributary per cycle | | 16.0 | `+case=workload` (goal check) |
-| Outputs against the model on the sustained workload | bit-exact | | bit-exact | `+case=workload` and nine other cases |
+| Outputs against the model on the sustained workload | bit-exact | | bit-exact | `+case=workload`, eight other cases and the freeze sweep of `+test=control` |
 | Tile utilization | 58% | 58.4% of synthesized cells (63.3% at the floorplan, 67.9% final) | | targets check |
 | Channels between tiles | at most 10 um | | 7.0 to 8.2 um | targets check |
 | Die | about 1.2:1, wider east-west; tile at most 1,930 um2, top at most 56,500 um2 | 52.758 x 36.180 um, 1,908.8 um2 | 259.632 x 214.920 um, 1.208:1, 55,800 um2 | sign-off goals, targets check |
