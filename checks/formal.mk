@@ -76,38 +76,17 @@ formal_run = cd $(FORMAL_SOURCES) && TMPDIR=/tmp timeout $(FORMAL_WALL_S) $(FORM
 formal_all = failed=""; for part in $(1); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$part || failed="$$failed $$part"; done; \
 	if [ -n "$$failed" ]; then echo "$@: FAIL in$$failed"; exit 1; fi; echo "$@: PASS"
 
-formal-regbank-proof: $(FORMAL_REGBANK_FILES)
-	@$(call formal_run,regbank,proof,PASS)
+# each task of a job, the bad one expected to fail
+formal_expect = $(if $(filter bad,$(1)),FAIL,PASS)
 
-formal-regbank-reach: $(FORMAL_REGBANK_FILES)
-	@$(call formal_run,regbank,reach,PASS)
+formal-regbank-proof formal-regbank-reach formal-regbank-bad: formal-regbank-%: $(FORMAL_REGBANK_FILES)
+	@$(call formal_run,regbank,$*,$(call formal_expect,$*))
 
-formal-regbank-bad: $(FORMAL_REGBANK_FILES)
-	@$(call formal_run,regbank,bad,FAIL)
+formal-core-environment formal-core-free formal-core-data formal-core-reach formal-core-bad: formal-core-%: $(FORMAL_CORE_FILES)
+	@$(call formal_run,core_miter,$*,$(call formal_expect,$*))
 
-formal-core-environment: $(FORMAL_CORE_FILES)
-	@$(call formal_run,core_miter,environment,PASS)
-
-formal-core-free: $(FORMAL_CORE_FILES)
-	@$(call formal_run,core_miter,free,PASS)
-
-formal-core-data: $(FORMAL_CORE_FILES)
-	@$(call formal_run,core_miter,data,PASS)
-
-formal-core-reach: $(FORMAL_CORE_FILES)
-	@$(call formal_run,core_miter,reach,PASS)
-
-formal-core-bad: $(FORMAL_CORE_FILES)
-	@$(call formal_run,core_miter,bad,FAIL)
-
-formal-store-proof: $(FORMAL_STORE_FILES)
-	@$(call formal_run,store,proof,PASS)
-
-formal-store-reach: $(FORMAL_STORE_FILES)
-	@$(call formal_run,store,reach,PASS)
-
-formal-store-bad: $(FORMAL_STORE_FILES)
-	@$(call formal_run,store,bad,FAIL)
+formal-store-proof formal-store-reach formal-store-bad: formal-store-%: $(FORMAL_STORE_FILES)
+	@$(call formal_run,store,$*,$(call formal_expect,$*))
 
 # included in another makefile, its default goal stays
 ifneq ($(firstword $(MAKEFILE_LIST)),$(lastword $(MAKEFILE_LIST)))
