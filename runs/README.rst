@@ -151,36 +151,46 @@ files built the run.
      - 0
      - 4,612
      - SIGNOFF PASS
-   * - Clean run, first (no record)
+   * - Clean run, first (:doc:`clean_runs`)
      - d86863a
-     - final, GDS, both levels
-     - +32.2 (top)
+     - top sign-off, stopped
+     - +32.2 (top, flow)
      - 0
-     - +7.8 (top)
+     - +7.8 (top, flow)
      - 0
-     - 0
+     - not run
      - 1,217.4 (tile)
-     - stopped: the bench's resets run still expected the old reset tail
-   * - Clean run with ``scan_en`` bounded by the test clock (no record)
+     - tile PASS; top bench FAIL (resets run on the old rule)
+   * - Clean run, ``scan_en`` at 6,000 ps (:doc:`clean_runs`)
      - 4a2960b
      - final, GDS, both levels
-     - +42.1 (top)
+     - +42.1 (top, flow)
      - 0
-     - +8.9 (top)
+     - +8.9 (top, flow)
      - 0
      - 0
      - 1,217.4 (tile)
-     - tile PASS; top SIGNOFF FAIL (sdc: set_max_delay 6 ns, at most 1)
-   * - Clean run with the outline derived from synthesis (no record)
+     - tile PASS; top SIGNOFF FAIL (sdc, record); hand-off FAIL
+   * - Clean run (:doc:`clean_runs`)
      - 294eb5d
-     - tile sign-off
+     - tile sign-off, stopped
      - +37.1 (tile)
      - 0
      - +11.4 (tile)
      - 0
      - 0
      - 1,224.5 (tile)
-     - stopped: top die 57,552 um2, over the 56,500 um2 goal
+     - tile PASS; stopped for the hand-off order
+   * - Clean run (:doc:`clean_runs`)
+     - 6554b40
+     - top sign-off, stopped
+     - +37.1 (tile)
+     - 0
+     - +11.4 (tile)
+     - 0
+     - 0
+     - 1,224.5 (tile)
+     - tile PASS; stopped: top die 57,552 um2, over 56,500
    * - Release run, the commit before (:doc:`release_1`)
      - f6cbb6c
      - final, GDS, both levels, hand-off

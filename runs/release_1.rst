@@ -118,7 +118,8 @@ paths, each of which decided something:
   outline that the flow derived from each synthesis grew by one row. The
   top's tile pitch then snapped up one grid step in each row, and the die
   grew to 259.632 x 221.670 um (57,552 um2), over the 56,500 um2 goal
-  (seen in a run that was stopped before sign-off). The tile now keeps the
+  (the run of 6554b40, stopped in the top's sign-off; Clean runs before
+  the release). The tile now keeps the
   outline frozen with the RTL, which the new netlist fills to 58.4%.
 
 The CI test (``.ci/run``, which calls ``make test``) of this commit passed
