@@ -151,6 +151,8 @@ PIN_CHECK_ORDER = build/$(PLACED_BLOCK)/6_final.pins
 PIN_CHECK_LEF = $(TILE_VIEWS)/$(PLACED_BLOCK).lef
 PIN_CHECK_DEF = $(BUILD)/6_final.def
 PIN_CHECK_INPUTS = $(PIN_CHECK_ORDER) $(PIN_CHECK_LEF) $(BUILD)/6_final.odb
+$(PIN_CHECK_ORDER): build/$(PLACED_BLOCK)/6_final.odb $(FLOW_LIB)/pin_order.py
+	python3 $(FLOW_LIB)/pin_order.py --out $@ build/$(PLACED_BLOCK)/6_final.def
 endif
 PIN_CHECK = python3 checks/pin_order_check.py --master $(PLACED_BLOCK) --lef $(PIN_CHECK_LEF) --def $(PIN_CHECK_DEF)
 check-pin-order: $(PIN_CHECK_INPUTS) checks/pin_order_check.py
