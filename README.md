@@ -100,6 +100,11 @@ Open, listed and not blocking the release:
 - The placer put part of P5 in the channel between tile columns 2 and 3
   and the SRAM capture logic beside P0, not in the regions of the physical
   plan; timing is met with them there.
+- Commits after 88d3859 change records, documents and tooling only: the
+  proof targets written as pattern rules and a rule for the tile's pin
+  order file at the top (each rerun on its own and passing), and the
+  record pictures. No clean `make signoff` was run after them; CI passed
+  at dda1c89. `signoff/pending` holds no row, since nothing fails.
 - The design holds about 126,000 cells in all (7,034 a tile and 13,225 of
   the top's own), against the first estimate of 403,000; the planned size
   was corrected to it after the first synthesis, and nothing was added or
