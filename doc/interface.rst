@@ -78,7 +78,8 @@ reset.
 ============  =================  ====  ========================================================
 Address       Register           Type  Fields
 ============  =================  ====  ========================================================
-``0x00``      ``CTRL``           RW    [0] freeze; [1] apply, reads 0; [2] clear, reads 0
+``0x00``      ``CTRL``           RW    [0] freeze; [1] apply, reads 0; [2] clear, reads 0;
+                                       [3] guard (1.1); [4] release, reads 0 (1.1)
 ``0x04``      ``STEP``           RW    [4:0] step shift, reset 12; [12:8] leak shift, reset 0
 ``0x08``      ``BLOCK``          RW    [15:0] accepted errors per update, reset 64
 ``0x0C``      ``LATENCY``        RW    [11:0] stale window after a commit in core cycles, reset 1025
@@ -86,6 +87,7 @@ Address       Register           Type  Fields
 ``0x14``      ``COEF_DATA``      RW    [15:0] stored coefficient c_k; bits 31:16 read 0
 ``0x18``      ``STATUS``         RO    [0] frozen; [2] stale; [8] saturated accumulator;
                                        [9] saturated coefficient; [10] refused;
+                                       [11] tripped (1.1);
                                        [31:16] accepted errors since the last commit
 ``0x1C``      ``UPDATES``        RO    [15:0] updates committed
 ``0x20``      ``ACCEPTED``       RO    [15:0] errors accepted
@@ -103,6 +105,13 @@ bit 8 is set when an accumulator saturates, bit 9 when an update saturates
 a stored coefficient, and bit 10 when an override or apply is refused.
 Bit 0 shows freeze in force and bit 2 the stale window open. Bit 1 reads
 0, because no access is taken while the store's sequence is busy.
+
+Fields marked (1.1) are new in release 1.1 and read 0 in release 1.0.
+``guard`` arms the saturation guard and ``tripped`` shows that it has
+frozen the block. ``tripped`` is cleared only by a ``CTRL`` write with bit
+4 set or by a core reset, and a clear leaves it. With ``tripped`` at 1,
+bit 0 of ``STATUS`` reads 1 whatever ``CTRL`` bit 0 holds. The timing is in
+Basketry-FEQ specification, section Saturation guard.
 
 A clear and an event at the same edge leave the count at 0. A write of
 ``CTRL`` with bits 2 and 1 set and bit 0 clear clears the sticky flags and

@@ -250,6 +250,52 @@ that follow it find the store idle. A block of ``BLOCK`` errors whose last
 error is accepted just before a freeze completes its update, so adaptation
 resumes when freeze is cleared.
 
+Saturation guard (new in release 1.1)
+-------------------------------------
+
+A coefficient that reaches its 16-bit rail means that adaptation has
+diverged. Release 1.1 adds a guard that freezes the block at the commit of
+such an update and holds it frozen until firmware releases it. With
+``guard`` (``CTRL`` bit 3) at 0, its reset value, the block behaves as
+release 1.0 in every cycle.
+
+An update saturates if the value sat_16(c_k - L_k - round(a_k, STEP))
+differs from the unclipped difference for any coefficient k, the last one
+(k = K - 1, written at edge C - 1) included. With ``guard`` at 1, an update
+that saturates sets ``tripped`` (``STATUS`` bit 11) at its commit edge C.
+An apply never saturates and never sets ``tripped``. No access is taken
+while the store's sequence is busy, so ``guard`` cannot change during an
+update, and the value written before its start decides.
+
+Freeze is in force while ``CTRL`` bit 0 or ``tripped`` is 1. Every rule of
+the previous section that tests freeze tests freeze in force: the drop as
+frozen, overrides of ``COEF_DATA``, and applies. The guard's freeze is
+already in force at edge C, so an error decided at edge C, and every error
+decided after it until the release, is dropped as frozen and not as stale,
+in the order of precedence of the error table. No error is accepted and no
+update starts from then on. ``STATUS`` bit 0 shows freeze in force, and
+``CTRL`` bit 0 reads back the written bit.
+
+A write of ``CTRL`` with bit 1 set is an apply if freeze is in force after
+the write, that is if bit 0 is set, or ``tripped`` is 1 and bit 4 is clear.
+Otherwise it is refused as in release 1.0: it loads 0 into ``CTRL`` bit 0,
+starts no apply and sets ``refused``. So while ``tripped`` is 1, a write of
+0x2 or 0xA is an apply of the stored set.
+
+Only a write of ``CTRL`` with bit 4 (``release``) set, or a core reset,
+clears ``tripped``, at the edge at which the core takes the write. A write
+that clears ``CTRL`` bit 0, a clear (bit 2) and a refused apply leave it.
+This matters because a write that firmware made before the trip waits out
+the update and is taken at C + 1 or later: a held 0xC, for example, loads
+``guard`` 1 and ``CTRL`` bit 0 0 and clears the counts and ``STATUS`` bits
+8 to 10, while freeze stays in force through ``tripped``. ``STATUS`` bit 9
+is set by a saturating update as in release 1.0, and a clear clears it.
+After the release, freeze in force follows ``CTRL`` bit 0 alone, and
+adaptation resumes from the stored set.
+
+A core reset clears ``guard``, ``tripped`` and the record of a saturation
+within the running update, and the update that was running is lost.
+
 Reset set
 ---------
 
