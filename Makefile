@@ -318,3 +318,5 @@ FORCE:
 -include tools/checks.mk
 # proofs of the register bank's request handshake
 -include checks/formal.mk
+# release 1.1: the saturation guard as an ECO of the released top
+include eco/guard/eco.mk

@@ -1,0 +1,36 @@
+# release 1.1, the saturation guard: an ECO of the routed feq_top of release 1.0
+# The released sources stay as they are. Each patch here applies to a copy under
+# build/eco/guard/src, which the ECO's synthesis, bench and checks read.
+GUARD_DIR := eco/guard
+GUARD_BUILD := build/eco/guard
+GUARD_SRC := $(GUARD_BUILD)/src
+GUARD_PATCHES = $(sort $(wildcard $(GUARD_DIR)/*.patch))
+GUARD_COPIED = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py checks/formal/*)) \
+	$(sort $(wildcard tests/cases/*/*.hex))
+GUARD_RTL = $(GUARD_SRC)/rtl/feq_pkg.sv $(addprefix $(GUARD_SRC)/,$(filter-out rtl/feq_pkg.sv rtl/feq_tile%,$(sort $(wildcard rtl/*.sv))))
+GUARD_START = build/feq_top/6_final.odb
+
+.PHONY: guard-sources guard-synth
+
+guard-sources: $(GUARD_BUILD)/src.done
+
+$(GUARD_BUILD)/src.stamp: FORCE
+	@mkdir -p $(GUARD_BUILD)
+	@$(STAMP) $@ $(GUARD_COPIED) $(GUARD_PATCHES) $(GUARD_DIR)/eco.mk --
+
+# a patch that does not apply cleanly fails the target and leaves no copy
+$(GUARD_BUILD)/src.done: $(GUARD_BUILD)/src.stamp
+	@rm -rf $(GUARD_SRC) $@
+	@mkdir -p $(GUARD_SRC)
+	@tar cf - $(GUARD_COPIED) | tar xf - -C $(GUARD_SRC)
+	@for patch in $(GUARD_PATCHES); do \
+	    patch -s -p1 -N -d $(GUARD_SRC) < $$patch || { echo "guard: FAIL $$patch does not apply"; rm -rf $(GUARD_SRC); exit 1; }; \
+	    echo "guard: applied $$patch"; \
+	done
+	@find $(GUARD_SRC) -name '*.orig' -o -name '*.rej' | grep . && { echo "guard: FAIL patch left fuzz"; exit 1; } || true
+	@touch $@
+
+# the patched RTL through the release's synthesis script: the reference of the ECO's equivalence
+# (a phony target, since the synthesis stage's own rule and stamp decide whether it reruns)
+guard-synth: $(GUARD_BUILD)/src.done
+	$(MAKE) --no-print-directory DESIGN=feq_top BUILD=$(GUARD_BUILD)/synth VERILOG_FILES="$(GUARD_RTL)" synth
