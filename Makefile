@@ -288,20 +288,23 @@ test:
 	$(MAKE) --no-print-directory DESIGN=feq_top synth
 	signoff run signoff/feq_top.toml --early build/feq_top/1_synth.v -j $(THREADS) --out $(CI_OUT)/feq_top_early
 	$(MAKE) --no-print-directory check-formal
+	$(MAKE) --no-print-directory guard-sources
+	signoff run signoff/feq_top_guard.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/feq_top_guard
 
-# every level from its sources to GDS, the sign-off command at each level, then the project's
-# own checks on the final layouts; every step runs, and the target fails if any failed
+# every level from its sources to GDS, the release 1.1 ECO on the release 1.0 top, the sign-off
+# command at each level and on the ECO, then the project's own checks on the final layouts and
+# on the ECO's; every step runs, and the target fails if any failed
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
 signoff:
 	@failed=""; \
-	for step in "DESIGN=feq_tile finish views spef" "DESIGN=feq_top finish spef"; do \
+	for step in "DESIGN=feq_tile finish views spef" "DESIGN=feq_top finish spef" guard-synth guard-layout; do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed build($$step)"; \
 	done; \
-	for level in feq_tile feq_top; do \
+	for level in feq_tile feq_top feq_top_guard; do \
 	    signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff($$level)"; \
 	done; \
-	for check in check-scan check-xprop check-targets check-flat check-exceptions check-formal; do \
+	for check in check-scan check-xprop check-targets check-flat check-exceptions check-formal check-guard check-formal-guard; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	for level in feq_tile feq_top; do \

@@ -34,3 +34,15 @@ $(GUARD_BUILD)/src.done: $(GUARD_BUILD)/src.stamp
 # (a phony target, since the synthesis stage's own rule and stamp decide whether it reruns)
 guard-synth: $(GUARD_BUILD)/src.done
 	$(MAKE) --no-print-directory DESIGN=feq_top BUILD=$(GUARD_BUILD)/synth VERILOG_FILES="$(GUARD_RTL)" synth
+
+# the project's checks on the ECO's layout, as on release 1.0's, each into its own folder;
+# the tile is release 1.0's
+GUARD_CHECKS = CHECKS_OUT=$(GUARD_BUILD)/checks CHECKS_TOP_BUILD=$(GUARD_BUILD) \
+	CHECKS_TOP_RTL="$(GUARD_RTL) $(GUARD_SRC)/tb/models/fakeram7_256x32.sv" CHECKS_XPROP_STAGES=6_final
+GUARD_CHECK_PARTS = check-scan-top check-xprop-top_single-rtl check-xprop-top_shared-rtl \
+	check-xprop-top_single-6_final check-xprop-top_shared-6_final check-targets check-flat-func check-flat-shift check-exceptions
+.PHONY: check-guard
+check-guard: $(GUARD_BUILD)/src.done
+	@failed=""; for part in $(GUARD_CHECK_PARTS); do echo "== $$part (release 1.1)"; \
+	    $(MAKE) --no-print-directory $(GUARD_CHECKS) $$part || failed="$$failed $$part"; done; \
+	if [ -n "$$failed" ]; then echo "$@: FAIL in$$failed"; exit 1; fi; echo "$@: PASS"
