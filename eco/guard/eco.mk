@@ -46,3 +46,4 @@ check-guard: $(GUARD_BUILD)/src.done
 	@failed=""; for part in $(GUARD_CHECK_PARTS); do echo "== $$part (release 1.1)"; \
 	    $(MAKE) --no-print-directory $(GUARD_CHECKS) $$part || failed="$$failed $$part"; done; \
 	if [ -n "$$failed" ]; then echo "$@: FAIL in$$failed"; exit 1; fi; echo "$@: PASS"
+-include $(GUARD_DIR)/layout.mk
