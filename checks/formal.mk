@@ -5,6 +5,8 @@
 FORMAL_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
 FORMAL_OUT ?= build/formal
+FORMAL_RTL ?= rtl
+FORMAL_CHECKS ?= checks/formal
 FORMAL_PYTHON ?= python3
 FORMAL_YOSYS ?= yosys
 FORMAL_SBY ?= sby
@@ -12,7 +14,7 @@ FORMAL_SBY ?= sby
 FORMAL_WALL_S ?= 600
 
 FORMAL_SOURCES = $(FORMAL_OUT)/sources
-FORMAL_CORE_RTL = rtl/feq_pkg.sv rtl/feq_sync.sv rtl/feq_core_regs.sv
+FORMAL_CORE_RTL = $(addprefix $(FORMAL_RTL)/,feq_pkg.sv feq_sync.sv feq_core_regs.sv)
 FORMAL_CORE_FILES = $(addprefix $(FORMAL_SOURCES)/,feq_pkg.sv feq_sync.sv feq_core_regs.sv core_miter.sv core_state.svh \
 	feq_core_regs_capture_idle.sv feq_core_regs_capture_idle_data.sv feq_core_regs_capture_never.sv)
 FORMAL_REGBANK_FILES = $(addprefix $(FORMAL_SOURCES)/,feq_pkg.sv feq_sync.sv feq_regbank.sv regbank_check.sv \
@@ -31,37 +33,37 @@ check-formal:
 check-formal-bad:
 	@$(call formal_all,formal-core-bad formal-regbank-bad formal-store-bad)
 
-$(FORMAL_SOURCES)/%.sv: rtl/%.sv
+$(FORMAL_SOURCES)/%.sv: $(FORMAL_RTL)/%.sv
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(FORMAL_SOURCES)/%.sv: checks/formal/%.sv
+$(FORMAL_SOURCES)/%.sv: $(FORMAL_CHECKS)/%.sv
 	@mkdir -p $(@D)
 	cp $< $@
 
 # mutants are made from the RTL whenever it changes, never kept as copies
-$(FORMAL_SOURCES)/feq_core_regs_%.sv: rtl/feq_core_regs.sv checks/formal/mutate.py
+$(FORMAL_SOURCES)/feq_core_regs_%.sv: $(FORMAL_RTL)/feq_core_regs.sv $(FORMAL_CHECKS)/mutate.py
 	@mkdir -p $(@D)
-	$(FORMAL_PYTHON) checks/formal/mutate.py $* $< $@ --module feq_core_regs_mutant
+	$(FORMAL_PYTHON) $(FORMAL_CHECKS)/mutate.py $* $< $@ --module feq_core_regs_mutant
 
-$(FORMAL_SOURCES)/feq_regbank_%.sv: rtl/feq_regbank.sv checks/formal/mutate.py
+$(FORMAL_SOURCES)/feq_regbank_%.sv: $(FORMAL_RTL)/feq_regbank.sv $(FORMAL_CHECKS)/mutate.py
 	@mkdir -p $(@D)
-	$(FORMAL_PYTHON) checks/formal/mutate.py $* $< $@
+	$(FORMAL_PYTHON) $(FORMAL_CHECKS)/mutate.py $* $< $@
 
-$(FORMAL_SOURCES)/feq_coef_store_%.sv: rtl/feq_coef_store.sv checks/formal/mutate.py
+$(FORMAL_SOURCES)/feq_coef_store_%.sv: $(FORMAL_RTL)/feq_coef_store.sv $(FORMAL_CHECKS)/mutate.py
 	@mkdir -p $(@D)
-	$(FORMAL_PYTHON) checks/formal/mutate.py $* $< $@
+	$(FORMAL_PYTHON) $(FORMAL_CHECKS)/mutate.py $* $< $@
 
-$(FORMAL_SOURCES)/core_state.svh: $(FORMAL_CORE_RTL) checks/formal/state_equal.py
+$(FORMAL_SOURCES)/core_state.svh: $(FORMAL_CORE_RTL) $(FORMAL_CHECKS)/state_equal.py
 	@mkdir -p $(@D)
 	$(FORMAL_YOSYS) -q -l $(FORMAL_OUT)/core_state.log -p "read_slang $(FORMAL_CORE_RTL) --top feq_core_regs; \
 	    hierarchy -top feq_core_regs; proc; flatten; memory -nomap; opt_clean; write_json $(FORMAL_OUT)/core_state.json"
-	$(FORMAL_PYTHON) checks/formal/state_equal.py $(FORMAL_OUT)/core_state.json feq_core_regs u_original u_mutant $@
+	$(FORMAL_PYTHON) $(FORMAL_CHECKS)/state_equal.py $(FORMAL_OUT)/core_state.json feq_core_regs u_original u_mutant $@
 
 # run JOB TASK EXPECTED: one sby task in $(FORMAL_OUT)/JOB_TASK, where EXPECTED is PASS or FAIL.
 # A FAIL is expected only with a counterexample trace; a time-out, an error or an undecided proof fails either way.
 formal_run = cd $(FORMAL_SOURCES) && TMPDIR=/tmp timeout $(FORMAL_WALL_S) $(FORMAL_SBY) -f -d $(abspath $(FORMAL_OUT))/$(1)_$(2) \
-	    $(abspath checks/formal/$(1).sby) $(2) > $(abspath $(FORMAL_OUT))/$(1)_$(2).log 2>&1; \
+	    $(abspath $(FORMAL_CHECKS)/$(1).sby) $(2) > $(abspath $(FORMAL_OUT))/$(1)_$(2).log 2>&1; \
 	status=$$?; log=$(abspath $(FORMAL_OUT))/$(1)_$(2).log; \
 	grep -E "summary: (engine_|successful|counterexample|  failed|  reached|  unreached)|DONE" $$log | sed 's/^SBY *[0-9:]* [[][^]]*[]] //'; \
 	if [ "$(3)" = PASS ] && [ $$status -eq 0 ] && grep -q "DONE (PASS, rc=0)" $$log; then \

@@ -47,3 +47,4 @@ check-guard: $(GUARD_BUILD)/src.done
 	    $(MAKE) --no-print-directory $(GUARD_CHECKS) $$part || failed="$$failed $$part"; done; \
 	if [ -n "$$failed" ]; then echo "$@: FAIL in$$failed"; exit 1; fi; echo "$@: PASS"
 -include $(GUARD_DIR)/layout.mk
+-include $(GUARD_DIR)/formal.mk
