@@ -11,3 +11,142 @@ complement, the three next states, the write's freeze value and its
 complement, and the OR terms of read data bits 0, 3 and 11. Up to six
 more are allowed for hold or setup buffers. The sign-off goal is twice
 the estimate, 48 added cells.
+
+Patch
+-----
+
+The patch was made by ``make guard-layout`` from commit 12d63f1, on the
+routed release 1.0 top at 4 threads. The run added 18 cells, in line with
+the estimate, and needed no repair buffer. The three registers are scan
+flops of the release's own master (SDFHx1, RVT) and take the names that
+synthesis of the patched RTL gives them. Every net they read was found by
+query from the release's registers (freeze_q, closing,
+event_coefficient_saturated, hold_data_q, read_data_q, refused_q) and the
+gates around them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Master
+     - Function
+   * - u_core_regs.guard_q, tripped_q, update_saturated_q
+     - SDFHx1
+     - new registers, QN only
+   * - guard_eco.trip
+     - AOI211x1
+     - guard_q and closing and a saturated update
+   * - guard_eco.tripped, guard_eco.guard
+     - INVx1
+     - true outputs of tripped_q and guard_q
+   * - guard_eco.freeze_in_force, freeze_in_force_n
+     - OR3x1, NOR3x1
+     - freeze in force and its complement
+   * - guard_eco.saturated_any, update_next
+     - NAND2x1, AND3x1
+     - next state of update_saturated_q
+   * - guard_eco.tripped_kept, tripped_next
+     - AOI21x1, OA21x2
+     - next state of tripped_q, cleared by a release write
+   * - guard_eco.guard_next
+     - AO33x2
+     - next state of guard_q on a CTRL write
+   * - guard_eco.freeze_after_write, freeze_after_write_n
+     - OAI21x1, OA21x2
+     - freeze value of a CTRL write, for apply and refused
+   * - guard_eco.read_status_0, read_3, read_11
+     - AO21x1, AO31x2, AO31x2
+     - read data bits 0, 3 and 11
+
+Five loads of freeze_q moved to freeze in force: the gradient's decision
+and its frozen and stale events, coef_write, and the refused override.
+The CTRL and STATUS read of bit 0 and freeze_q's own next state stay on
+freeze_q. All new logic uses the reset net of freeze_q's next state.
+
+The new flops sit in the chain that ran from freeze_q to refused_q, with
+SE on the scan_en net of refused_q and the clock from the nearest
+clk_core leaf (clknet_leaf_43 for guard_q and tripped_q, clknet_leaf_41
+for update_saturated_q). Because SDFHx1 has only QN, the chain now has
+three more inversions after freeze_q, which the test patterns must take
+into account. No chain was flushed in simulation.
+
+Every release cell was LOCKED around detailed_placement and set PLACED
+afterwards. No release cell was removed or moved. Each new cell went onto
+a run of fillers near its logic, and 24 fillers were removed for them
+(all decap or filler cells, listed below). The rest of each run was filled
+again with 25 new fillers. The patch rerouted 38 nets by the script's own
+count (44 by sign-off's frozen check), with no detailed routing violation
+and no fault from check_wiring.
+
+Removed fillers: FILLER_41_1825, FILLER_41_1847, FILLER_36_1827,
+FILLER_36_1849, FILLER_50_1820, FILLER_50_1842, FILLER_71_1826,
+FILLER_44_1833, FILLER_49_1831, FILLER_53_1733, FILLER_49_1746,
+FILLER_49_1756, FILLER_64_1849, FILLER_65_1702, FILLER_42_1704,
+FILLER_42_1710, FILLER_59_1701, FILLER_53_1662, FILLER_36_1687,
+FILLER_38_1692, FILLER_50_1740, FILLER_36_1707, FILLER_38_1724,
+FILLER_38_1738. Four of them were LVT cells (FILLER_71_1826,
+FILLER_49_1746, FILLER_49_1756, FILLER_53_1662) and were replaced by RVT
+logic. The implant at those places was not checked.
+
+Timing
+------
+
+Slack is in ps from the flow's own extraction, before (the release 1.0
+6_final report) and after the patch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scene
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+   * - func_ss
+     - 24.9
+     - 24.8
+     - 30.9
+     - 30.9
+   * - func_ff
+     - 229.2
+     - 229.2
+     - 7.9
+     - 7.9
+   * - shift_ss
+     - 410.9
+     - 410.9
+     - 34.3
+     - 34.3
+   * - shift_ff
+     - 724.2
+     - 724.2
+     - 9.2
+     - 9.2
+
+Through the new gates the worst setup slack was 206.7 ps at func_ss (to
+read_data_q[3]) and the worst hold slack 48.0 ps at func_ff (to
+read_data_q[11]). Into the new flops hold was 30.1 ps at the fast corner
+(guard_q/SI from freeze_q).
+
+Sign-off
+--------
+
+``signoff run signoff/feq_top_guard.toml --only frozen,equiv,structure,goals``
+gave::
+
+    PASS  structure    7 of 7 items passed, 26 s
+    PASS  equiv        6 of 6 items passed, 42 s
+    ERROR frozen       0 of 1 items passed, 44 s
+            error run: openroad exited with 1: Error: incompatible database schema revision 0.139 > 0.129
+    ERROR goals        0 of 4 items passed, 0 s
+
+The frozen check fails to run because its start is the release's .odb,
+which the stock OpenROAD of the check cannot read. The configuration is
+unchanged here. A diagnostic run from a scratch copy of the configuration
+whose only change is the start (the release's 6_final.def) passed frozen
+with 9 of 9 items: 0 changes to ports, pins, pin order, outline,
+placement, M8, M9, V7 and V8, with cells_added 18, cells_removed 0,
+cells_resized 0, cells_moved 0 and nets_rerouted 44. In that run the goals
+cells_added (18, at most 48) and cells_moved (0, at most 0) passed, and
+bench_samples_per_cycle and die_area_um2 stayed errors because their
+checks were not run. That run is not a sign-off of the ECO configuration.
