@@ -34,7 +34,7 @@
      ok = 1'b0;
      params[0] = 32'hffffffff;
      $readmemh({folder, "params.hex"}, params);
-@@ -732,42 +743,111 @@
+@@ -732,42 +743,113 @@
      end
    endtask
  
@@ -44,17 +44,19 @@
      int count;
 -    load_case(case_name, 1, ok);
 +    int timed = 0;
++    logic listed;
 +    longint release_edge;
 +    longint base;
 +    load_case(name, 1, ok);
      if (!ok) return;
  
 +    // timed writes: measure the delay to the core's take from a known set, then start over
-+    if (params[7][1]) begin
-+      write_lines[0] = '0;
++    listed = params[7][1];
++    if (listed) begin
++      write_lines[0] = {144{1'b1}};
 +      $readmemh({CASES, name, "/writes.hex"}, write_lines);
 +      timed = int'(write_lines[0][15:0]);
-+      if (timed < 1 || timed > WRITES) begin
++      if (write_lines[0][143:48] !== '0 || timed > WRITES) begin
 +        fail($sformatf("writes.hex holds %0d writes", timed));
 +        return;
 +      end
@@ -86,7 +88,7 @@
        check_data = 1'b0;
        apply_stored(1'b0);
      end
-+    if (timed > 0) write_reg(ADDR_CTRL, write_lines[0][47:16]);
++    if (listed) write_reg(ADDR_CTRL, write_lines[0][47:16]);
  
 -    core_cycles(2000);
 -    case_base = core_edge + 2;
@@ -96,7 +98,7 @@
 -    standin_count = 0;
 -    eq_count = 0;
 -    first_valid_edge = -1;
-+    core_cycles(timed > 0 ? TIMED_IDLE : 2000);
++    core_cycles(listed ? TIMED_IDLE : 2000);
 +    base = core_edge + 2;
 +    if (timed > 0) begin
 +      fabric_cycles(8);
@@ -138,11 +140,11 @@
        fail($sformatf("%0d captures seen, target.hex has %0d", standin_global, params[5]));
      count = eq_count;
 -    if (count > 1)
-+    if (timed > 0) begin
++    if (listed) begin
 +      case_mode = 1'b0;
 +      $display("case %s: done, %0d mismatches so far", name, errors);
 +    end
-+    if (count > 1 && timed == 0)
++    if (count > 1 && !listed)
        $display("FIGURE samples_per_cycle %0.3f",
                 real'(count * SLOTS) / real'(last_valid_edge - first_valid_edge + 1));
    endtask
@@ -160,7 +162,16 @@
    // ---------------------------------------------------------------------------
    // own runs: bus
  
-@@ -1388,6 +1468,9 @@
+@@ -781,7 +863,7 @@
+ 
+     // reset values, then every field's read-back
+     check_reset_values("reset value");
+-    masks[ADDR_CTRL] = 32'h1;
++    masks[ADDR_CTRL] = 32'h9;
+     masks[ADDR_STEP] = 32'h1f1f;
+     masks[ADDR_BLOCK] = 32'hffff;
+     masks[ADDR_LATENCY] = 32'hfff;
+@@ -1388,6 +1470,9 @@
      bus_bound = IDLE_BOUND;
  
      freeze_sweep();
@@ -170,7 +181,7 @@
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -1494,7 +1577,7 @@
+@@ -1494,7 +1579,7 @@
      traffic_on = 1'b0;
  
      sweep_lines[0] = '0;
@@ -179,7 +190,7 @@
      episodes = int'(sweep_lines[0]);
      if (episodes < 1 || episodes > EPISODES) begin
        fail($sformatf("sweep.hex holds %0d episodes", episodes));
-@@ -1582,7 +1665,7 @@
+@@ -1582,7 +1667,7 @@
      check_stream = 1'b1;
      check_data = case_name == "";
  

@@ -329,7 +329,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def summary(case, result):
-@@ -716,8 +770,284 @@
+@@ -716,8 +770,285 @@
      return {event[0]: event[1] for event in episode["events"] if len(event) == 5}.get(edge)
  
  
@@ -529,12 +529,13 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +
 +
 +def guard_apply():
-+    first, second = GUARD_GAPS
-+    writes = [(first[0] + 30, first[0] + 34, fm.ADDR_COEF_INDEX, 0),
-+              (first[0] + 36, first[0] + 40, fm.ADDR_COEF_DATA, fm.STORE_ONE),
-+              (first[0] + 42, first[0] + 46, fm.ADDR_CTRL, 0xA),
++    # a longer first gap holds the override, the apply and its commit
++    first, second = (560, 760), GUARD_GAPS[1]
++    writes = [(first[0] + 30, first[0] + 30, fm.ADDR_COEF_INDEX, 0),
++              (first[0] + 80, first[0] + 84, fm.ADDR_COEF_DATA, fm.STORE_ONE),
++              (first[0] + 130, first[0] + 134, fm.ADDR_CTRL, 0xA),
 +              (second[0] + 40, second[0] + 44, fm.ADDR_CTRL, 0x18)]
-+    case = guard_case("guard_apply", writes=writes)
++    case = guard_case("guard_apply", writes=writes, gaps=(first, second))
 +
 +    def check(result):
 +        trip = first_trip(result)
@@ -615,7 +616,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def generate(target, only=None):
-@@ -727,7 +1057,12 @@
+@@ -727,7 +1058,12 @@
              continue
          case = builder()
          sweep = isinstance(case, Sweep)
