@@ -123,6 +123,13 @@ Slack is in ps from the flow's own extraction, before (the release 1.0
      - 9.2
      - 9.2
 
+Sign-off's slack check on the patched layout read a worst setup slack of
++25.3 ps and a worst hold slack of +8.7 ps, the same as the release 1.0
+top's sign-off (+25.3 and +8.7 ps). Neither worst path touches the
+patch (setup from scan_en into a tile, hold from ahb_hwdata[12] to
+request_write_data_q[12] at FF). In shift mode the worst hold was +8.9 ps
+at FF, between two count_q registers.
+
 Through the new gates the worst setup slack was 206.7 ps at func_ss (to
 read_data_q[3]) and the worst hold slack 48.0 ps at func_ff (to
 read_data_q[11]). Into the new flops hold was 30.1 ps at the fast corner
@@ -150,3 +157,27 @@ cells_resized 0, cells_moved 0 and nets_rerouted 44. In that run the goals
 cells_added (18, at most 48) and cells_moved (0, at most 0) passed, and
 bench_samples_per_cycle and die_area_um2 stayed errors because their
 checks were not run. That run is not a sign-off of the ECO configuration.
+
+``signoff run signoff/feq_top_guard.toml --only slack,routing,antenna``
+gave::
+
+    N/A   antenna      the kit has no antenna rules
+    PASS  routing      6 of 6 items passed, 368 s
+    PASS  slack        39 of 39 items passed, 379 s
+    figures: wire_length_um=6.6363e+05 period_ns=1 setup_slack_ns=0.025269 hold_slack_ns=0.00869
+
+A second run of the script into a scratch folder wrote a DEF and a
+netlist identical to the first, byte for byte.
+
+Not run or unmet
+----------------
+
+- frozen on the ECO configuration cannot run while its start is the
+  release's .odb (see above).
+- goals bench_samples_per_cycle and die_area_um2 need the bench and size
+  checks, which were not run.
+- Antenna rules are not applicable on this kit, so antennas of the
+  rerouted nets are unchecked.
+- drc, lvs, gatesim, crossings, power, ir and the other sign-off checks
+  were not run on the patched layout.
+- The scan chain through the new flops was not flushed in simulation.
