@@ -27,8 +27,10 @@ gds = "build/feq_tile/6_final.gds"
 lib = { slow = "build/feq_tile/views/feq_tile_ss.lib", typical = "build/feq_tile/views/feq_tile_tt.lib", fast = "build/feq_tile/views/feq_tile_ff.lib" }
 
 # the ECO adds cells and wires below M8 and keeps everything else of the release 1.0 layout
+# The start is release 1.0's final DEF, which its finish stage writes from the same database as
+# 6_final.odb: the check's own OpenROAD cannot read the layout tool's newer .odb schema.
 [frozen]
-start = "build/feq_top/6_final.odb"
+start = "build/feq_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["M8", "M9", "V7", "V8"]
 reason = "a functional ECO of the released top adds cells in free rows and reroutes only the nets whose pins changed"
