@@ -8,6 +8,7 @@ GUARD_PATCHES = $(sort $(wildcard $(GUARD_DIR)/*.patch))
 GUARD_COPIED = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py checks/formal/*)) \
 	$(sort $(wildcard tests/cases/*/*.hex))
 GUARD_RTL = $(GUARD_SRC)/rtl/feq_pkg.sv $(addprefix $(GUARD_SRC)/,$(filter-out rtl/feq_pkg.sv rtl/feq_tile%,$(sort $(wildcard rtl/*.sv))))
+GUARD_RTL_ALL = $(GUARD_SRC)/rtl/feq_pkg.sv $(addprefix $(GUARD_SRC)/,$(filter-out rtl/feq_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 GUARD_START = build/feq_top/6_final.odb
 
 .PHONY: guard-sources guard-synth
@@ -38,7 +39,7 @@ guard-synth: $(GUARD_BUILD)/src.done
 # the project's checks on the ECO's layout, as on release 1.0's, each into its own folder;
 # the tile is release 1.0's
 GUARD_CHECKS = CHECKS_OUT=$(GUARD_BUILD)/checks CHECKS_TOP_BUILD=$(GUARD_BUILD) \
-	CHECKS_TOP_RTL="$(GUARD_RTL) $(GUARD_SRC)/tb/models/fakeram7_256x32.sv" CHECKS_XPROP_STAGES=6_final
+	CHECKS_TOP_RTL="$(GUARD_RTL_ALL) $(GUARD_SRC)/tb/models/fakeram7_256x32.sv" CHECKS_XPROP_STAGES=6_final
 GUARD_CHECK_PARTS = check-scan-top check-xprop-top_single-rtl check-xprop-top_shared-rtl \
 	check-xprop-top_single-6_final check-xprop-top_shared-6_final check-targets check-flat-func check-flat-shift check-exceptions
 .PHONY: check-guard
