@@ -139,3 +139,61 @@ Second review
        idle.
      - ``+test=control`` (freeze written during an update, then an
        override of coefficient 40 read back intact after the apply)
+
+Release 1.1: saturation guard
+-----------------------------
+
+The saturation guard of release 1.1 changes the architecture, so its plan
+was reviewed in the same way, with the requirements, the plan and the
+released design's documents and RTL, tracing the guard edge by edge and
+the ECO against the sign-off command's checks. Runs of the guard's bench
+are the ECO configuration's (``signoff/feq_top_guard.toml``), and the
+guard cases run at the end of its ``+test=control``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - With ``guard`` 1 and freeze 0, a write of ``CTRL`` = 0xC held
+       during an update is taken at C + 1, after the guard froze at C.
+       Its bit 0 clears freeze and the clear wipes ``STATUS`` bit 9, so
+       adaptation resumes from the saturated set with no trace. A held
+       0x8, a refused apply or a later resume write end the trip the
+       same way.
+     - high
+     - The trip sets the sticky ``tripped`` (``STATUS`` bit 11), which is
+       ORed into freeze in force and cleared only by a write with
+       ``CTRL`` bit 4 (``release``) or a core reset.
+     - ``+test=control``, guard cases ``guard_held_c``, ``guard_held_8``
+       and ``guard_held_a`` (each write offered during a saturating
+       update and taken after C, freeze held and ``tripped`` read back,
+       then a release write and an update that commits)
+   * - Copying the changed registers' fan-in cones into the layout pulls
+       in the coefficient and register read multiplexers, the update's
+       compare and the saturation arithmetic, well over a hundred cells
+       against a goal of about 40.
+     - high
+     - The ECO script splices the smallest gate-level patch on 1.0's
+       nets (saturation event, commit, ``CTRL`` decode), found by query,
+       and equivalence against the resynthesized patched RTL proves it.
+     - The ECO configuration's equiv and goals: 18 cells added against
+       an estimate of 24 (goal at most 48), 0 cells moved
+   * - ``make check-formal`` proves the released ``feq_core_regs``,
+       ``feq_regbank`` and ``feq_coef_store``, so the handshake proofs
+       never see the patched modules.
+     - medium
+     - The miter and the store check are patched in ``eco/guard`` too,
+       and the proofs run on the patched copy.
+     - ``make check-formal-guard`` (every proof passes) and
+       ``make check-formal-guard-bad`` (each mutant fails its proof)
+   * - Extraction drops the router's patches, so a database, DEF or GDS
+       written after it lacks the minimum-area patches and fails DRC.
+     - medium
+     - The ECO script saves the database and DEF after fill and supply
+       connection, before extraction, and the GDS is streamed from that
+       DEF.
+     - The ECO configuration's drc check (the GDS against the database)
