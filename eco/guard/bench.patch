@@ -8,9 +8,9 @@
 +  localparam int TIMED_IDLE = 400;
 +  // the release 1.1 bench runs on the patched copy of the sources, cases included
 +  localparam string CASES = "build/eco/guard/src/tests/cases/";
-+  localparam string GUARD_CASES [12] = '{"guard_first", "guard_last", "guard_none", "guard_edge_c", "guard_edge_c1",
-+                                         "guard_frozen", "guard_clear", "guard_apply", "guard_reset", "guard_held_c",
-+                                         "guard_held_8", "guard_held_a"};
++  localparam string GUARD_CASES [14] = '{"guard_first", "guard_last", "guard_low", "guard_exact", "guard_none",
++                                         "guard_edge_c", "guard_edge_c1", "guard_frozen", "guard_clear", "guard_apply",
++                                         "guard_reset", "guard_held_c", "guard_held_8", "guard_held_a"};
 +  localparam logic [31:0] READ_MASK = 32'h00000e01;
 +  // an apply held behind an update waits out both sequences of the store, 2 x 55 core cycles
 +  localparam int HELD_BOUND = IDLE_BOUND + 44;
@@ -201,7 +201,7 @@
          "ahb": run_ahb();
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -0,0 +1,275 @@
+@@ -0,0 +1,285 @@
 +Basketry-FEQ testbenches
 +========================
 +
@@ -351,7 +351,7 @@
 +Guard cases
 +~~~~~~~~~~~
 +
-+The control run of release 1.1 ends with twelve model cases of the saturation
++The control run of release 1.1 ends with fourteen model cases of the saturation
 +guard, each started from a core reset. Their files are read from the patched
 +copy of the cases, as are those of every other case run of the release 1.1
 +bench.
@@ -362,6 +362,9 @@
 +``guard_first``     ``guard`` at 1, an update that saturates only coefficient 0 trips
 +                    the guard, and every later error is dropped as frozen
 +``guard_last``      the same with only the last coefficient saturating
++``guard_low``       the same with only coefficient 19 saturating, at the negative rail
++``guard_exact``     a first update that brings coefficient 0 to 32,767 exactly, which
++                    is no saturation, and a second that trips the guard
 +``guard_none``      ``guard`` at 1 and 13 updates that never saturate
 +``guard_edge_c``    a trip with an error decided at its commit edge C
 +``guard_edge_c1``   a trip with an error decided at C + 1
@@ -391,8 +394,15 @@
 +
 +The samples are constant and the targets far below every output, so the
 +sign of each input alone decides whether its coefficients rise or fall. The
-+coefficient under test starts 50 LSB below the positive rail, which the
-+first update crosses.
++coefficient under test starts 50 LSB inside the positive rail, or 20 LSB
++inside the negative one in ``guard_low``, and the first update crosses it.
++
++The guard cases do not offer a refused apply while ``tripped`` is 1 (a
++write of 0x12, which releases and refuses), and every release lands in a
++pause of the traffic, so no error is decided within a few edges of it. The
++read-backs after a write leave out ``STATUS`` bit 2 and the accepted count,
++which move with the traffic, and a guard case checks the counts only after
++its drain.
 +
 +Tile
 +----

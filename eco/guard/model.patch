@@ -31,7 +31,7 @@ diff -ruN a/model/feq_model.py b/model/feq_model.py
  
      def idle(self):
 -        return (self.update_start is None and not self.flight and not self.lookups
-+        return (self.busy() is False and not self.flight and not self.lookups
++        return (not self.busy() and not self.flight and not self.lookups
                  and not self.decisions and not self.macs and self.pending_write is None)
  
 +    def busy(self):
@@ -102,13 +102,14 @@ diff -ruN a/model/feq_model.py b/model/feq_model.py
          if address == ADDR_STEP:
              return self.step_shift | self.leak_shift << 8
          if address == ADDR_BLOCK:
-@@ -316,16 +331,18 @@
+@@ -316,16 +331,19 @@
          self.edge_number = k + 1
  
          if in_reset:
 -            if self.update_start is not None or self.flight or self.offers:
 +            if self.busy() or self.flight or self.offers:
                  self.events.append((k, "reset", len(self.flight)))
++            # a write offered for after the reset is made after it
 +            later = [offer for offer in self.offers if offer[0] > k + 1]
              self.reset()
 +            self.offers.extend(later)
@@ -124,7 +125,7 @@ diff -ruN a/model/feq_model.py b/model/feq_model.py
              self.events.append((k, "write", address, data))
  
          # tiles: T2 uses the set loaded before this edge
-@@ -383,6 +400,8 @@
+@@ -383,6 +401,8 @@
                  clipped = sat(value, 16)
                  if clipped != value:
                      self.saturated_coef = True
@@ -133,7 +134,7 @@ diff -ruN a/model/feq_model.py b/model/feq_model.py
                  self.store[position] = clipped
                  self.broadcast[position] = coef_h(clipped)
              if k == self.update_start + COMMIT_OFFSET:
-@@ -391,8 +410,25 @@
+@@ -391,8 +411,25 @@
                  self.accepted_count = 0
                  self.bump("updates")
                  self.update_start = None
@@ -159,7 +160,7 @@ diff -ruN a/model/feq_model.py b/model/feq_model.py
          # error register
          lookup_next = False
          while self.recent_errors and self.recent_errors[0] < k - 3:
-@@ -437,7 +473,7 @@
+@@ -437,7 +474,7 @@
                  tag, slot, regressor = unpack_row(word, self.taps)
                  if tag != record["tag"] or slot != record["slot"]:
                      cause = "mismatch"
@@ -168,7 +169,7 @@ diff -ruN a/model/feq_model.py b/model/feq_model.py
                      cause = "frozen"
                  elif self.stale_open(k):
                      cause = "stale"
-@@ -453,11 +489,16 @@
+@@ -453,11 +490,16 @@
          for t in range(self.taps):
              self.macs.setdefault(k + 2 + t, []).append((t, record["errors"], regressor))
          self.accepted_count = min(COUNT_MAX, self.accepted_count + 1)
@@ -329,7 +330,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def summary(case, result):
-@@ -716,8 +770,285 @@
+@@ -716,8 +770,331 @@
      return {event[0]: event[1] for event in episode["events"] if len(event) == 5}.get(edge)
  
  
@@ -377,17 +378,17 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +        return loop, [-512] * LANES
 +
 +
-+def guard_init(rail):
++def guard_init(rail, value):
 +    init = fm.reset_store()
 +    for k in rail:
-+        init[k] = GUARD_RAIL
++        init[k] = value
 +    return init
 +
 +
-+def guard_case(name, rail=(0,), control=0x8, writes=None, **options):
++def guard_case(name, rail=(0,), control=0x8, writes=None, value=GUARD_RAIL, **options):
 +    lines = guard_lines(**options)
 +    return Case(name, lines, GuardTargets(lines), step=GUARD_STEP, block=GUARD_BLOCK,
-+                latency=GUARD_LATENCY, init=guard_init(rail), control=control,
++                latency=GUARD_LATENCY, init=guard_init(rail, value), control=control,
 +                writes=[] if writes is None else writes)
 +
 +
@@ -423,7 +424,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    return trips[0]
 +
 +
-+def tripped_case(name, position):
++def tripped_case(name, position, sign=1):
 +    def check(result):
 +        found = saturations(result)
 +        trip = first_trip(result)
@@ -435,7 +436,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +        require(after == {"frozen"}, f"causes after the trip {after}")
 +        return f"trip at line {trip}, {counts_of(result)['frozen']} dropped as frozen"
 +
-+    case = guard_case(name, rail=(position,))
++    value = GUARD_RAIL if sign > 0 else -32748
++    case = guard_case(name, rail=(position,), value=value, sign=sign)
 +    case.check = check
 +    return case
 +
@@ -446,6 +448,51 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +
 +def guard_last():
 +    return tripped_case("guard_last", fm.COEFS - 1)
++
++
++def guard_low():
++    # input 2 positive drives h[1][2][1] down to the negative rail
++    return tripped_case("guard_low", fm.index(1, 2, 1), sign=-1)
++
++
++def guard_exact():
++    # 32384 is the lowest c with h(c) at 127, so the probe's first step is the case's
++    probe = guard_case("guard_exact", value=32384)
++    start = edges_of(trial(probe), "update")[0]
++    first = probe_store(probe, start + fm.SEQUENCE_FIRST)
++    case = guard_case("guard_exact", value=32767 - (first - 32384))
++
++    def check(result):
++        commits = edges_of(result, "commit")
++        trip = first_trip(result)
++        found = saturations(result)
++        require(len(commits) == 2 and found[commits[0]] == [] and trip == commits[1],
++                f"commits {commits}, trip {trip}")
++        require(found[trip] == [0], f"saturated {found[trip]}")
++        return f"c_0 at 32767 after line {commits[0]}, trip at line {trip}"
++
++    case.check = check
++    return case
++
++
++def probe_store(case, edge):
++    """c_0 after the given edge of a case's traffic."""
++    core = fm.Core()
++    core.write(fm.ADDR_STEP, case.step_word)
++    core.write(fm.ADDR_BLOCK, case.block)
++    core.write(fm.ADDR_LATENCY, case.latency)
++    core.write(fm.ADDR_CTRL, 1)
++    for k, c in enumerate(case.init):
++        core.write(fm.ADDR_COEF_INDEX, k)
++        core.write(fm.ADDR_COEF_DATA, c & 0xFFFF)
++    core.write(fm.ADDR_CTRL, 3)
++    core.write(fm.ADDR_CTRL, case.control)
++    core.settle()
++    equalizer = fm.Equalizer(case.provider)
++    for k, line in enumerate(case.lines[:edge + 1]):
++        core.edge(line.pin_low, line.valid, line.slots, equalizer.take(k))
++        equalizer.observe(k, core)
++    return core.store[0]
 +
 +
 +def guard_none():
@@ -611,12 +658,12 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +
  BUILDERS = (workload, gaps, loop_1024, loop_1025, core_reset, leak, leak_decay, saturation, errors,
 -            freeze_sweep)
-+            freeze_sweep, guard_first, guard_last, guard_none, guard_edge_c, guard_edge_c1, guard_frozen,
++            freeze_sweep, guard_first, guard_last, guard_low, guard_exact, guard_none, guard_edge_c, guard_edge_c1, guard_frozen,
 +            guard_clear, guard_apply, guard_reset, guard_held_c, guard_held_8, guard_held_a)
  
  
  def generate(target, only=None):
-@@ -727,7 +1058,12 @@
+@@ -727,7 +1104,12 @@
              continue
          case = builder()
          sweep = isinstance(case, Sweep)
