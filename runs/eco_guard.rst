@@ -166,6 +166,12 @@ gave::
     PASS  slack        39 of 39 items passed, 379 s
     figures: wire_length_um=6.6363e+05 period_ns=1 setup_slack_ns=0.025269 hold_slack_ns=0.00869
 
+``signoff run signoff/feq_top_guard.toml --only electrical,clocks``
+gave::
+
+    PASS  electrical   13 of 13 items passed, 276 s
+    PASS  clocks       16 of 16 items passed, 1152 s
+
 A second run of the script into a scratch folder wrote a DEF and a
 netlist identical to the first, byte for byte.
 
@@ -179,5 +185,6 @@ Not run or unmet
 - Antenna rules are not applicable on this kit, so antennas of the
   rerouted nets are unchecked.
 - drc, lvs, gatesim, crossings, power, ir and the other sign-off checks
+  not named above
   were not run on the patched layout.
 - The scan chain through the new flops was not flushed in simulation.
