@@ -332,6 +332,53 @@ def floorplan(args):
               f"{' '.join(sorted(off_edge)[:10])}")
 
 
+def marked(args):
+    # the cells that an ECO added, drawn over their neighbourhood
+    sizes = read_sizes(args.lef)
+    scale_dbu, die, _ = read_pins(args.def_file)
+    _, components = read_layout(args.def_file)
+    die_box = db.DBox(*(value / scale_dbu for value in die))
+    mark = re.compile(args.mark)
+
+    macros, cells, new_cells = [], [], []
+    for name, master, x, y, orientation in components:
+        if master not in sizes:
+            raise SystemExit(f"picture: no LEF gives the size of {master} ({name})")
+        box = placed_box(x, y, orientation, sizes[master])
+        if sizes[master][2]:
+            macros.append(box)
+        elif mark.search(name):
+            new_cells.append((name, box))
+        elif not NOT_DRAWN.search(master):
+            cells.append(box)
+    if not new_cells:
+        raise SystemExit(f"picture: no cell of {args.def_file} matches {args.mark}")
+
+    window = db.DBox()
+    for _, box in new_cells:
+        window += box
+    window = window.enlarged(args.margin, args.margin) & die_box
+    pixel = window.width() / args.width
+    title_px = 30
+    frame = db.DBox(window.left, window.bottom, window.right, window.top + title_px * pixel)
+    canvas = Canvas(pixel)
+    cell_layer = canvas.layer(0xc8c8c8)
+    macro_layer = canvas.layer(0xe4e8f4, 0x1f3f8f, width=2)
+    new_layer = canvas.layer(0xd62728, 0x800000, width=2)
+    text_layer = canvas.layer(0x000000, width=0)
+    for box in cells:
+        canvas.box(cell_layer, box)
+    for box in macros:
+        canvas.box(macro_layer, box & frame)
+    for _, box in new_cells:
+        canvas.box(new_layer, box.enlarged(0.4, 0.4))
+    canvas.text(text_layer, f"{args.title}: {len(new_cells)} added cells in red",
+                window.left + 10 * pixel, window.top + 12 * pixel)
+    height = round(frame.height() / pixel)
+    canvas.save(args.png, args.width, height, frame)
+    print(f"picture: {args.def_file} to {args.png}, {args.width} x {height} pixels, {len(new_cells)} marked cells")
+
+
 def main():
     parser = argparse.ArgumentParser()
     modes = parser.add_subparsers(dest="mode", required=True)
@@ -346,9 +393,19 @@ def main():
     floorplan_mode.add_argument("--tile", default="feq_tile")
     floorplan_mode.add_argument("--title", default="floorplan")
     floorplan_mode.add_argument("--width", type=int, default=1000)
+    marked_mode = modes.add_parser("marked")
+    marked_mode.add_argument("def_file")
+    marked_mode.add_argument("png")
+    marked_mode.add_argument("--lef", nargs="+", required=True)
+    marked_mode.add_argument("--mark", required=True)
+    marked_mode.add_argument("--title", default="layout")
+    marked_mode.add_argument("--margin", type=float, default=15.0)
+    marked_mode.add_argument("--width", type=int, default=1000)
     args = parser.parse_args()
     if args.mode == "routed":
         routed(args)
+    elif args.mode == "marked":
+        marked(args)
     else:
         floorplan(args)
 
