@@ -310,6 +310,7 @@ signoff:
 	for level in feq_tile feq_top; do \
 	    $(MAKE) --no-print-directory DESIGN=$$level handoff || failed="$$failed handoff($$level)"; \
 	done; \
+	$(MAKE) --no-print-directory guard-handoff || failed="$$failed guard-handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; echo "signoff: PASS"
 
 clean:
