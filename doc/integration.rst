@@ -333,6 +333,18 @@ exceptions that use ``-through`` or ``-to``, so their model may be tighter
 than the layout. Figures that rest on the SRAM's typical-only view or its
 empty layout are estimates.
 
+Release 1.1 top (saturation guard)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make guard-handoff`` gathers the same files for the ECO top of release
+1.1 into ``build/eco/guard/handoff``, under the name ``feq_top``, from
+the ECO's layout in ``build/eco/guard``: its GDS, netlist, SPEF of the
+three corners and Liberty views (one corner a session), with the
+release's two SDC files. The ECO keeps the ports, pins and outline, so
+its LEF and pin order must equal release 1.0's, and the target fails if
+either differs. The tile's files are release 1.0's. Release 1.1 is not
+declared yet (README), so these files are not a release.
+
 Open items
 ----------
 
