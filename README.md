@@ -26,6 +26,21 @@ of the project's own checks and gathered both levels' hand-off files, ending in
 release note is `doc/release.rst`, and the integration notes are
 `doc/integration.rst`. The figures below are the release run's.
 
+## Release 1.1, the saturation guard (open)
+
+Release 1.1 adds a saturation guard (specification, section Saturation
+guard) as an ECO of the routed release 1.0 top. The released RTL, benches,
+model, cases, constraints and layout scripts stay as they are, and
+`eco/guard/` holds the change as patches that make applies to a copy under
+`build/eco/guard/src`, with the ECO script that edits the routed 1.0 top
+(`make guard-layout`). Its sign-off configuration is
+`signoff/feq_top_guard.toml`. The ECO added 18 cells (estimate 24, goal at
+most 48), moved none, removed 24 fillers and rerouted 44 nets below M8.
+Release 1.1 is not declared: no clean `make signoff` run has covered the
+tile, the 1.0 top and the ECO top together, and the ECO configuration has
+been judged only in parts (see Closed and open). Release 1.0 is the
+signed-off release, and every figure in the targets table is release 1.0's.
+
 ## Targets
 
 | Target | Required | Tile | Top | Source |
@@ -77,7 +92,35 @@ Closed:
 - RTL freeze and its one later change, with the reason, are in
   `runs/README.rst`.
 
-Open, listed and not blocking the release:
+Release 1.1 (saturation guard), open:
+
+- The ECO is built (`make guard-layout`, 18 added cells, 0 moved, 24
+  fillers removed, 44 nets rerouted below M8) and has a hand-off
+  (`make guard-handoff`, LEF and pin order equal to release 1.0's). Its
+  configuration was judged by the sign-off command in parts, and every
+  check passed in some run; the project's checks pass on the ECO layout
+  (`make check-guard`: scan shift through nine chains, the one with the new
+  flops included, four-state, 14 targets, flat timing in both modes,
+  exceptions), and the handshake proofs pass on the patched copy
+  (`make check-formal-guard`, each bad task failing). Records:
+  `runs/eco_guard.rst` and `runs/feq_top_guard_south.png`.
+- Not done: one clean `make signoff` run over the tile, the 1.0 top and
+  the ECO top, from which release 1.1 would be declared.
+- The ECO's frozen check starts from release 1.0's final DEF, not its
+  .odb, because the check's OpenROAD cannot read the layout tool's .odb
+  schema; the DEF is written by the same finish stage from that database.
+- The guard cases run at the end of `+test=control`, since the bench
+  already has the twelve runs that the design check allows. Only one of the
+  51 drawn mutants touches the guard logic, so the mutant check says little
+  about it. Not tested: a refused apply while tripped (0x12), a release
+  with errors decided close to it, `STATUS` bit 2 and the accepted count in
+  the guard cases' read-backs.
+- The new flops add three inversions to one chain (SDFHx1 has QN only),
+  which test patterns must allow for; the scan shift check passes with
+  them. Four removed fillers were LVT and now hold RVT logic; the implant
+  there was not checked beyond the sign-off command's DRC.
+
+Open, listed and not blocking release 1.0:
 
 - Top control mutant 92 survives the sign-off command's mutant check. The
   handshake proofs (`make check-formal`) show that it gives the same port
@@ -120,14 +163,18 @@ It runs the reference model's self-test and case check, the sign-off
 command's function checks (lock, design, bench, coverage, mutants) at both
 levels, the tile through global placement with its constraint, floorplan,
 scan and equivalence checks and sign-off's early run, sign-off's early run
-on the top's synthesized netlist, and the handshake proofs. `.ci/run` calls
-it; from a fresh clone with an empty HOME it passed in 1,011 s at commit
-88d3859.
+on the top's synthesized netlist, the handshake proofs, and the lock,
+design and bench checks of the release 1.1 ECO configuration on the
+patched copy (`make guard-sources`). `.ci/run` calls it; from a fresh
+clone with an empty HOME it passed in 1,011 s at commit 88d3859, before
+the ECO's part was added.
 
 A whole build and sign-off of both levels, from a clean checkout to GDS,
 followed by the project's own checks on the final layouts (scan shift,
 unknowns after reset, layout targets, flat timing, timing exceptions, the
-handshake proofs) and the hand-off of both levels, is
+handshake proofs) and the hand-off of both levels, then the same for the
+release 1.1 ECO built on the routed release 1.0 top (its synthesis,
+layout, sign-off, `check-guard`, `check-formal-guard` and hand-off), is
 
     make signoff
 
