@@ -84,3 +84,14 @@ Open items.
 - Some bench cases are not covered: the other counts' saturation,
   ``scan_en`` at 1 in the functional bench, and a write lost to a fabric
   reset.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the saturation guard (Basketry-FEQ specification,
+section Saturation guard) as an ECO of release 1.0's routed top, with the
+sources of release 1.0 unchanged. It is not declared: the ECO
+configuration ``signoff/feq_top_guard.toml`` has been judged, but no clean
+``make signoff`` has yet run the tile, the 1.0 top and the ECO top
+together. Its state is in the README and in the run record "Saturation
+guard ECO on the routed top" in ``runs/``.
