@@ -211,6 +211,16 @@ files built the run.
      - 0
      - 1,231.1 / 5,100.4
      - SIGNOFF PASS at both levels, every project check passed; release 1.0
+   * - Release 1.1 ECO, saturation guard (:doc:`eco_guard`)
+     - 12d63f1 (layout), 944d811 (configuration)
+     - ECO of the release 1.0 top, GDS
+     - +25.3 (top)
+     - 0
+     - +8.7 (top)
+     - n/a
+     - 0
+     - 5,103.3
+     - SIGNOFF PASS of the ECO configuration (whole run at 32d0b00, 30 checks); not a clean make signoff
 
 Tile run 4 judged the unchanged layout of run 3 once more, because run 3's
 report, which the top's levels check reads, had been removed by a run

@@ -188,3 +188,67 @@ Not run or unmet
   not named above
   were not run on the patched layout.
 - The scan chain through the new flops was not flushed in simulation.
+
+Sign-off of the ECO configuration
+---------------------------------
+
+After the frozen table's start was changed to the release's final DEF
+(commit 944d811), the ECO configuration was judged in three partial runs
+on the layout of commit 12d63f1 and the patches of commit b3555a8, each
+with its own out folder:
+
+=========================================  ===================================================
+Run                                        Result
+=========================================  ===================================================
+size, equiv, structure, crossings,         PASS for each but frozen (still read from the .odb
+placement, macros, grid, routing, ir,      in that run) and goals (figures of other groups
+drc, lvs, corners, parasitics, slack,      missing); drc 0 violations, drop 1.70%, setup
+clocks, electrical, sdc, constrained,      +25.3 ps, hold +8.7 ps, 13,282 synthesized cells,
+exceptions, levels, goals (8 threads)      cell area 5,103.3 um2, antenna N/A (no rules)
+lock, design, bench, coverage, gatesim,    PASS for each; goals failed only on die_area_um2,
+rtl, power, frozen, goals, levels,         which size measures; record failed, since
+record (6 threads)                         runs/signoff.csv had no row for feq_top-guard
+mutants (4 threads)                        PASS, 49 caught, 1 equivalent, 1 survivor (92, the
+                                           request capture, as in release 1.0)
+=========================================  ===================================================
+
+::
+
+    PASS  drc          3 of 3 items passed, 1487 s
+    PASS  frozen       9 of 9 items passed, 177 s
+    PASS  equiv        6 of 6 items passed, 147 s
+    PASS  bench        16 of 16 items passed, 186 s
+    PASS  gatesim      24 of 24 items passed, 395 s
+    figures: synth_cells=13282 die_area_um2=55800 cell_area_um2=5103.3 setup_slack_ns=0.025269 hold_slack_ns=0.00869
+
+A whole run of the ECO configuration followed, at commit 32d0b00 with 12
+threads and ``--record``, on the same layout and patches. It gave
+SIGNOFF PASS with 30 checks passed (antenna, rebuilt, faults and record
+not applicable; record wrote the configuration's first row of
+``runs/signoff.csv``)::
+
+    PASS  frozen       9 of 9 items passed, 240 s
+    PASS  mutants      2 of 2 items passed, 1214 s
+    PASS  drc          3 of 3 items passed, 1302 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: synth_cells=13282 die_area_um2=55800 cell_area_um2=5103.3 power_mw=87.476 setup_slack_ns=0.025269 hold_slack_ns=0.00869
+    SIGNOFF PASS feq_top-guard: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The project's checks ran on the ECO layout with ``make check-guard``:
+scan shift through the nine chains of the top, the chain with the new
+flops (2,956 flops) included, 0 mismatches; the four-state check on the
+patched RTL and on the ECO's final netlist, alone on the bus and shared,
+0 unknown (the RTL runs failed first, because the list left out the
+tile's source, and passed after commit 01bf590); 14 of 14 layout targets;
+flat timing of every endpoint in both modes, setup +24.8 ps at SS and
+hold +5.9 ps at FF (shift, at scan_out[0]), insertion 380.1 ps and skew
+44.3 ps at SS; no exception on a register path of one clock. The
+handshake proofs pass on the patched copy (``make check-formal-guard``),
+and each of their mutants fails (``make check-formal-guard-bad``).
+
+``make guard-picture`` draws ``runs/feq_top_guard_south.png`` from the
+ECO's DEF: the 18 added cells in red over the south strip's cells within
+15 um of them. Not done: the hand-off of the ECO top (its Liberty views
+and the manifest entry in the integration notes).
+No clean ``make signoff`` has run the tile, the 1.0 top and the ECO top
+together, so release 1.1 is not declared.

@@ -30,3 +30,21 @@ feq_top,setup_slack_ns,0.02527
 feq_top,synth_cells,13225
 feq_top,timed_endpoints,37335
 feq_top,wire_length_um,663367
+feq_top-guard,bench_freeze_after_block_held_off,3
+feq_top-guard,bench_freeze_held_off,7
+feq_top-guard,bench_read_cycles,7
+feq_top-guard,bench_samples_per_cycle,16
+feq_top-guard,bench_status_reads_held_off,13
+feq_top-guard,cell_area_um2,5103.31
+feq_top-guard,core_area_um2,54779.7
+feq_top-guard,die_area_um2,55800.1
+feq_top-guard,excepted_endpoints,11124
+feq_top-guard,exceptions,23
+feq_top-guard,hold_slack_ns,0.00869
+feq_top-guard,max_delays_ns,1.55
+feq_top-guard,period_ns,1
+feq_top-guard,power_mw,87.476
+feq_top-guard,setup_slack_ns,0.025269
+feq_top-guard,synth_cells,13282
+feq_top-guard,timed_endpoints,37350
+feq_top-guard,wire_length_um,663629

@@ -36,9 +36,9 @@ model, cases, constraints and layout scripts stay as they are, and
 (`make guard-layout`). Its sign-off configuration is
 `signoff/feq_top_guard.toml`. The ECO added 18 cells (estimate 24, goal at
 most 48), moved none, removed 24 fillers and rerouted 44 nets below M8.
-Release 1.1 is not declared: no clean `make signoff` run has covered the
-tile, the 1.0 top and the ECO top together, and the ECO configuration has
-been judged only in parts (see Closed and open). Release 1.0 is the
+The ECO configuration gave SIGNOFF PASS on its own, but release 1.1 is
+not declared, because no clean `make signoff` run has yet covered the
+tile, the 1.0 top and the ECO top together (see Closed and open). Release 1.0 is the
 signed-off release, and every figure in the targets table is release 1.0's.
 
 ## Targets
@@ -97,8 +97,11 @@ Release 1.1 (saturation guard), open:
 - The ECO is built (`make guard-layout`, 18 added cells, 0 moved, 24
   fillers removed, 44 nets rerouted below M8) and has a hand-off
   (`make guard-handoff`, LEF and pin order equal to release 1.0's). Its
-  configuration was judged by the sign-off command in parts, and every
-  check passed in some run; the project's checks pass on the ECO layout
+  configuration gave SIGNOFF PASS in a whole run at commit 32d0b00 (30
+  checks: frozen, equiv against the resynthesized patched RTL, bench with
+  the guard cases, mutants, drc, goals and the locked limits among them;
+  setup +25.3 ps, hold +8.7 ps, drop 1.70%, 87.48 mW); the project's
+  checks pass on the ECO layout
   (`make check-guard`: scan shift through nine chains, the one with the new
   flops included, four-state, 14 targets, flat timing in both modes,
   exceptions), and the handshake proofs pass on the patched copy
