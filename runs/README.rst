@@ -220,7 +220,7 @@ files built the run.
      - n/a
      - 0
      - 5,103.3
-     - SIGNOFF PASS of the ECO configuration (whole run at 32d0b00, 30 checks); not a clean make signoff
+     - SIGNOFF PASS of the ECO configuration (whole run at 8077d0c, 30 checks); not a clean make signoff
 
 Tile run 4 judged the unchanged layout of run 3 once more, because run 3's
 report, which the top's levels check reads, had been removed by a run

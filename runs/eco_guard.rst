@@ -221,7 +221,7 @@ mutants (4 threads)                        PASS, 49 caught, 1 equivalent, 1 surv
     PASS  gatesim      24 of 24 items passed, 395 s
     figures: synth_cells=13282 die_area_um2=55800 cell_area_um2=5103.3 setup_slack_ns=0.025269 hold_slack_ns=0.00869
 
-A whole run of the ECO configuration followed, at commit 32d0b00 with 12
+A whole run of the ECO configuration followed, at commit 8077d0c with 12
 threads and ``--record``, on the same layout and patches. It gave
 SIGNOFF PASS with 30 checks passed (antenna, rebuilt, faults and record
 not applicable; record wrote the configuration's first row of

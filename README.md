@@ -97,7 +97,7 @@ Release 1.1 (saturation guard), open:
 - The ECO is built (`make guard-layout`, 18 added cells, 0 moved, 24
   fillers removed, 44 nets rerouted below M8) and has a hand-off
   (`make guard-handoff`, LEF and pin order equal to release 1.0's). Its
-  configuration gave SIGNOFF PASS in a whole run at commit 32d0b00 (30
+  configuration gave SIGNOFF PASS in a whole run at commit 8077d0c (30
   checks: frozen, equiv against the resynthesized patched RTL, bench with
   the guard cases, mutants, drc, goals and the locked limits among them;
   setup +25.3 ps, hold +8.7 ps, drop 1.70%, 87.48 mW); the project's
