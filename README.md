@@ -64,6 +64,7 @@ signed-off release, and every figure in the targets table is release 1.0's.
 | Synthesized cells, TAPS 3 | planned about 7,000 a tile and 14,000 for the top (at most 14,000 and 28,000); first estimate 24,000 and 19,000 | 7,034 | 13,225 own | sign-off size check |
 | Power at the sustained workload, TT | none set | 4.06 mW | 87.47 mW with the tiles and SRAMs | sign-off |
 | Sign-off | SIGNOFF PASS at every level | PASS | PASS | release run |
+| Release 1.1 ECO top (not a release) | SIGNOFF PASS; cells moved 0, cells added at most 48 | tile of release 1.0 | PASS, 30 checks: setup +25.3 ps SS, hold +8.7 ps FF, drop 1.70%, 87.48 mW, 18 cells added, 0 moved | ECO sign-off run at 8077d0c (`runs/eco_guard.rst`) |
 | Project checks | pass | scan shift, four-state, targets, flat timing, exceptions, handshake proofs, pin order: all pass | | release run |
 
 ## Closed and open
@@ -150,7 +151,8 @@ Open, listed and not blocking release 1.0:
   proof targets written as pattern rules and a rule for the tile's pin
   order file at the top (each rerun on its own and passing), and the
   record pictures. No clean `make signoff` was run after them; CI passed
-  at dda1c89. `signoff/pending` holds no row, since nothing fails.
+  at dda1c89. `signoff/pending` holds one project row, release 1.1's
+  declaration; no check of the sign-off command fails.
 - The design holds about 126,000 cells in all (7,034 a tile and 13,225 of
   the top's own), against the first estimate of 403,000; the planned size
   was corrected to it after the first synthesis, and nothing was added or
