@@ -1,6 +1,6 @@
 --- a/tb/feq_top_tb.sv
 +++ b/tb/feq_top_tb.sv
-@@ -16,6 +16,16 @@
+@@ -16,6 +16,18 @@
    localparam int IDLE_BOUND = 12;
    localparam int BUSY_BOUND = 40;
    localparam int COMMIT_DELAY = COEFS + 1;
@@ -8,24 +8,26 @@
 +  localparam int TIMED_IDLE = 400;
 +  // the release 1.1 bench runs on the patched copy of the sources, cases included
 +  localparam string CASES = "build/eco/guard/src/tests/cases/";
-+  localparam string GUARD_CASES [14] = '{"guard_first", "guard_last", "guard_low", "guard_exact", "guard_none",
++  localparam string GUARD_CASES [17] = '{"guard_first", "guard_last", "guard_low", "guard_exact", "guard_none",
 +                                         "guard_edge_c", "guard_edge_c1", "guard_frozen", "guard_clear", "guard_apply",
-+                                         "guard_reset", "guard_held_c", "guard_held_8", "guard_held_a"};
-+  localparam logic [31:0] READ_MASK = 32'h00000e01;
++                                         "guard_reset", "guard_held_c", "guard_held_8", "guard_held_a",
++                                         "guard_refused", "guard_release_held", "guard_release_edge"};
++  localparam logic [31:0] FLAG_MASK = 32'h00000e01;
++  localparam logic [31:0] READ_MASK = 32'hffff0f05;
 +  // an apply held behind an update waits out both sequences of the store, 2 x 55 core cycles
 +  localparam int HELD_BOUND = IDLE_BOUND + 44;
  
    real period_ns = 1.0;
    string case_name = "";
-@@ -168,6 +178,7 @@
+@@ -168,6 +180,7 @@
    logic [15:0] init_lines [COEFS];
    logic [31:0] final_lines [FINAL_WORDS * EPISODES];
    logic [63:0] sweep_lines [EPISODES + 1];
-+  logic [143:0] write_lines [WRITES + 1];
++  logic [175:0] write_lines [WRITES + 1];
    logic case_mode = 1'b0;
    int expect_base = 0;
    longint case_base = 0;
-@@ -682,7 +693,7 @@
+@@ -682,7 +695,7 @@
  
    // episodes: the sweep's expect.hex and final.hex hold one copy for each
    task automatic load_case(input string name, input int episodes, output logic ok);
@@ -34,7 +36,7 @@
      ok = 1'b0;
      params[0] = 32'hffffffff;
      $readmemh({folder, "params.hex"}, params);
-@@ -732,42 +743,113 @@
+@@ -732,42 +745,124 @@
      end
    endtask
  
@@ -53,10 +55,10 @@
 +    // timed writes: measure the delay to the core's take from a known set, then start over
 +    listed = params[7][1];
 +    if (listed) begin
-+      write_lines[0] = {144{1'b1}};
++      write_lines[0] = {176{1'b1}};
 +      $readmemh({CASES, name, "/writes.hex"}, write_lines);
 +      timed = int'(write_lines[0][15:0]);
-+      if (write_lines[0][143:48] !== '0 || timed > WRITES) begin
++      if (write_lines[0][175:48] !== '0 || timed > WRITES) begin
 +        fail($sformatf("writes.hex holds %0d writes", timed));
 +        return;
 +      end
@@ -103,8 +105,9 @@
 +    if (timed > 0) begin
 +      fabric_cycles(8);
 +      for (int n = 0; n < timed; n++) begin
-+        logic [143:0] line = write_lines[n + 1];
++        logic [175:0] line = write_lines[n + 1];
 +        logic [31:0] data;
++        logic [31:0] mask;
 +        longint address_edge;
 +        transfer_t transfer;
 +        result_t result;
@@ -119,14 +122,24 @@
 +        bus_do(transfer, result);
 +        $display("write %0h to 0x%02h offered at line %0d", line[79:48], line[39:32],
 +                 core_edges_before(address_edge) + take_delay[fabric_phase_ps(address_edge)] - case_base);
-+        if (line[40]) begin
++        if (line[40] || line[41]) begin
++          // outside a settled window the traffic goes on, and a read may wait out an update
++          bus_bound = line[41] ? IDLE_BOUND : BUSY_BOUND;
 +          read_reg(ADDR_CTRL, data);
 +          if (data !== line[111:80])
 +            fail($sformatf("after write %0d: CTRL reads %h, expected %h", n, data, line[111:80]));
++
++          // the model's STATUS holds still from the window's first line to its last
++          while (core_edge < case_base + longint'(line[159:144])) @(negedge clk_core);
++          mask = line[41] ? READ_MASK : FLAG_MASK;
 +          read_reg(ADDR_STATUS, data);
-+          if ((data & READ_MASK) !== line[143:112])
++          if ((data & mask) !== (line[143:112] & mask))
 +            fail($sformatf("after write %0d: STATUS reads %h, expected %h under mask %h", n, data,
-+                           line[143:112], READ_MASK));
++                           line[143:112], mask));
++          if (core_edge >= case_base + longint'(line[175:160]))
++            fail($sformatf("after write %0d: STATUS read ends at line %0d, the model's window at %0d",
++                           n, core_edge - case_base, line[175:160]));
++          bus_bound = IDLE_BOUND;
 +        end
 +        fabric_cycles(8);
 +      end
@@ -162,7 +175,7 @@
    // ---------------------------------------------------------------------------
    // own runs: bus
  
-@@ -781,7 +863,7 @@
+@@ -781,7 +876,7 @@
  
      // reset values, then every field's read-back
      check_reset_values("reset value");
@@ -171,7 +184,7 @@
      masks[ADDR_STEP] = 32'h1f1f;
      masks[ADDR_BLOCK] = 32'hffff;
      masks[ADDR_LATENCY] = 32'hfff;
-@@ -1388,6 +1470,9 @@
+@@ -1388,6 +1483,9 @@
      bus_bound = IDLE_BOUND;
  
      freeze_sweep();
@@ -181,7 +194,7 @@
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -1494,7 +1579,7 @@
+@@ -1494,7 +1592,7 @@
      traffic_on = 1'b0;
  
      sweep_lines[0] = '0;
@@ -190,7 +203,7 @@
      episodes = int'(sweep_lines[0]);
      if (episodes < 1 || episodes > EPISODES) begin
        fail($sformatf("sweep.hex holds %0d episodes", episodes));
-@@ -1582,7 +1667,7 @@
+@@ -1582,7 +1680,7 @@
      check_stream = 1'b1;
      check_data = case_name == "";
  
@@ -201,7 +214,7 @@
          "ahb": run_ahb();
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -0,0 +1,285 @@
+@@ -0,0 +1,311 @@
 +Basketry-FEQ testbenches
 +========================
 +
@@ -351,34 +364,44 @@
 +Guard cases
 +~~~~~~~~~~~
 +
-+The control run of release 1.1 ends with fourteen model cases of the saturation
++The control run of release 1.1 ends with seventeen model cases of the saturation
 +guard, each started from a core reset. Their files are read from the patched
 +copy of the cases, as are those of every other case run of the release 1.1
 +bench.
 +
-+==================  ===============================================================
-+Case                Content
-+==================  ===============================================================
-+``guard_first``     ``guard`` at 1, an update that saturates only coefficient 0 trips
-+                    the guard, and every later error is dropped as frozen
-+``guard_last``      the same with only the last coefficient saturating
-+``guard_low``       the same with only coefficient 19 saturating, at the negative rail
-+``guard_exact``     a first update that brings coefficient 0 to 32,767 exactly, which
-+                    is no saturation, and a second that trips the guard
-+``guard_none``      ``guard`` at 1 and 13 updates that never saturate
-+``guard_edge_c``    a trip with an error decided at its commit edge C
-+``guard_edge_c1``   a trip with an error decided at C + 1
-+``guard_frozen``    ``guard`` set while freeze is in force, then freeze cleared and a trip
-+``guard_clear``     a clear after the trip, with freeze still in force
-+``guard_apply``     after a trip, an override and an apply, then a release and
-+                    adaptation from the applied set
-+``guard_reset``     a core reset in the middle of an update that saturated,
-+                    ``guard`` set again, and no trip at the next commit
-+``guard_held_c``    ``CTRL`` 0xC offered during a saturating update and taken at
-+                    C + 1, then a release and adaptation
-+``guard_held_8``    the same with 0x8
-+``guard_held_a``    the same with 0xA, an apply of the stored set
-+==================  ===============================================================
++========================  ===============================================================
++Case                      Content
++========================  ===============================================================
++``guard_first``           ``guard`` at 1, an update that saturates only coefficient 0 trips
++                          the guard, and every later error is dropped as frozen
++``guard_last``            the same with only the last coefficient saturating
++``guard_low``             the same with only coefficient 19 saturating, at the negative rail
++``guard_exact``           a first update that brings coefficient 0 to 32,767 exactly, which
++                          is no saturation, and a second that trips the guard
++``guard_none``            ``guard`` at 1 and 13 updates that never saturate
++``guard_edge_c``          a trip with an error decided at its commit edge C
++``guard_edge_c1``         a trip with an error decided at C + 1
++``guard_frozen``          ``guard`` set while freeze is in force, then freeze cleared and a trip
++``guard_clear``           a clear after the trip, with freeze still in force
++``guard_apply``           after a trip, an override and an apply, then a release and
++                          adaptation from the applied set
++``guard_reset``           a core reset in the middle of an update that saturated,
++                          ``guard`` set again, and no trip at the next commit
++``guard_held_c``          ``CTRL`` 0xC offered during a saturating update and taken at
++                          C + 1, then a release and adaptation
++``guard_held_8``          the same with 0x8
++``guard_held_a``          the same with 0xA, an apply of the stored set
++``guard_refused``         after a trip, ``CTRL`` 0x12 in a pause of the traffic, which
++                          releases, clears ``guard`` and is refused as an apply
++                          (``refused`` set, no apply), then adaptation from the stored set
++``guard_release_held``    after a trip, a release (``CTRL`` 0x18) offered during traffic at
++                          an edge W - 1 at which an error is decided, so it is taken at W,
++                          with the error decided at W - 1 dropped as frozen and the next,
++                          at W + 3, accepted
++``guard_release_edge``    the same with the release taken at W, one edge before a decision,
++                          so the error decided at W + 1 is accepted and the one at W - 3
++                          is dropped as frozen
++========================  ===============================================================
 +
 +Each case carries ``writes.hex``, the register writes made during its traffic.
 +The bench uses the delay to the core's take that the freeze sweep measured,
@@ -386,23 +409,39 @@
 +and waits 400 core cycles. The stimulus is placed so that the first write
 +reaches the core at its line exactly. Each later write is offered inside the
 +window of lines that ``writes.hex`` gives, and the model produces the same
-+blocks, counts and coefficients at both ends of every window. After each
-+``CTRL`` write the bench reads ``CTRL`` and ``STATUS`` and compares them,
-+``STATUS`` under the mask 0xE01, with the model's values, where the model
-+shows them unchanged for 150 edges after the take. A write held behind an
-+update and then its own apply may take up to 56 fabric cycles.
++blocks, counts and coefficients at both ends of every window. A write held
++behind an update and then its own apply may take up to 56 fabric cycles.
++
++After each ``CTRL`` write the bench reads ``CTRL`` and ``STATUS`` and
++compares them with the model. The specification does not fix the core edge
++of a read against the bus, so the model gives a window of lines for the
++``STATUS`` read instead. Where ``STATUS`` holds one value with the store
++idle for 40 edges or more, within 150 edges of the take and at both ends of
++the write's window, ``writes.hex`` gives the last such run. The bench waits
++for its first line, reads ``STATUS`` and compares it under the mask
++0xFFFF0F05, which holds the stale bit, the sticky flags and the accepted
++count, and fails if the read ends after the run. Otherwise it compares
++``STATUS`` under the mask 0xE01 (freeze in force, bits 9 and 10,
++``tripped``), where the model shows these bits unchanged for 150 edges from
++the take, and the read must end inside those 150 edges. Bit 1 reads 0 in
++every read and is left out. Of the 15 read-backs after a ``CTRL`` write, 12
++are compared under the full mask.
 +
 +The samples are constant and the targets far below every output, so the
 +sign of each input alone decides whether its coefficients rise or fall. The
 +coefficient under test starts 50 LSB inside the positive rail, or 20 LSB
 +inside the negative one in ``guard_low``, and the first update crosses it.
++In the held, refused and release cases the inputs change sign at a set line
++before the release, so the updates after it leave the rail.
 +
-+The guard cases do not offer a refused apply while ``tripped`` is 1 (a
-+write of 0x12, which releases and refuses), and every release lands in a
-+pause of the traffic, so no error is decided within a few edges of it. The
-+read-backs after a write leave out ``STATUS`` bit 2 and the accepted count,
-+which move with the traffic, and a guard case checks the counts only after
-+its drain.
++The read-backs after the write in ``guard_reset``, ``guard_release_held``
++and ``guard_release_edge`` leave out ``STATUS`` bit 2 and the accepted count.
++The traffic runs on through these reads, and the model finds no run of 40
++idle edges over which they hold still, so these cases are checked by the
++counts after the drain. The model checks a read window at the two ends of
++the write's window only, not at the lines between them. A release that keeps
++``guard`` and is refused as an apply (0x1A) is not offered, and neither is a
++release during traffic that sets freeze (0x19).
 +
 +Tile
 +----
