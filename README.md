@@ -113,12 +113,16 @@ Release 1.1 (saturation guard), open:
 - The ECO's frozen check starts from release 1.0's final DEF, not its
   .odb, because the check's OpenROAD cannot read the layout tool's .odb
   schema; the DEF is written by the same finish stage from that database.
-- The guard cases run at the end of `+test=control`, since the bench
-  already has the twelve runs that the design check allows. Only one of the
-  51 drawn mutants touches the guard logic, so the mutant check says little
-  about it. Not tested: a refused apply while tripped (0x12), a release
-  with errors decided close to it, `STATUS` bit 2 and the accepted count in
-  the guard cases' read-backs.
+- The guard cases (17, from commit 509c9f0) run at the end of
+  `+test=control`, since the bench already has the twelve runs that the
+  design check allows. Only one of the 51 drawn mutants touches the guard
+  logic, so the mutant check says little about it. Twelve of the fifteen
+  read-backs after a `CTRL` write compare `STATUS` in full, counts
+  included; the three taken while traffic runs leave out bit 2 and the
+  accepted count and are checked by the counts after the drain. Not
+  offered: a release that keeps `guard` and is refused as an apply (0x1A),
+  and a release during traffic that also sets freeze (0x19). The read and
+  write windows are checked by the model at their two ends only.
 - The new flops add three inversions to one chain (SDFHx1 has QN only),
   which test patterns must allow for; the scan shift check passes with
   them. Four removed fillers were LVT and now hold RVT logic; the implant
