@@ -38,7 +38,7 @@ $(BUILD)/%.stamp: FORCE
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	@$(STAMP) $@ $(STAMP_INPUTS_$*) -- $(STAMP_VARS_$*)
 
-STAMP_INPUTS_1_synth = $(VERILOG_FILES) $(SDC_FILE) $(SYNTH_SCRIPT)
+STAMP_INPUTS_1_synth = $(VERILOG_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(MACRO_LIBS)
 STAMP_VARS_1_synth = $(TOP) $(VERILOG_FILES) $(SS_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(THREADS)
 $(BUILD)/1_synth.stamp: $(VERILOG_FILES)
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
