@@ -221,6 +221,26 @@ files built the run.
      - 0
      - 5,103.3
      - SIGNOFF PASS of the ECO configuration (whole run at 8077d0c, 30 checks); not a clean make signoff
+   * - Release 1.1 run, the commit before (:doc:`release_1_1`)
+     - 3b32236
+     - final, GDS, both levels, ECO, hand-off
+     - +66.1 / +25.3 / +25.3
+     - 0
+     - +9.7 / +8.7 / +8.7
+     - 0 / 0 / n/a
+     - 0
+     - 1,231.1 / 5,100.4 / 5,103.3
+     - SIGNOFF PASS at the tile, the 1.0 top and the ECO top, every project check passed
+   * - Release 1.1 run (:doc:`release_1_1`)
+     - 509c9f0
+     - final, GDS, both levels, ECO, hand-off
+     - +66.1 / +25.3 / +25.3
+     - 0
+     - +9.7 / +8.7 / +8.7
+     - 0 / 0 / n/a
+     - 0
+     - 1,231.1 / 5,100.4 / 5,103.3
+     - SIGNOFF PASS at the tile, the 1.0 top and the ECO top, every project check passed; release 1.1
 
 Tile run 4 judged the unchanged layout of run 3 once more, because run 3's
 report, which the top's levels check reads, had been removed by a run

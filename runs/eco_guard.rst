@@ -248,7 +248,16 @@ and each of their mutants fails (``make check-formal-guard-bad``).
 
 ``make guard-picture`` draws ``runs/feq_top_guard_south.png`` from the
 ECO's DEF: the 18 added cells in red over the south strip's cells within
-15 um of them. Not done: the hand-off of the ECO top (its Liberty views
-and the manifest entry in the integration notes).
-No clean ``make signoff`` has run the tile, the 1.0 top and the ECO top
-together, so release 1.1 is not declared.
+15 um of them. ``make guard-handoff`` gathers the ECO top's hand-off,
+whose LEF and pin order equal release 1.0's.
+
+The reference synthesis of these runs (13,282 cells) had read a tile
+timing view that was not the release's, since the synthesis stage hashed
+the macros' views by name only. From the release's view it gives 13,336
+cells, the figure of the clean runs. Equivalence passed against both.
+
+The release run of commit 509c9f0 (run record "Release run: clean build
+and sign-off of release 1.1") rebuilt this ECO from a clean clone, with
+the same DEF and GDS, and gave SIGNOFF PASS at the tile, the 1.0 top and
+the ECO top with every project check passing. Release 1.1 is declared
+from it.
