@@ -342,8 +342,8 @@ the ECO's layout in ``build/eco/guard``: its GDS, netlist, SPEF of the
 three corners and Liberty views (one corner a session), with the
 release's two SDC files. The ECO keeps the ports, pins and outline, so
 its LEF and pin order must equal release 1.0's, and the target fails if
-either differs. The tile's files are release 1.0's. Release 1.1 is not
-declared yet (README), so these files are not a release.
+either differs. The tile's files are release 1.0's. These are the files
+of release 1.1 (commit 509c9f0), whose release run gathered them.
 
 Open items
 ----------

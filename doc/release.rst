@@ -1,5 +1,8 @@
-Basketry-FEQ release 1.0
-========================
+Basketry-FEQ releases
+=====================
+
+Release 1.0
+-----------
 
 Release 1.0 of Basketry-FEQ is commit 88d3859 on ``main``: the RTL of
 both levels with TAPS 3, their constraints, the layout flow and the
@@ -11,7 +14,7 @@ ended in ``signoff: PASS`` after 72 minutes (4,322 s) on 24 December 2026. The r
 clean build and sign-off of release 1.0" in ``runs/``.
 
 Sign-off
---------
+~~~~~~~~
 
 =========  ==============================================================
 Level      Verdict of the sign-off command
@@ -25,7 +28,7 @@ feq_top    SIGNOFF PASS, 29 checks passed, the levels check reading the
 =========  ==============================================================
 
 Project checks
---------------
+~~~~~~~~~~~~~~
 
 ====================  =====================================================
 Check                 Result in the release run
@@ -45,7 +48,7 @@ pin order             the tile's pins against its LEF and the 16 instances
 ====================  =====================================================
 
 Hand-off files
---------------
+~~~~~~~~~~~~~~
 
 ``make DESIGN=feq_tile handoff`` and ``make DESIGN=feq_top handoff`` put
 the files below into ``build/DESIGN/handoff``, each under the block's
@@ -68,7 +71,7 @@ File                        Content
 ==========================  ================================================
 
 Listed items
-------------
+~~~~~~~~~~~~
 
 The sign-off command lists no open item at either level. The items below
 are listed in the README and in Basketry-FEQ integration notes, section
@@ -88,10 +91,52 @@ Open items.
 Release 1.1
 -----------
 
-Release 1.1 adds the saturation guard (Basketry-FEQ specification,
-section Saturation guard) as an ECO of release 1.0's routed top, with the
-sources of release 1.0 unchanged. It is not declared: the ECO
-configuration ``signoff/feq_top_guard.toml`` has been judged, but no clean
-``make signoff`` has yet run the tile, the 1.0 top and the ECO top
-together. Its state is in the README and in the run record "Saturation
-guard ECO on the routed top" in ``runs/``.
+Release 1.1 is commit 509c9f0 on ``main``. It adds the saturation guard
+(Basketry-FEQ specification, section Saturation guard) as a functional
+ECO of release 1.0's routed top. The sources of release 1.0 are unchanged,
+and ``eco/guard/`` holds the change as patches to a copy of them, with the
+ECO script that edits the routed 1.0 top. From a clean clone of that
+commit, with an empty build folder, ``make signoff`` rebuilt release 1.0,
+synthesized the patched RTL as the reference, ran the ECO, ran the
+sign-off command on the tile, the 1.0 top and the ECO top, ran the
+project's checks on the 1.0 layouts and on the ECO layout, and gathered
+the hand-off of all three. It ended in ``signoff: PASS`` after 132 minutes
+(7,900 s) on 24 December 2026. The run record is "Release run: clean
+build and sign-off of release 1.1" in ``runs/``, and the ECO's own record
+is "Saturation guard ECO on the routed top".
+
+=============  ==============================================================
+Level          Verdict of the sign-off command in the release 1.1 run
+=============  ==============================================================
+feq_tile       SIGNOFF PASS, 28 checks passed, figures equal to release 1.0's
+feq_top        SIGNOFF PASS, 30 checks passed, figures equal to release 1.0's
+feq_top-guard  SIGNOFF PASS, 31 checks passed: 18 cells added (at most 48),
+               0 moved, frozen ports, pins, outline, placement and M8 to
+               M9 unchanged, equivalence with the resynthesized patched RTL,
+               setup +25.3 ps at SS, hold +8.7 ps at FF, drop 1.70%, DRC 0,
+               87.48 mW
+=============  ==============================================================
+
+The project's checks passed on the ECO layout (``make check-guard``: scan
+shift through the nine chains of the top, the chain with the three new
+flops included, the four-state check, 14 of 14 targets, flat timing with
+setup +24.8 ps at SS and hold +5.9 ps at FF, the exceptions table) and
+the handshake proofs passed on the patched sources. The ECO top's
+hand-off (``make guard-handoff``) holds the files of the table above
+under the name ``feq_top``, and its LEF and pin order equal release
+1.0's, so an integrator replaces the top's GDS, netlist, timing views and
+SPEF and keeps its abstract. The tile is release 1.0's.
+
+The listed items of release 1.0 hold for release 1.1 too. Release 1.1
+adds these:
+
+- Only one of the mutants that the sign-off command draws touches the
+  guard logic. The seventeen guard cases carry the guard's test.
+- Not offered by the bench: a release that keeps ``guard`` and is refused
+  as an apply (``CTRL`` = 0x1A), and a release during traffic that also
+  sets freeze (0x19).
+- The new flops add three inversions to chain 0, which test patterns must
+  allow for. Four removed fillers were LVT and now hold RVT logic, and the
+  implant there was checked only by the sign-off command's DRC.
+- The ECO's frozen check starts from release 1.0's final DEF, because the
+  check cannot read the layout tool's database.

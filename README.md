@@ -24,48 +24,57 @@ from the RTL to GDS, gave SIGNOFF PASS at both levels, passed every one
 of the project's own checks and gathered both levels' hand-off files, ending in
 `signoff: PASS` after 72 minutes; its record is `runs/release_1.rst`. The
 release note is `doc/release.rst`, and the integration notes are
-`doc/integration.rst`. The figures below are the release run's.
+`doc/integration.rst`. The release 1.1 run rebuilt release 1.0 with the
+same GDS and figures.
 
-## Release 1.1, the saturation guard (open)
+## Release 1.1, the saturation guard
 
-Release 1.1 adds a saturation guard (specification, section Saturation
-guard) as an ECO of the routed release 1.0 top. The released RTL, benches,
-model, cases, constraints and layout scripts stay as they are, and
-`eco/guard/` holds the change as patches that make applies to a copy under
-`build/eco/guard/src`, with the ECO script that edits the routed 1.0 top
-(`make guard-layout`). Its sign-off configuration is
-`signoff/feq_top_guard.toml`. The ECO added 18 cells (estimate 24, goal at
-most 48), moved none, removed 24 fillers and rerouted 44 nets below M8.
-The ECO configuration gave SIGNOFF PASS on its own, but release 1.1 is
-not declared, because no clean `make signoff` run has yet covered the
-tile, the 1.0 top and the ECO top together (see Closed and open). Release 1.0 is the
-signed-off release, and every figure in the targets table is release 1.0's.
+Release 1.1 is commit 509c9f0 on `main`. It adds a saturation guard
+(specification, section Saturation guard) as an ECO of the routed release
+1.0 top. The released RTL, benches, model, cases, constraints and layout
+scripts stay as they are, and `eco/guard/` holds the change as patches
+that make applies to a copy under `build/eco/guard/src`, with the ECO
+script that edits the routed 1.0 top (`make guard-layout`). Its sign-off
+configuration is `signoff/feq_top_guard.toml`. The ECO added 18 cells
+(estimate 24, goal at most 48), moved none, removed 24 fillers and
+rerouted 44 nets below M8. From a clean clone of 509c9f0, with an empty
+build folder, `make signoff` rebuilt release 1.0, built the ECO, gave
+SIGNOFF PASS at the tile (28 checks), the 1.0 top (30) and the ECO top
+(31), passed every project check on the 1.0 layouts and on the ECO layout
+and gathered the hand-off of all three, ending in `signoff: PASS` after
+132 minutes. Its record is `runs/release_1_1.rst`, and the release note
+is `doc/release.rst`. Release 1.0 and release 1.1 are both signed off;
+the top of release 1.1 is the ECO top, on release 1.0's tile.
 
 ## Targets
 
-| Target | Required | Tile | Top | Source |
-|---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, setup slack at least 0 | +66.1 ps | +25.3 ps | sign-off |
-| Hold at FF, 8 ps uncertainty | at least 0 | +9.7 ps | +8.7 ps | sign-off |
-| Shift mode at 100 MHz, SS setup and FF hold | at least 0 | +5,721 ps, +9.7 ps | +426.8 ps, +9.5 ps | sign-off |
-| Every endpoint of top and 16 tiles, flat, both modes | setup at SS and hold at FF at least 0 | hold inside tiles +9.9 ps FF (+9.7 ps alone) | setup +24.9 ps SS, hold +5.9 ps FF (shift, at scan_out[0]) | flat check |
-| Clock insertion from the corner pin, both levels | at most 595 ps | | 380.1 ps SS, 228.8 ps FF | flat check |
-| Skew over top and tile registers | within 100 ps | | 44.3 ps SS, 37.2 ps FF | flat check |
-| Valid and commit to every tile register, flat | setup and hold met at SS and FF | | worst: broadcast register setup +118.7 ps SS, hold +25.0 ps FF | flat check |
-| Input-to-output latency | at most 9 cycles | | 5 cycles | testbench, every run |
-| Valid and commit in all tiles after entry | same cycle, at most 3 | | 1 cycle, one register to all tiles | specification, testbench |
-| Throughput | 16 samples per tributary per cycle | | 16.0 | `+case=workload` (goal check) |
-| Outputs against the model on the sustained workload | bit-exact | | bit-exact | `+case=workload`, eight other cases and the freeze sweep of `+test=control` |
-| Tile utilization | 58% | 58.4% of synthesized cells (63.3% at the floorplan, 67.9% final) | | targets check |
-| Channels between tiles | at most 10 um | | 7.0 to 8.2 um | targets check |
-| Die | about 1.2:1, wider east-west; tile at most 1,930 um2, top at most 56,500 um2 | 52.758 x 36.180 um, 1,908.8 um2 | 259.632 x 214.920 um, 1.208:1, 55,800 um2 | sign-off goals, targets check |
-| SLVT share | at most 35% at each level | 0% | 0% | targets check |
-| Static IR drop, 1.5 mW per SRAM | 1% tile, 2% top (3% per rail in all) | 0.14% | 1.16% VDD, 1.70% VSS at the bumps | sign-off |
-| Synthesized cells, TAPS 3 | planned about 7,000 a tile and 14,000 for the top (at most 14,000 and 28,000); first estimate 24,000 and 19,000 | 7,034 | 13,225 own | sign-off size check |
-| Power at the sustained workload, TT | none set | 4.06 mW | 87.47 mW with the tiles and SRAMs | sign-off |
-| Sign-off | SIGNOFF PASS at every level | PASS | PASS | release run |
-| Release 1.1 ECO top (not a release) | SIGNOFF PASS; cells moved 0, cells added at most 48 | tile of release 1.0 | PASS, 30 checks: setup +25.3 ps SS, hold +8.7 ps FF, drop 1.70%, 87.48 mW, 18 cells added, 0 moved | ECO sign-off run at 8077d0c (`runs/eco_guard.rst`) |
-| Project checks | pass | scan shift, four-state, targets, flat timing, exceptions, handshake proofs, pin order: all pass | | release run |
+Figures are from the release 1.1 run of commit 509c9f0
+(`runs/release_1_1.rst`), which equal the release 1.0 run's
+(`runs/release_1.rst`) for the tile and the 1.0 top.
+
+| Target | Required | Tile | Top, release 1.0 | Top, release 1.1 (ECO) | Source |
+|---|---|---|---|---|---|
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, setup slack at least 0 | +66.1 ps | +25.3 ps | +25.3 ps | sign-off |
+| Hold at FF, 8 ps uncertainty | at least 0 | +9.7 ps | +8.7 ps | +8.7 ps | sign-off |
+| Shift mode at 100 MHz, SS setup and FF hold | at least 0 | +5,721 ps, +9.7 ps | +426.8 ps, +9.5 ps | +426.8 ps, +8.9 ps | sign-off |
+| Every endpoint of top and 16 tiles, flat, both modes | setup at SS and hold at FF at least 0 | hold inside tiles +9.9 ps FF (+9.7 ps alone) | setup +24.9 ps SS, hold +5.9 ps FF (shift, at scan_out[0]) | setup +24.8 ps SS, hold +5.9 ps FF (shift, at scan_out[0]) | flat check |
+| Clock insertion from the corner pin, both levels | at most 595 ps | | 380.1 ps SS, 228.8 ps FF | 380.1 ps SS, 228.8 ps FF | flat check |
+| Skew over top and tile registers | within 100 ps | | 44.3 ps SS, 37.2 ps FF | 44.3 ps SS, 37.2 ps FF | flat check |
+| Valid and commit to every tile register, flat | setup and hold met at SS and FF | | worst: broadcast register setup +118.7 ps SS, hold +25.0 ps FF | the same | flat check |
+| Input-to-output latency | at most 9 cycles | | 5 cycles | 5 cycles | testbench, every run |
+| Valid and commit in all tiles after entry | same cycle, at most 3 | | 1 cycle, one register to all tiles | the same | specification, testbench |
+| Throughput | 16 samples per tributary per cycle | | 16.0 | 16.0 | `+case=workload` (goal check) |
+| Outputs against the model on the sustained workload | bit-exact | | bit-exact | bit-exact, with the 17 guard cases | `+case=workload`, eight other cases and the control run's model cases |
+| Tile utilization | 58% | 58.4% of synthesized cells (63.3% at the floorplan, 67.9% final) | | | targets check |
+| Channels between tiles | at most 10 um | | 7.0 to 8.2 um | 7.0 to 8.2 um | targets check |
+| Die | about 1.2:1, wider east-west; tile at most 1,930 um2, top at most 56,500 um2 | 52.758 x 36.180 um, 1,908.8 um2 | 259.632 x 214.920 um, 1.208:1, 55,800 um2 | the same outline | sign-off goals, targets check |
+| SLVT share | at most 35% at each level | 0% | 0% | 0% | targets check |
+| Static IR drop, 1.5 mW per SRAM | 1% tile, 2% top (3% per rail in all) | 0.14% | 1.16% VDD, 1.70% VSS at the bumps | 1.70% (worst rail) | sign-off |
+| Synthesized cells, TAPS 3 | planned about 7,000 a tile and 14,000 for the top (at most 14,000 and 28,000); first estimate 24,000 and 19,000 | 7,034 | 13,225 own | 13,336 own (patched RTL, the equivalence reference) | sign-off size check |
+| ECO size | cells moved 0, cells added at most 48 (twice the estimate of 24) | | | 18 added, 0 moved, 24 fillers removed, 44 nets rerouted | sign-off goals, frozen |
+| Power at the sustained workload, TT | none set | 4.06 mW | 87.47 mW with the tiles and SRAMs | 87.48 mW | sign-off |
+| Sign-off | SIGNOFF PASS at every level | PASS (28 checks) | PASS (30 checks) | PASS (31 checks) | release 1.1 run |
+| Project checks | pass | scan shift, four-state, targets, flat timing, exceptions, handshake proofs, pin order: all pass | the same | the same on the ECO layout and the patched sources (`check-guard`, `check-formal-guard`), hand-off with LEF and pin order equal to 1.0's | release 1.1 run |
 
 ## Closed and open
 
@@ -93,42 +102,54 @@ Closed:
 - RTL freeze and its one later change, with the reason, are in
   `runs/README.rst`.
 
-Release 1.1 (saturation guard), open:
+Release 1.1 (saturation guard), closed:
 
-- The ECO is built (`make guard-layout`, 18 added cells, 0 moved, 24
-  fillers removed, 44 nets rerouted below M8) and has a hand-off
-  (`make guard-handoff`, LEF and pin order equal to release 1.0's). Its
-  configuration gave SIGNOFF PASS in a whole run at commit 8077d0c (30
-  checks: frozen, equiv against the resynthesized patched RTL, bench with
-  the guard cases, mutants, drc, goals and the locked limits among them;
-  setup +25.3 ps, hold +8.7 ps, drop 1.70%, 87.48 mW); the project's
-  checks pass on the ECO layout
-  (`make check-guard`: scan shift through nine chains, the one with the new
-  flops included, four-state, 14 targets, flat timing in both modes,
-  exceptions), and the handshake proofs pass on the patched copy
-  (`make check-formal-guard`, each bad task failing). Records:
+- The release 1.1 run of commit 509c9f0 gives SIGNOFF PASS at the tile,
+  the 1.0 top and the ECO top, with the record check comparing each
+  level's figures with `runs/signoff.csv`. The ECO configuration's 31
+  checks include frozen (0 changes to ports, pins, pin order, outline,
+  placement, M8, M9 and their vias), equivalence with the resynthesized
+  patched RTL, the bench with the guard cases, mutants, DRC, the goals
+  (18 cells added, 0 moved) and the locked limits.
+- The project's checks pass on the ECO layout (`make check-guard`: scan
+  shift through the nine chains, the one with the new flops included,
+  four-state, 14 targets, flat timing in both modes, exceptions), the
+  handshake proofs pass on the patched copy (`make check-formal-guard`,
+  and each bad task fails), and the ECO top's hand-off has a LEF and pin
+  order equal to release 1.0's. Records: `runs/release_1_1.rst`,
   `runs/eco_guard.rst` and `runs/feq_top_guard_south.png`.
-- Not done: one clean `make signoff` run over the tile, the 1.0 top and
-  the ECO top, from which release 1.1 would be declared.
+- The release 1.1 review's four findings each have their fix and covering
+  run (`doc/design_review.rst`).
+
+Release 1.1, listed and not blocking:
+
 - The ECO's frozen check starts from release 1.0's final DEF, not its
   .odb, because the check's OpenROAD cannot read the layout tool's .odb
   schema; the DEF is written by the same finish stage from that database.
-- The guard cases (17, from commit 509c9f0) run at the end of
-  `+test=control`, since the bench already has the twelve runs that the
-  design check allows. Only one of the 51 drawn mutants touches the guard
-  logic, so the mutant check says little about it. Twelve of the fifteen
-  read-backs after a `CTRL` write compare `STATUS` in full, counts
-  included; the three taken while traffic runs leave out bit 2 and the
-  accepted count and are checked by the counts after the drain. Not
-  offered: a release that keeps `guard` and is refused as an apply (0x1A),
-  and a release during traffic that also sets freeze (0x19). The read and
-  write windows are checked by the model at their two ends only.
+- The guard cases (17) run at the end of `+test=control`, since the bench
+  already has the twelve runs that the design check allows. Only one of
+  the 51 drawn mutants touches the guard logic, so the mutant check says
+  little about it. Twelve of the fifteen read-backs after a `CTRL` write
+  compare `STATUS` in full, counts included; the three taken while
+  traffic runs leave out bit 2 and the accepted count and are checked by
+  the counts after the drain. Not offered: a release that keeps `guard`
+  and is refused as an apply (0x1A), and a release during traffic that
+  also sets freeze (0x19). The read and write windows are checked by the
+  model at their two ends only.
 - The new flops add three inversions to one chain (SDFHx1 has QN only),
   which test patterns must allow for; the scan shift check passes with
   them. Four removed fillers were LVT and now hold RVT logic; the implant
   there was not checked beyond the sign-off command's DRC.
+- `runs/signoff.csv` keeps 13,282 synthesized cells for the ECO top, from
+  the ECO's first runs, whose reference synthesis had read a stale tile
+  view; the release runs give 13,336, within the record check's
+  tolerance. Commit f352add makes the synthesis stage hash the macros'
+  views, which changes no netlist of a clean build; no clean run followed
+  it.
+- `make check-formal-guard-bad` ran on the tree of the run of 3b32236 and
+  is not a step of `make signoff`.
 
-Open, listed and not blocking release 1.0:
+Open, listed and not blocking release 1.0 (they hold for release 1.1 too):
 
 - Top control mutant 92 survives the sign-off command's mutant check. The
   handshake proofs (`make check-formal`) show that it gives the same port
@@ -141,7 +162,7 @@ Open, listed and not blocking release 1.0:
   bench (the specification defines them only in shift), a write lost to a
   fabric reset (allowed, never seen in either simulator), and register
   writes other than freeze timed against the model during traffic
-  (`tb/README.rst`). Branch coverage at the top is 176 of 177.
+  (`tb/README.rst`). Branch coverage at the top is 176 of 177 (178 of 179 with the guard).
 - Notes that the sign-off command prints and that stay open: ASAP7 has no
   LVS deck, so lvs traces metal and vias to the cells' pins only; the rtl
   check rests the product registers on random cycles; the kit's SRAM has
@@ -151,12 +172,10 @@ Open, listed and not blocking release 1.0:
 - The placer put part of P5 in the channel between tile columns 2 and 3
   and the SRAM capture logic beside P0, not in the regions of the physical
   plan; timing is met with them there.
-- Commits after 88d3859 change records, documents and tooling only: the
-  proof targets written as pattern rules and a rule for the tile's pin
-  order file at the top (each rerun on its own and passing), and the
-  record pictures. No clean `make signoff` was run after them; CI passed
-  at dda1c89. `signoff/pending` holds one project row, release 1.1's
-  declaration; no check of the sign-off command fails.
+- Commits after 509c9f0 change records and documents, and the synthesis
+  stamp (f352add). CI passed in 1,002 s at the landing of 3b32236, with
+  the ECO's part of `make test`. `signoff/pending` is empty; no check of
+  the sign-off command fails.
 - The design holds about 126,000 cells in all (7,034 a tile and 13,225 of
   the top's own), against the first estimate of 403,000; the planned size
   was corrected to it after the first synthesis, and nothing was added or
@@ -175,8 +194,8 @@ scan and equivalence checks and sign-off's early run, sign-off's early run
 on the top's synthesized netlist, the handshake proofs, and the lock,
 design and bench checks of the release 1.1 ECO configuration on the
 patched copy (`make guard-sources`). `.ci/run` calls it; from a fresh
-clone with an empty HOME it passed in 1,011 s at commit 88d3859, before
-the ECO's part was added.
+clone with an empty HOME it passed in 1,011 s at commit 88d3859 and in
+1,002 s at 3b32236, with the ECO's part.
 
 A whole build and sign-off of both levels, from a clean checkout to GDS,
 followed by the project's own checks on the final layouts (scan shift,
