@@ -190,3 +190,6 @@ check-exceptions:
 	    tclsh checks/exceptions.tcl > $(CHECKS_OUT)/exceptions/table.rst || status=1; \
 	cat $(CHECKS_OUT)/exceptions/table.rst; \
 	if [ $$status -eq 0 ]; then echo "check-exceptions: PASS"; else echo "check-exceptions: FAIL"; fi; exit $$status
+
+# mutants of the saturation guard, judged by the ECO bench
+include tools/guard_mutants.mk
