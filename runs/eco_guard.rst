@@ -261,3 +261,135 @@ and sign-off of release 1.1") rebuilt this ECO from a clean clone, with
 the same DEF and GDS, and gave SIGNOFF PASS at the tile, the 1.0 top and
 the ECO top with every project check passing. Release 1.1 is declared
 from it.
+
+Guard mutants
+-------------
+
+Sign-off's mutant check draws 51 mutants of the whole top, and only one
+of them touches the guard. The project's own check therefore mutates
+the guard's new and changed RTL lines one at a time and runs each mutant
+through the ECO bench's control run (``+test=control``), which ends with
+the 17 guard cases. The mutants are listed in ``checks/guard_mutants.tsv``,
+each as a single substitution that must match its file exactly once. The
+unmutated copy runs first and must pass with every guard case. A mutant is
+caught only when the bench reports a mismatch, and a compile error, crash,
+time-out or run without a verdict counts as not judged, which fails the
+check like a survivor.
+
+The run below used the files of commit 6501efa on a patched copy made
+from the patches of commit 509c9f0, two simulations at a time with two
+threads each::
+
+    make check-guard-mutants GUARD_MUTANTS_SRC=DIR GUARD_MUTANTS_READY=
+
+Without these two settings the target reads the ECO's own copy from
+``make guard-sources``. The whole run took 63 s of wall time (9 s for the
+unmutated run)::
+
+    unmutated: passed, 17 cases, 17 guard cases, 9 s
+    guard mutants: 16 caught, 0 survived, 0 not judged of 16, 62 s, PASS
+    check-guard-mutants: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change in ``feq_core_regs``
+     - Verdict
+     - First mismatch
+   * - guard_stuck_0
+     - CTRL write stores 0 into guard_q
+     - caught
+     - guard_first, eq_data at 65,731 ns
+   * - guard_stuck_1
+     - CTRL write stores 1 into guard_q
+     - caught
+     - guard_clear, CTRL reads 0x08 after writing 0
+   * - trip_any_commit
+     - trip on every commit, saturation ignored
+     - caught
+     - guard_exact, eq_data at 83,956 ns
+   * - trip_without_commit
+     - trip on saturation without waiting for the commit
+     - caught
+     - guard_first, final 0x2c
+   * - trip_held_only
+     - trip drops the saturation seen at the commit edge
+     - caught
+     - guard_last, eq_data at 71,806 ns
+   * - trip_commit_edge_only
+     - trip drops the held update_saturated_q
+     - caught
+     - guard_first, eq_data at 65,731 ns
+   * - release_ignored
+     - tripped_q is not cleared by a release write
+     - caught
+     - guard_apply, STATUS 0xa01 after writing 3
+   * - tripped_not_reset
+     - tripped_q keeps a 1 through core reset
+     - caught
+     - guard_last, eq_data at 71,714 ns
+   * - force_without_tripped
+     - freeze in force without tripped_q
+     - caught
+     - guard_first, eq_data at 65,731 ns
+   * - force_without_trip
+     - freeze in force without trip
+     - caught
+     - guard_edge_c, final 0x2c
+   * - apply_release_ignored
+     - apply accepted while tripped even with the release bit
+     - caught
+     - guard_refused, STATUS 0x200 after writing 0
+   * - ctrl_guard_reads_0
+     - CTRL bit 3 reads 0
+     - caught
+     - guard_frozen, CTRL reads 0x01
+   * - ctrl_release_reads_1
+     - CTRL bit 4 reads 1
+     - caught
+     - guard_frozen, CTRL reads 0x19
+   * - status_tripped_reads_0
+     - STATUS bit 11 reads 0
+     - caught
+     - guard_first, final STATUS 0x201
+   * - status_freeze_without_tripped
+     - STATUS bit 0 without tripped_q
+     - caught
+     - guard_first, final STATUS 0xa00
+   * - saturated_kept_past_commit
+     - update_saturated_q not cleared by commit_clear
+     - caught
+     - guard_apply, eq_data at 121,552 ns
+
+The tripped_not_reset mutant is written as ``tripped_q <= (tripped_q ===
+1'b1)`` in the reset branch. A plain hold would leave tripped_q unknown
+from power-up and be caught by the first STATUS read at 741 ns, which
+says nothing about a trip followed by a core reset. In the form used, the
+catch comes from guard_last, the case after the first trip.
+
+``make check-guard-mutants-bad`` runs the bad list
+(``checks/guard_mutants_bad.tsv``), whose one mutant reorders the terms
+of freeze in force and so changes nothing observable. The target passes
+only when the check fails with that mutant reported as surviving::
+
+    force_reordered  survived
+    guard mutants: 0 caught, 1 survived, 0 not judged of 1, 15 s, FAIL
+    check-guard-mutants-bad: PASS
+
+Outside the listed runs, probe lists gave not judged for a mutant that
+does not compile, for an original text that is missing and for one that
+occurs twice, and the check failed when the unmutated run timed out or
+could not compile. These probes are not part of any target.
+
+The check leaves these parts of the guard unmutated:
+
+- The commit_clear port wiring in ``feq_top`` and ``feq_adapt``. The two
+  port connections in ``feq_top`` are the same line of text, so no
+  one-line substitution can pick one. Only the uses of commit_clear in
+  ``feq_core_regs`` are mutated.
+- The release decode (release_write), the reset values of guard_q and
+  update_saturated_q, and the freeze-in-force loads other than the
+  decision (refused override, coef_write).
+- Every mutant is judged on the RTL with one seed and the control run
+  only, and not on the synthesized or ECO netlist.
