@@ -389,7 +389,9 @@ The check leaves these parts of the guard unmutated:
   one-line substitution can pick one. Only the uses of commit_clear in
   ``feq_core_regs`` are mutated.
 - The release decode (release_write), the reset values of guard_q and
-  update_saturated_q, and the freeze-in-force loads other than the
-  decision (refused override, coef_write).
+  update_saturated_q, and the lines that carry freeze in force or the
+  write's freeze value to their loads (freeze, coef_write, the refused
+  override, apply_write and refused_ctrl). These loads are reached only
+  through the mutants of freeze in force and of the apply rule.
 - Every mutant is judged on the RTL with one seed and the control run
   only, and not on the synthesized or ECO netlist.
