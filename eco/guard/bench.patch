@@ -1,6 +1,6 @@
 --- a/tb/feq_top_tb.sv
 +++ b/tb/feq_top_tb.sv
-@@ -16,6 +16,18 @@
+@@ -16,6 +16,19 @@
    localparam int IDLE_BOUND = 12;
    localparam int BUSY_BOUND = 40;
    localparam int COMMIT_DELAY = COEFS + 1;
@@ -8,10 +8,11 @@
 +  localparam int TIMED_IDLE = 400;
 +  // the release 1.1 bench runs on the patched copy of the sources, cases included
 +  localparam string CASES = "build/eco/guard/src/tests/cases/";
-+  localparam string GUARD_CASES [17] = '{"guard_first", "guard_last", "guard_low", "guard_exact", "guard_none",
++  localparam string GUARD_CASES [19] = '{"guard_first", "guard_last", "guard_low", "guard_exact", "guard_none",
 +                                         "guard_edge_c", "guard_edge_c1", "guard_frozen", "guard_clear", "guard_apply",
 +                                         "guard_reset", "guard_held_c", "guard_held_8", "guard_held_a",
-+                                         "guard_refused", "guard_release_held", "guard_release_edge"};
++                                         "guard_refused", "guard_release_held", "guard_release_edge",
++                                         "guard_release_keep", "guard_release_freeze"};
 +  localparam logic [31:0] FLAG_MASK = 32'h00000e01;
 +  localparam logic [31:0] READ_MASK = 32'hffff0f05;
 +  // an apply held behind an update waits out both sequences of the store, 2 x 55 core cycles
@@ -19,7 +20,7 @@
  
    real period_ns = 1.0;
    string case_name = "";
-@@ -168,6 +180,7 @@
+@@ -168,6 +181,7 @@
    logic [15:0] init_lines [COEFS];
    logic [31:0] final_lines [FINAL_WORDS * EPISODES];
    logic [63:0] sweep_lines [EPISODES + 1];
@@ -27,7 +28,7 @@
    logic case_mode = 1'b0;
    int expect_base = 0;
    longint case_base = 0;
-@@ -682,7 +695,7 @@
+@@ -682,7 +696,7 @@
  
    // episodes: the sweep's expect.hex and final.hex hold one copy for each
    task automatic load_case(input string name, input int episodes, output logic ok);
@@ -36,7 +37,7 @@
      ok = 1'b0;
      params[0] = 32'hffffffff;
      $readmemh({folder, "params.hex"}, params);
-@@ -732,42 +745,124 @@
+@@ -732,42 +746,124 @@
      end
    endtask
  
@@ -175,7 +176,7 @@
    // ---------------------------------------------------------------------------
    // own runs: bus
  
-@@ -781,7 +876,7 @@
+@@ -781,7 +877,7 @@
  
      // reset values, then every field's read-back
      check_reset_values("reset value");
@@ -184,7 +185,7 @@
      masks[ADDR_STEP] = 32'h1f1f;
      masks[ADDR_BLOCK] = 32'hffff;
      masks[ADDR_LATENCY] = 32'hfff;
-@@ -1388,6 +1483,9 @@
+@@ -1388,6 +1484,9 @@
      bus_bound = IDLE_BOUND;
  
      freeze_sweep();
@@ -194,7 +195,7 @@
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -1494,7 +1592,7 @@
+@@ -1494,7 +1593,7 @@
      traffic_on = 1'b0;
  
      sweep_lines[0] = '0;
@@ -203,7 +204,7 @@
      episodes = int'(sweep_lines[0]);
      if (episodes < 1 || episodes > EPISODES) begin
        fail($sformatf("sweep.hex holds %0d episodes", episodes));
-@@ -1582,7 +1680,7 @@
+@@ -1582,7 +1681,7 @@
      check_stream = 1'b1;
      check_data = case_name == "";
  
@@ -214,7 +215,7 @@
          "ahb": run_ahb();
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -0,0 +1,311 @@
+@@ -0,0 +1,325 @@
 +Basketry-FEQ testbenches
 +========================
 +
@@ -364,7 +365,7 @@
 +Guard cases
 +~~~~~~~~~~~
 +
-+The control run of release 1.1 ends with seventeen model cases of the saturation
++The control run of release 1.1 ends with nineteen model cases of the saturation
 +guard, each started from a core reset. Their files are read from the patched
 +copy of the cases, as are those of every other case run of the release 1.1
 +bench.
@@ -401,6 +402,15 @@
 +``guard_release_edge``    the same with the release taken at W, one edge before a decision,
 +                          so the error decided at W + 1 is accepted and the one at W - 3
 +                          is dropped as frozen
++``guard_release_keep``    after a trip, ``CTRL`` 0x1A in a pause of the traffic, which
++                          releases and keeps ``guard`` but is refused as an apply
++                          (``refused`` set, freeze no longer in force), then adaptation from
++                          the stored set and a second trip at the next update
++``guard_release_freeze``  after a trip, ``CTRL`` 0x19 offered during traffic at a decision
++                          edge and taken at W, which clears ``tripped`` with freeze still in
++                          force through bit 0, so the errors decided at W - 1 and W + 3 are
++                          both dropped as frozen, then 0x8 in a pause and adaptation from
++                          the stored set
 +========================  ===============================================================
 +
 +Each case carries ``writes.hex``, the register writes made during its traffic.
@@ -424,7 +434,7 @@
 +``STATUS`` under the mask 0xE01 (freeze in force, bits 9 and 10,
 +``tripped``), where the model shows these bits unchanged for 150 edges from
 +the take, and the read must end inside those 150 edges. Bit 1 reads 0 in
-+every read and is left out. Of the 15 read-backs after a ``CTRL`` write, 12
++every read and is left out. Of the 18 read-backs after a ``CTRL`` write, 15
 +are compared under the full mask.
 +
 +The samples are constant and the targets far below every output, so the
@@ -432,16 +442,21 @@
 +coefficient under test starts 50 LSB inside the positive rail, or 20 LSB
 +inside the negative one in ``guard_low``, and the first update crosses it.
 +In the held, refused and release cases the inputs change sign at a set line
-+before the release, so the updates after it leave the rail.
++before the release, so the updates after it leave the rail. In
++``guard_release_keep`` they keep their sign, so the first update after the
++release saturates coefficient 0 again and trips the guard a second time.
 +
 +The read-backs after the write in ``guard_reset``, ``guard_release_held``
 +and ``guard_release_edge`` leave out ``STATUS`` bit 2 and the accepted count.
 +The traffic runs on through these reads, and the model finds no run of 40
 +idle edges over which they hold still, so these cases are checked by the
 +counts after the drain. The model checks a read window at the two ends of
-+the write's window only, not at the lines between them. A release that keeps
-+``guard`` and is refused as an apply (0x1A) is not offered, and neither is a
-+release during traffic that sets freeze (0x19).
++the write's window only, not at the lines between them. The release that is
++refused as an apply (0x1A) is offered only in a pause of the traffic, and the
++release that sets freeze (0x19) is taken only one edge after a decision. A
++release combined with a clear (bit 2) or with an apply that bit 0 keeps in
++force (0x1B), and a release written while the guard has not tripped, are not
++offered.
 +
 +Tile
 +----

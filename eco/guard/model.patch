@@ -364,7 +364,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def summary(case, result):
-@@ -716,8 +804,396 @@
+@@ -716,8 +804,461 @@
      return {event[0]: event[1] for event in episode["events"] if len(event) == 5}.get(edge)
  
  
@@ -754,15 +754,80 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    return guard_release("guard_release_edge", False)
 +
 +
++def guard_release_keep():
++    # the traffic keeps its sign, so the first update after the release saturates c_0 again
++    first = (560, 760)
++    low, high = gap_window(first)
++    case = guard_case("guard_release_keep", writes=[(low, high, fm.ADDR_CTRL, 0x1A)],
++                      gaps=(first, GUARD_GAPS[1]))
++
++    def check(result):
++        trips = edges_of(result, "trip")
++        require(len(trips) == 2 and trips[0] < low < trips[1], f"trips {trips}, release at {low}")
++        require(not [e for e in edges_of(result, "apply") if e > trips[0]], "an apply after the trip")
++        read = result.reads[0]
++        require(result.reads[0]["value"][0] == 0x8, f"CTRL reads {result.reads[0]['value'][0]:x}")
++        require(read["exact"] and read["settled"][1] & 0xF05 == 0x600,
++                f"read-back {read['settled'][1]:08x}")
++        causes = decided(result)
++        taken = [event[0] for event in result.events if event[1] == "write"][0]
++        accepted = [e for e, c in causes.items() if taken < e < trips[1] and c == "accepted"]
++        require(accepted, "nothing accepted between the release and the second trip")
++        require({c for e, c in causes.items() if e >= trips[1]} == {"frozen"}, "acceptance after the second trip")
++        require(guard_status(result) == (True, True), "not tripped at the end")
++        return (f"trips at lines {trips[0]} and {trips[1]}, {len(accepted)} accepted between, "
++                f"release taken at line {taken}")
++
++    case.check = check
++    return case
++
++
++def guard_release_freeze():
++    # a release that sets freeze during traffic, taken just after a decision, then 0x8 in a pause
++    flip = 200
++    base = guard_case("guard_release_freeze", flip=flip)
++    causes = decided(trial(base))
++    decision = min(e for e, c in causes.items() if e >= flip + 100 and c == "frozen")
++    low, high = gap_window(GUARD_GAPS[0])
++    writes = [(decision, decision, fm.ADDR_CTRL, 0x19), (low, high, fm.ADDR_CTRL, 0x8)]
++    case = guard_case("guard_release_freeze", flip=flip, writes=writes)
++
++    def check(result):
++        trip = first_trip(result)
++        taken = [event[0] for event in result.events if event[1] == "write"]
++        require(taken[0] == decision + 1, f"release taken at {taken[0]}, want {decision + 1}")
++        take = taken[0]
++        causes = decided(result)
++        before = max(e for e in causes if e < take)
++        following = min(e for e in causes if e > take)
++        require(causes[before] == causes[following] == "frozen",
++                f"{causes[before]} at W - {take - before}, {causes[following]} at W + {following - take}")
++        require(take - before <= 3 and following - take <= 3, "no decision within 3 edges")
++        held = {c for e, c in causes.items() if trip <= e < taken[1]}
++        require(held == {"frozen"}, f"causes between the trip and the resume {held}")
++        require(result.reads[0]["value"][0] == 0x9 and result.reads[0]["value"][1] & 0x801 == 0x1,
++                f"after the release {result.reads[0]['value']}")
++        commits = edges_of(result, "commit")
++        require([c for c in commits if c > trip] and min(c for c in commits if c > trip) > taken[1],
++                "an update before the resume, or none after it")
++        require(len(edges_of(result, "trip")) == 1, "a second trip")
++        require(guard_status(result) == (False, False), "frozen or tripped at the end")
++        return (f"trip at line {trip}, release taken at line {take}, frozen at W - {take - before} "
++                f"and W + {following - take}, {sum(c > taken[1] for c in commits)} updates after 0x8")
++
++    case.check = check
++    return case
++
++
  BUILDERS = (workload, gaps, loop_1024, loop_1025, core_reset, leak, leak_decay, saturation, errors,
 -            freeze_sweep)
 +            freeze_sweep, guard_first, guard_last, guard_low, guard_exact, guard_none, guard_edge_c, guard_edge_c1, guard_frozen,
 +            guard_clear, guard_apply, guard_reset, guard_held_c, guard_held_8, guard_held_a, guard_refused,
-+            guard_release_held, guard_release_edge)
++            guard_release_held, guard_release_edge, guard_release_keep, guard_release_freeze)
  
  
  def generate(target, only=None):
-@@ -727,7 +1203,12 @@
+@@ -727,7 +1268,12 @@
              continue
          case = builder()
          sweep = isinstance(case, Sweep)
