@@ -276,19 +276,21 @@ caught only when the bench reports a mismatch, and a compile error, crash,
 time-out or run without a verdict counts as not judged, which fails the
 check like a survivor.
 
-The run below used the files of commit 6501efa on a patched copy made
+The run below used the files of commit 4ca2198 on a patched copy made
 from the patches of commit 509c9f0, two simulations at a time with two
 threads each::
 
     make check-guard-mutants GUARD_MUTANTS_SRC=DIR GUARD_MUTANTS_READY=
 
 Without these two settings the target reads the ECO's own copy from
-``make guard-sources``. The whole run took 63 s of wall time (9 s for the
-unmutated run)::
+``make guard-sources``. The run took 35 s of wall time, and an earlier run
+of the same size 63 s on a busier machine. It fails, because one mutant
+survives::
 
-    unmutated: passed, 17 cases, 17 guard cases, 9 s
-    guard mutants: 16 caught, 0 survived, 0 not judged of 16, 62 s, PASS
-    check-guard-mutants: PASS
+    unmutated: passed, 17 cases, 17 guard cases, 4 s
+    guard_not_reset                survived
+    guard mutants: 15 caught, 1 survived, 0 not judged of 16, 34 s, FAIL
+    check-guard-mutants: FAIL
 
 .. list-table::
    :header-rows: 1
@@ -317,10 +319,6 @@ unmutated run)::
      - trip drops the saturation seen at the commit edge
      - caught
      - guard_last, eq_data at 71,806 ns
-   * - trip_commit_edge_only
-     - trip drops the held update_saturated_q
-     - caught
-     - guard_first, eq_data at 65,731 ns
    * - release_ignored
      - tripped_q is not cleared by a release write
      - caught
@@ -329,6 +327,10 @@ unmutated run)::
      - tripped_q keeps a 1 through core reset
      - caught
      - guard_last, eq_data at 71,714 ns
+   * - guard_not_reset
+     - guard_q keeps a 1 through core reset
+     - **survived**
+     -
    * - force_without_tripped
      - freeze in force without tripped_q
      - caught
@@ -362,11 +364,21 @@ unmutated run)::
      - caught
      - guard_apply, eq_data at 121,552 ns
 
-The tripped_not_reset mutant is written as ``tripped_q <= (tripped_q ===
-1'b1)`` in the reset branch. A plain hold would leave tripped_q unknown
-from power-up and be caught by the first STATUS read at 741 ns, which
-says nothing about a trip followed by a core reset. In the form used, the
-catch comes from guard_last, the case after the first trip.
+The survivor keeps ``guard`` at 1 through a core reset, which the
+specification forbids (a core reset clears ``guard``, ``tripped`` and the
+record of a saturation). Each guard case starts from a core reset and
+writes its own ``CTRL`` value before any read, and ``guard_reset`` writes
+``guard`` again after its mid-update reset. No case reads ``CTRL`` or lets
+an update saturate between a core reset and the next ``CTRL`` write, so
+the control run cannot see the kept bit. The mutant stays in the list
+until the bench has a case for it.
+
+The two reset mutants are written as ``tripped_q <= (tripped_q === 1'b1)``
+and ``guard_q <= (guard_q === 1'b1)`` in the reset branch. A plain hold
+would leave the register unknown from power-up and be caught by the first
+``STATUS`` read at 741 ns (seen for tripped_q), which says nothing about a
+bit set before a core reset. In the form used, tripped_q is caught in
+guard_last, the case after the first trip.
 
 ``make check-guard-mutants-bad`` runs the bad list
 (``checks/guard_mutants_bad.tsv``), whose one mutant reorders the terms
@@ -374,24 +386,32 @@ of freeze in force and so changes nothing observable. The target passes
 only when the check fails with that mutant reported as surviving::
 
     force_reordered  survived
-    guard mutants: 0 caught, 1 survived, 0 not judged of 1, 15 s, FAIL
+    guard mutants: 0 caught, 1 survived, 0 not judged of 1, 8 s, FAIL
     check-guard-mutants-bad: PASS
 
-Outside the listed runs, probe lists gave not judged for a mutant that
-does not compile, for an original text that is missing and for one that
-occurs twice, and the check failed when the unmutated run timed out or
-could not compile. These probes are not part of any target.
+Probe runs outside the targets, with the same script and copy:
+
+- An earlier list of 16 held trip_commit_edge_only (the trip drops the
+  held update_saturated_q) in place of guard_not_reset. It was caught in
+  guard_first (eq_data at 65,731 ns), and all 16 were caught.
+- Nine more mutants of guard lines were all caught: the release decoded
+  on any register write, the refused override and coef_write on freeze_q
+  alone, the freeze output on freeze_q, the held saturation dropped from
+  update_saturated_q, refused_ctrl on the release 1.0 rule, the trip on
+  event_update in place of commit_clear, update_saturated_q kept through
+  a core reset, and an apply while tripped refused without freeze. The
+  first failing cases were guard_first, guard_apply and guard_reset.
+- A mutant that does not compile, an original text that is missing and
+  one that occurs twice each came out not judged. The check failed when
+  the unmutated run timed out or could not compile.
+- The bench's resets and ahb runs hold no guard case, so the check
+  refuses them as a base, and guard_not_reset was not tried there.
 
 The check leaves these parts of the guard unmutated:
 
 - The commit_clear port wiring in ``feq_top`` and ``feq_adapt``. The two
   port connections in ``feq_top`` are the same line of text, so no
   one-line substitution can pick one. Only the uses of commit_clear in
-  ``feq_core_regs`` are mutated.
-- The release decode (release_write), the reset values of guard_q and
-  update_saturated_q, and the lines that carry freeze in force or the
-  write's freeze value to their loads (freeze, coef_write, the refused
-  override, apply_write and refused_ctrl). These loads are reached only
-  through the mutants of freeze in force and of the apply rule.
+  ``feq_core_regs`` are mutated, in the listed and probe runs.
 - Every mutant is judged on the RTL with one seed and the control run
   only, and not on the synthesized or ECO netlist.
