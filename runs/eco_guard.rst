@@ -269,7 +269,7 @@ Sign-off's mutant check draws 51 mutants of the whole top, and only one
 of them touches the guard. The project's own check therefore mutates
 the guard's new and changed RTL lines one at a time and runs each mutant
 through the ECO bench's control run (``+test=control``), which ends with
-the 17 guard cases. The mutants are listed in ``checks/guard_mutants.tsv``,
+the guard cases. The mutants are listed in ``checks/guard_mutants.tsv``,
 each as a single substitution that must match its file exactly once. The
 unmutated copy runs first and must pass with every guard case. A mutant is
 caught only when the bench reports a mismatch, and a compile error, crash,
@@ -363,6 +363,16 @@ survives::
      - update_saturated_q not cleared by commit_clear
      - caught
      - guard_apply, eq_data at 121,552 ns
+
+The same list was run again on a copy made from the patches of commit
+18f9e2e, whose bench has 19 guard cases (0x1A and 0x19 added), with the
+same verdict for every mutant and the same first mismatches, in 41 s::
+
+    unmutated: passed, 19 cases, 19 guard cases, 4 s
+    guard mutants: 15 caught, 1 survived, 0 not judged of 16, 40 s, FAIL
+    check-guard-mutants: FAIL
+
+On that copy the bad list again gave ``check-guard-mutants-bad: PASS``.
 
 The survivor keeps ``guard`` at 1 through a core reset, which the
 specification forbids (a core reset clears ``guard``, ``tripped`` and the
