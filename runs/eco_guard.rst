@@ -283,7 +283,8 @@ threads each::
     make check-guard-mutants GUARD_MUTANTS_SRC=DIR GUARD_MUTANTS_READY=
 
 Without these two settings the target reads the ECO's own copy from
-``make guard-sources``. The run took 35 s of wall time, and an earlier run
+``make guard-sources``. That default was not run here, since the patches
+in the working tree were changing during the run. The run took 35 s of wall time, and an earlier run
 of the same size 63 s on a busier machine. It fails, because one mutant
 survives::
 
