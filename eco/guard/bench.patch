@@ -215,153 +215,20 @@
          "ahb": run_ahb();
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -0,0 +1,325 @@
-+Basketry-FEQ testbenches
-+========================
-+
-+Each level has one self-checking testbench. It prints ``BENCH PASS`` as
-+its last line, or ``BENCH FAIL`` with an ``$error`` at every mismatch, and
-+a watchdog ends a run that stops making progress. The run is chosen by a
-+plusarg, and ``+period_ns`` sets the core clock (1.0 by default). Neither
-+bench reaches inside the design, overrides a parameter or writes a file.
-+
-+Top level
-+---------
-+
-+``feq_top_tb`` drives ``clk_core`` at ``+period_ns`` and ``clk_fabric`` at
-+2.5 ns, with the fabric edges 0.37 ns and 0.87 ns away from the core's so
-+that no two edges meet. Inputs change between edges and outputs are read
-+between edges.
-+
-+The output stream is checked against the specification's timing in every
-+run. Each block taken at edge e must show on ``eq_data`` after edge e + 5
-+with ``eq_valid`` at 1, and ``eq_valid`` must be 0 in every other cycle. A
-+core reset drops the blocks that have not reached the output stage.
-+``eq_data`` must keep the last valid block in every cycle with ``eq_valid``
-+at 0, through a core reset as well, since holding needs no reset value. The
-+hold is checked from the first valid block after the power-up reset on,
-+and the
-+``core_reset`` case and the resets run fail if no cycle of a core reset was
-+checked. In the bench's own runs the
-+data are compared with a reference FIR that takes the coefficient set in
-+force. For an apply, the commit edge is bracketed by the write's handshake
-+(from the address phase plus 51 core edges to the end of the data phase),
-+and the outputs must switch from the old set to the applied one exactly
-+once inside that bracket.
-+
-+In the power-up reset the pins fall before the first clock edge, with the bus
-+idle, and ``ahb_hreadyout`` must be 1 from fabric cycle 3 on whatever the
-+start state.
-+
-+The AHB-Lite master checks every fabric cycle. A transfer that is IDLE,
-+BUSY or not selected must see a zero-wait OKAY. A mapped access may show
-+wait states and must end with OKAY within 12 cycles with the core idle,
-+or within 40 while the store is busy. ERROR must take exactly two cycles,
-+with ``ahb_hreadyout`` 0 in the first. Where the specification decodes
-+ERROR from the address, it must come in the first data-phase cycle.
-+``ahb_hrdata`` must be 0 outside the last cycle of a read. Transfers are
-+issued back to back, and the master may drop its next transfer to IDLE in
-+the first cycle of an ERROR.
-+
-+``scan_en`` is held at 0 in every run, and ``scan_in`` takes a new random
-+value in every core cycle, which must change nothing at the other ports. In
-+test mode each reset synchronizer's output is its pin, so the bench expects
-+the core to leave reset and the bank to see the core's release two edges
-+earlier than in mission mode, and a fabric reset to end at edge m.
-+
-+The equalizer stand-in follows Basketry-FEQ verification plan, section
-+Equalizer stand-in. In a case run it takes the loops and targets from
-+``target.hex``. In the bench's own runs every loop is 40 edges and every
-+target is 0.
-+
-+Runs
-+----
-+
-+=======================  ==============================================================
-+Run                      Content
-+=======================  ==============================================================
-+``+case=workload``       model case: full-rate traffic with adaptation
-+``+case=gaps``           model case: traffic with gaps
-+``+case=loop_1024``      model case: the longest loop that is accepted
-+``+case=loop_1025``      model case: the shortest loop that is dropped as a mismatch
-+``+case=core_reset``     model case: a core reset in mid-traffic
-+``+case=leak``           model case: leakage
-+``+case=leak_decay``     model case: leakage without errors
-+``+case=saturation``     model case: saturating accumulators and coefficients
-+``+case=errors``         model case: overruns, mismatches and injected errors
-+``+test=ahb``            reset values, read-back of every field, writes to read-only
-+                         registers, unmapped and unaligned addresses, every size other
-+                         than a word, deselected, IDLE and BUSY phases, address phases
-+                         while another subordinate stalls the bus, 60 random
-+                         back-to-back sequences, a refused override and clear; an
-+                         error at every core edge until ``DROP_OVERRUN`` reaches
-+                         65,534, 65,535 and one past it, and stays there, then a clear
-+``+test=resets``         fabric resets in mid-traffic with the core's stream and
-+                         registers undisturbed: a write in the middle of the reset and
-+                         one at edge m - 1 (OKAY after two wait states, data dropped),
-+                         a read at edge m and at m + 1 (ERROR in cycles m + 3 and
-+                         m + 4) and one at m + 2 (OKAY), the phases that follow at
-+                         once at m + 2 and m + 4, a read in flight and a write cut in
-+                         its fourth data-phase cycle (OKAY in the first reset cycle,
-+                         after which the register holds the old or the written value),
-+                         and ``ahb_hreadyout`` at 1 in every other cycle of the reset; core
-+                         reset swept over every fabric cycle of a read's and a write's
-+                         handshake, each followed by an access at edge G + 3 (ERROR)
-+                         or G + 4 (OKAY); both resets together for 20 ns from six
-+                         random starts; test mode, set and cleared with both resets
-+                         held, with the core running from edge m + 1 after a core
-+                         reset, an access at edge G + 1 (ERROR) or G + 2 (OKAY), and
-+                         a read at edge m of a fabric reset answered normally
-+``+test=control``        freeze, override and apply in mid-block, refused overrides and
-+                         applies, indices 48 to 63, clear, the stale window after an
-+                         apply, freezes held off by a busy store with the override
-+                         after each read back; ``BLOCK`` 0 with one update for each
-+                         accepted error; ``BLOCK`` written below the accepted count
-+                         while frozen, with no update until the next acceptance and
-+                         whole blocks of the new length after it; the freeze sweep
+@@ -101,7 +101,8 @@
+                          accepted error; ``BLOCK`` written below the accepted count
+                          while frozen, with no update until the next acceptance and
+                          whole blocks of the new length after it; the freeze sweep
+-                         of the ``freeze_sweep`` case (below)
 +                         of the ``freeze_sweep`` case (below); the guard cases of
 +                         release 1.1 (below)
-+=======================  ==============================================================
-+
-+The case runs read ``tests/cases/NAME/``. Their count of captures, which
-+picks the line of ``target.hex``, starts with the first stimulus line, so
-+that a valid block shown from a random start before reset acts is not
-+counted. They program ``STEP``,
-+``BLOCK`` and ``LATENCY``, apply ``init.hex`` where the case has one,
-+wait 2,000 core cycles, play ``stim.hex`` and compare every valid block
-+with ``expect.hex`` in order. After the drain they read every stored
-+coefficient and the status and count registers and compare them with
-+``final.hex``.
-+
-+Freeze sweep
-+~~~~~~~~~~~~
-+
-+The control run ends with the ``freeze_sweep`` case, in which a freeze is
-+taken at a swept core edge around the BLOCK-th decision of a block and the
-+model predicts every block, count and coefficient. The specification counts a
-+write's core edge from the rise of the request (the core takes it two core
-+edges later, at the first edge with the store's sequence idle and no error
-+decided), but it does not tie the request to the address phase. The bench
-+measures that delay itself. After a core reset it applies four changed sets
-+with full-rate traffic, the core idle and no errors, two from each of the two
-+positions of a fabric edge in the core cycle, and takes each apply's edge W
-+from the commit edge C that the outputs show (W = C - 49). The two applies of
-+a position must agree, and the run prints the delays it found. Every timed
-+write follows eight idle bus cycles, as the calibrating applies do.
-+
-+Each of the 15 episodes then starts with a core reset, programs ``STEP``,
-+``BLOCK`` and ``LATENCY`` from ``params.hex`` and plays ``stim.hex``. The
-+first line is placed so that the freeze reaches the core at the line that
-+``sweep.hex`` gives, and the write that clears the freeze lands in a pause
-+of the traffic with no decision, inside the window that ``sweep.hex`` gives.
-+Every valid block is compared with the episode's part of ``expect.hex``,
-+and after the drain every stored coefficient, ``STATUS`` and the counts
-+with its part of ``final.hex``. The offers run from nine edges before the
-+BLOCK-th decision to one after it, and to four edges in and after the
-+update that it starts, so that a freeze is held off by a decision and by
-+the busy store, and the BLOCK-th error is dropped as frozen in some
-+episodes and starts the update in others.
-+
+ =======================  ==============================================================
+ 
+ The case runs read ``tests/cases/NAME/``. Their count of captures, which
+@@ -143,6 +144,102 @@
+ the busy store, and the BLOCK-th error is dropped as frozen in some
+ episodes and starts the update in others.
+ 
 +Guard cases
 +~~~~~~~~~~~
 +
@@ -458,86 +325,6 @@
 +force (0x1B), and a release written while the guard has not tripped, are not
 +offered.
 +
-+Tile
-+----
-+
-+``feq_tile_tb`` drives the tile's ports directly and compares
-+``out_valid`` and ``out_samples`` in every cycle with a reference pipeline
-+of the specification's filtering. In every cycle with ``out_valid`` at 0,
-+``out_samples`` must equal its value in the cycle before, in reset too and
-+from the first reset edge of the run on. The coefficient register loads at every
-+edge that samples ``coef_commit`` at 1, in reset too, and T2 takes the
-+value that the register held before its own edge.
-+
-+===================  =================================================================
-+Run                  Content
-+===================  =================================================================
-+``+test=random``     3,000 cycles of random blocks with gaps and random commits
-+``+test=commit``     a commit at each of eight offsets into a full-rate, an alternating
-+                     and a random stream, commits on consecutive edges, a commit held
-+                     high with a changing bus
-+``+test=extremes``   saturation in both directions, every half-up rounding tie, and
-+                     blocks and sets drawn from the extreme codes
-+``+test=reset``      20 synchronous resets of 1 to 5 cycles in mid-traffic, each with
-+                     a commit inside it
-+===================  =================================================================
-+
-+Figures
-+-------
-+
-+The workload run prints ``FIGURE samples_per_cycle``: corrected samples
-+per tributary per core cycle at ``eq_data`` from the first to the last
-+valid block (16.0 at full rate). The resets run prints ``read_cycles``,
-+the data-phase length of a read with the core idle. The control run
-+prints ``status_reads_held_off``, ``freeze_held_off`` and
-+``freeze_after_block_held_off``, the number of accesses of each of its
-+sections that waited on a busy store (the last from the freeze sweep).
-+
-+Not covered
-+-----------
-+
-+Only ``DROP_OVERRUN`` is driven to saturation, at three events in every four
-+core edges. An error that is not an overrun comes at most every fourth edge,
-+so ``ACCEPTED`` and the other drop counts would each take 262,140 core cycles,
-+and ``UPDATES``, at one update in 54 edges or more, 3.5 million. The accepted
-+count in ``STATUS`` starts an update when it reaches ``BLOCK``, so it never
-+saturates. A clear at the edge of an event is not tested, because the core
-+takes no access at a decision edge or while the store is busy, and every
-+event falls on one of those.
-+
-+``scan_en`` at 1 and ``scan_out`` are not checked. The specification defines
-+them only in the shift mode, and the RTL and the synthesized netlist that the
-+bench also runs have no chains, which the layout flow inserts. The shift is
-+checked on the final netlist by the scan shift testbench
-+(``checks/scan_shift_tb.sv``). In mission mode a ``scan_en`` of 1 opens every
-+clock gate, and the specification gives no effect of that at the ports. In
-+test mode the bench sends no address phase in a fabric reset, since the
-+specification times such phases by the reset's tail, the two release edges
-+of the synchronizer, which test mode removes.
-+
-+The freeze sweep rests on the bench's own measure of the delay from an
-+address phase to the core edge of the write, since the specification does
-+not fix it. A handshake whose delay changed between the calibrating applies
-+and the sweep would show as a mismatch, not go unseen. The sweep times only
-+freeze writes. Clears, overrides and changes of ``BLOCK`` during traffic
-+are checked against whole blocks and read-backs, not against the model. The
-+write cut by a fabric reset lands in both simulators, so the case of a write
-+that is lost is only allowed, not seen.
-+
-+The mutant check lists one survivor at the top: a request capture in the
-+core end of the register bank that loads ``hold_write_q``, ``hold_index_q``
-+and ``hold_data_q`` at every idle edge instead of only when the synchronized
-+request is first seen. No bench test is written for it. Instead ``make
-+check-formal`` proves by PDR that a miter of the core end and that mutant,
-+made from the RTL at each run, gives the same outputs at every core edge
-+from any power-up state shared by both. It is proved once with the fabric
-+end's outputs held to what the fabric end's own proof shows and once with
-+them free, which covers every ratio of the two clocks. ``coef_write_data``
-+is the exception. It shows the mutant's held data while ``coef_write`` is
-+0, so it is compared only where ``coef_write`` is 1, and a proof of the
-+coefficient store shows that the store takes it only at those edges. That
-+proof assumes that no update or apply starts while the store is busy,
-+which is read from the RTL of the adaptation block and not proved. With
-+``scan_en`` at 1 every clock gate is open, so there the mutant's early
-+reload can reach a coefficient. ``make check-formal-bad`` shows each proof
-+failing with a counterexample on an observable mutant.
+ Tile
+ ----
+ 

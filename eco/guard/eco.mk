@@ -5,7 +5,7 @@ GUARD_DIR := eco/guard
 GUARD_BUILD := build/eco/guard
 GUARD_SRC := $(GUARD_BUILD)/src
 GUARD_PATCHES = $(sort $(wildcard $(GUARD_DIR)/*.patch))
-GUARD_COPIED = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py checks/formal/*)) \
+GUARD_COPIED = $(sort $(wildcard rtl/*.sv tb/*.sv tb/README.rst tb/models/*.sv model/*.py checks/formal/*)) \
 	$(sort $(wildcard tests/cases/*/*.hex))
 GUARD_RTL = $(GUARD_SRC)/rtl/feq_pkg.sv $(addprefix $(GUARD_SRC)/,$(filter-out rtl/feq_pkg.sv rtl/feq_tile%,$(sort $(wildcard rtl/*.sv))))
 GUARD_RTL_ALL = $(GUARD_SRC)/rtl/feq_pkg.sv $(addprefix $(GUARD_SRC)/,$(filter-out rtl/feq_pkg.sv,$(sort $(wildcard rtl/*.sv))))
