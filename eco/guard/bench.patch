@@ -8,9 +8,9 @@
 +  localparam int TIMED_IDLE = 400;
 +  // the release 1.1 bench runs on the patched copy of the sources, cases included
 +  localparam string CASES = "build/eco/guard/src/tests/cases/";
-+  localparam string GUARD_CASES [19] = '{"guard_first", "guard_last", "guard_low", "guard_exact", "guard_none",
++  localparam string GUARD_CASES [20] = '{"guard_first", "guard_last", "guard_low", "guard_exact", "guard_none",
 +                                         "guard_edge_c", "guard_edge_c1", "guard_frozen", "guard_clear", "guard_apply",
-+                                         "guard_reset", "guard_held_c", "guard_held_8", "guard_held_a",
++                                         "guard_reset", "guard_reset_idle", "guard_held_c", "guard_held_8", "guard_held_a",
 +                                         "guard_refused", "guard_release_held", "guard_release_edge",
 +                                         "guard_release_keep", "guard_release_freeze"};
 +  localparam logic [31:0] FLAG_MASK = 32'h00000e01;
@@ -225,14 +225,14 @@
  =======================  ==============================================================
  
  The case runs read ``tests/cases/NAME/``. Their count of captures, which
-@@ -143,6 +144,102 @@
+@@ -143,6 +144,112 @@
  the busy store, and the BLOCK-th error is dropped as frozen in some
  episodes and starts the update in others.
  
 +Guard cases
 +~~~~~~~~~~~
 +
-+The control run of release 1.1 ends with nineteen model cases of the saturation
++The control run of release 1.1 ends with twenty model cases of the saturation
 +guard, each started from a core reset. Their files are read from the patched
 +copy of the cases, as are those of every other case run of the release 1.1
 +bench.
@@ -255,6 +255,10 @@
 +                          adaptation from the applied set
 +``guard_reset``           a core reset in the middle of an update that saturated,
 +                          ``guard`` set again, and no trip at the next commit
++``guard_reset_idle``      a trip, then a core reset in a pause of the traffic and a
++                          write of ``STEP`` 0 with no ``CTRL`` write after the reset,
++                          so the next update saturates with ``guard`` at its reset
++                          value 0 and does not trip
 +``guard_held_c``          ``CTRL`` 0xC offered during a saturating update and taken at
 +                          C + 1, then a release and adaptation
 +``guard_held_8``          the same with 0x8
@@ -289,20 +293,23 @@
 +blocks, counts and coefficients at both ends of every window. A write held
 +behind an update and then its own apply may take up to 56 fabric cycles.
 +
-+After each ``CTRL`` write the bench reads ``CTRL`` and ``STATUS`` and
-+compares them with the model. The specification does not fix the core edge
-+of a read against the bus, so the model gives a window of lines for the
-+``STATUS`` read instead. Where ``STATUS`` holds one value with the store
-+idle for 40 edges or more, within 150 edges of the take and at both ends of
-+the write's window, ``writes.hex`` gives the last such run. The bench waits
-+for its first line, reads ``STATUS`` and compares it under the mask
-+0xFFFF0F05, which holds the stale bit, the sticky flags and the accepted
-+count, and fails if the read ends after the run. Otherwise it compares
-+``STATUS`` under the mask 0xE01 (freeze in force, bits 9 and 10,
++After each ``CTRL`` write, and after the ``STEP`` write of
++``guard_reset_idle``, the bench reads ``CTRL`` and ``STATUS`` and compares
++them with the model. The read-back in ``guard_reset_idle`` is the only one
++between a core reset and the next ``CTRL`` write, so it is the read that
++shows ``guard`` cleared by the reset. The specification does not fix the
++core edge of a read against the bus, so the model gives a window of lines
++for the ``STATUS`` read instead. Where ``STATUS`` holds one value with the
++store idle for 40 edges or more, within 150 edges of the take and at both
++ends of the write's window, ``writes.hex`` gives the last such run. The
++bench waits for its first line, reads ``STATUS`` and compares it under the
++mask 0xFFFF0F05, which holds the stale bit, the sticky flags and the
++accepted count, and fails if the read ends after the run. Otherwise it
++compares ``STATUS`` under the mask 0xE01 (freeze in force, bits 9 and 10,
 +``tripped``), where the model shows these bits unchanged for 150 edges from
 +the take, and the read must end inside those 150 edges. Bit 1 reads 0 in
-+every read and is left out. Of the 18 read-backs after a ``CTRL`` write, 15
-+are compared under the full mask.
++every read and is left out. Of the 19 read-backs, 16 are compared under the
++full mask.
 +
 +The samples are constant and the targets far below every output, so the
 +sign of each input alone decides whether its coefficients rise or fall. The
@@ -312,6 +319,9 @@
 +before the release, so the updates after it leave the rail. In
 +``guard_release_keep`` they keep their sign, so the first update after the
 +release saturates coefficient 0 again and trips the guard a second time.
++In ``guard_reset_idle`` the core reset restores the reset set and ``BLOCK``
++64, and the first update after it saturates because ``STEP`` 0 applies
++the whole accumulator.
 +
 +The read-backs after the write in ``guard_reset``, ``guard_release_held``
 +and ``guard_release_edge`` leave out ``STATUS`` bit 2 and the accepted count.

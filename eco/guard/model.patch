@@ -205,7 +205,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  SLOTS = fm.SLOTS
  LANES = fm.LANES
-@@ -129,7 +135,9 @@
+@@ -129,7 +135,10 @@
  
  class Case:
      def __init__(self, name, lines, provider, step=fm.STEP_RESET, leak=0, block=fm.BLOCK_RESET,
@@ -213,10 +213,11 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +                 latency=fm.LATENCY_RESET, init=None, check=None, control=None, writes=None):
 +        self.control = control
 +        self.writes = writes
++        self.read_back = set()
          self.name = name
          self.lines = lines
          self.provider = provider
-@@ -144,13 +152,14 @@
+@@ -144,13 +153,14 @@
      pass
  
  
@@ -233,7 +234,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
              raise AssertionError(f"{case.name}: the apply's stale window outlasts the idle time")
          core.write(fm.ADDR_CTRL, 1)
          for k, c in enumerate(case.init):
-@@ -158,8 +167,30 @@
+@@ -158,8 +168,31 @@
              core.write(fm.ADDR_COEF_DATA, c & 0xFFFF)
          core.write(fm.ADDR_CTRL, 3)
          core.write(fm.ADDR_CTRL, 0)
@@ -258,13 +259,14 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +            if event[2] == fm.ADDR_CTRL and any(k < r["take"] + READ_HOLD for r in reads
 +                                                if r["control"]):
 +                raise AssertionError(f"{case.name}: a CTRL write at edge {k} within a read-back")
-+            control = event[2] == fm.ADDR_CTRL
++            # a write of another register gets a read-back only where the case asks for one
++            control = event[2] == fm.ADDR_CTRL or len(reads) in case.read_back
 +            reads.append(dict(take=k, value=value, held=control, control=control, trace={k: value}))
 +
      equalizer = fm.Equalizer(case.provider)
      expect = []
      for k, line in enumerate(case.lines):
-@@ -167,6 +198,7 @@
+@@ -167,6 +200,7 @@
          if line.inject is not None:
              error = line.inject
          core.edge(line.pin_low, line.valid, line.slots, error)
@@ -272,7 +274,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          equalizer.observe(k, core)
          if core.eq_valid:
              expect.append(fm.pack_eq(core.eq_data))
-@@ -178,8 +210,9 @@
+@@ -178,8 +212,9 @@
      # drain until every sequence and window has passed
      count = len(case.lines)
      k = count
@@ -283,7 +285,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          equalizer.observe(k, core)
          if core.eq_valid:
              expect.append(fm.pack_eq(core.eq_data))
-@@ -205,9 +238,54 @@
+@@ -205,9 +240,54 @@
      result.final = final
      result.drain = drain
      result.events = core.events
@@ -338,7 +340,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  def write_case(case, result, folder):
      folder.mkdir(parents=True, exist_ok=True)
  
-@@ -219,7 +297,8 @@
+@@ -219,7 +299,8 @@
                  handle.write(f"{word:0{digits}x}\n")
  
      params = [len(case.lines), case.step_word, case.block, case.latency, len(result.expect),
@@ -348,7 +350,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      emit("params.hex", 32, params)
      emit("stim.hex", 448, (line.word() for line in case.lines))
      emit("target.hex", 52, (loop << 40 | fm.pack_errors(targets) for loop, targets in result.targets))
-@@ -227,6 +306,15 @@
+@@ -227,6 +308,15 @@
      if case.init is not None:
          emit("init.hex", 16, (c & 0xFFFF for c in case.init))
      emit("final.hex", 32, result.final)
@@ -364,7 +366,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def summary(case, result):
-@@ -716,8 +804,461 @@
+@@ -716,8 +806,491 @@
      return {event[0]: event[1] for event in episode["events"] if len(event) == 5}.get(edge)
  
  
@@ -653,6 +655,36 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    return case
 +
 +
++def guard_reset_idle():
++    # after a trip and a core reset, a write of STEP alone, so the read-back shows CTRL and
++    # STATUS as the reset left them and the saturating update that follows finds guard at 0
++    first = GUARD_GAPS[0]
++    resets = ((first[0] + 20, 20),)
++    end = first[0] + 40
++    writes = [(end + 40, end + 44, fm.ADDR_STEP, 0)]
++    case = guard_case("guard_reset_idle", writes=writes, resets=resets)
++    case.read_back = {0}
++
++    def check(result):
++        trips = edges_of(result, "trip")
++        require(len(trips) == 1 and trips[0] < first[0], f"trips {trips}")
++        read = result.reads[0]
++        require(read["control"] and read["value"][0] == 0, f"CTRL reads {read['value'][0]:x}")
++        require(read["value"][1] & 0xF01 == 0, f"STATUS reads {read['value'][1]:08x}")
++        taken = [event[0] for event in result.events if event[1] == "write"][0]
++        saturated = [e[0] for e in result.events if e[1] == "saturate" and e[0] > taken]
++        require(saturated, "no saturation after the reset")
++        commits = [c for c in edges_of(result, "commit") if c > taken]
++        require(commits, "no update after the reset")
++        require(guard_status(result) == (False, False), "frozen or tripped at the end")
++        require(sticky(result)[1], "STATUS bit 9 not set at the end")
++        return (f"trip at line {trips[0]}, reset at line {first[0] + 20}, STEP taken at line {taken}, "
++                f"{len(commits)} updates after it, the first saturating at line {saturated[0]}")
++
++    case.check = check
++    return case
++
++
 +def guard_held(name, control):
 +    base = guard_case(name)
 +    start = edges_of(trial(base), "update")[0]
@@ -822,12 +854,12 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  BUILDERS = (workload, gaps, loop_1024, loop_1025, core_reset, leak, leak_decay, saturation, errors,
 -            freeze_sweep)
 +            freeze_sweep, guard_first, guard_last, guard_low, guard_exact, guard_none, guard_edge_c, guard_edge_c1, guard_frozen,
-+            guard_clear, guard_apply, guard_reset, guard_held_c, guard_held_8, guard_held_a, guard_refused,
++            guard_clear, guard_apply, guard_reset, guard_reset_idle, guard_held_c, guard_held_8, guard_held_a, guard_refused,
 +            guard_release_held, guard_release_edge, guard_release_keep, guard_release_freeze)
  
  
  def generate(target, only=None):
-@@ -727,7 +1268,12 @@
+@@ -727,7 +1300,12 @@
              continue
          case = builder()
          sweep = isinstance(case, Sweep)
