@@ -384,6 +384,36 @@ an update saturate between a core reset and the next ``CTRL`` write, so
 the control run cannot see the kept bit. The mutant stays in the list
 until the bench has a case for it.
 
+Commit 568ab78 adds the case ``guard_reset_idle``, which trips the guard,
+resets the core in a pause of the traffic and then writes ``STEP`` 0 with no
+``CTRL`` write after the reset. The model gives that write a read-back, so
+the bench reads ``CTRL`` (0 expected) and ``STATUS`` (0 expected under the
+full mask) as the reset left them. The next update saturates with
+``guard`` at 0, so the case ends with ``STATUS`` 0x200 and no second trip.
+The default target, on the ECO's own copy from ``make guard-sources`` of
+that commit, now catches every mutant, in 45 s::
+
+    unmutated: passed, 20 cases, 20 guard cases, 5 s
+    guard_not_reset                caught      guard_reset_idle: BENCH MISMATCH at 133236.620 ns: after write 0: CTRL reads 00000008, expected 00000000
+    guard mutants: 16 caught, 0 survived, 0 not judged of 16, 45 s, PASS
+    check-guard-mutants: PASS
+
+The other 15 mutants have the same first mismatches as in the table. On
+the same copy the bad list gave ``check-guard-mutants-bad: PASS``
+(``force_reordered`` survived, 9 s). Two probe runs used scratch copies
+of that copy. With the expected ``CTRL`` of the new read-back set to 0x08,
+the unmutated run failed with ``guard_reset_idle: BENCH MISMATCH at
+133236.620 ns: after write 0: CTRL reads 00000000, expected 00000008``.
+With the read-back taken out of the case's ``writes.hex``, guard_not_reset
+was still caught, by the trip of the saturating update (``final register
+0x18 reads 00000a01, expected 00000200``). Sign-off's lock, design and
+bench checks passed on that copy (bench 16 of 16 items, the new case
+among the control run's). The model checks of the copy
+passed (``--selftest`` 26 passed, ``gen_cases.py --check`` cases match the
+generator). ``check_cases.py`` passed 9 cases and did not read 21, the
+new case among them, because it reads no case with register writes during
+traffic.
+
 The two reset mutants are written as ``tripped_q <= (tripped_q === 1'b1)``
 and ``guard_q <= (guard_q === 1'b1)`` in the reset branch. A plain hold
 would leave the register unknown from power-up and be caught by the first
