@@ -407,9 +407,9 @@ the unmutated run failed with ``guard_reset_idle: BENCH MISMATCH at
 With the read-back taken out of the case's ``writes.hex``, guard_not_reset
 was still caught, by the trip of the saturating update (``final register
 0x18 reads 00000a01, expected 00000200``). Sign-off's lock, design and
-bench checks passed on that copy (bench 16 of 16 items, the new case
-among the control run's). The model checks of the copy
-passed (``--selftest`` 26 passed, ``gen_cases.py --check`` cases match the
+bench checks passed on the ECO's own copy (bench 16 of 16 items, with the
+new case in the control run). The model checks of that copy passed
+(``--selftest`` 26 passed, ``gen_cases.py --check`` cases match the
 generator). ``check_cases.py`` passed 9 cases and did not read 21, the
 new case among them, because it reads no case with register writes during
 traffic.
