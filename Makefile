@@ -304,7 +304,7 @@ signoff:
 	for level in feq_tile feq_top feq_top_guard; do \
 	    signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff($$level)"; \
 	done; \
-	for check in check-scan check-xprop check-targets check-flat check-exceptions check-formal check-guard check-formal-guard; do \
+	for check in check-scan check-xprop check-targets check-flat check-exceptions check-formal check-guard check-formal-guard check-guard-mutants; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	for level in feq_tile feq_top; do \
