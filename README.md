@@ -126,16 +126,22 @@ Release 1.1, listed and not blocking:
 - The ECO's frozen check starts from release 1.0's final DEF, not its
   .odb, because the check's OpenROAD cannot read the layout tool's .odb
   schema; the DEF is written by the same finish stage from that database.
-- The guard cases (17) run at the end of `+test=control`, since the bench
-  already has the twelve runs that the design check allows. Only one of
-  the 51 drawn mutants touches the guard logic, so the mutant check says
-  little about it. Twelve of the fifteen read-backs after a `CTRL` write
-  compare `STATUS` in full, counts included; the three taken while
-  traffic runs leave out bit 2 and the accepted count and are checked by
-  the counts after the drain. Not offered: a release that keeps `guard`
-  and is refused as an apply (0x1A), and a release during traffic that
-  also sets freeze (0x19). The read and write windows are checked by the
-  model at their two ends only.
+- At the release commit the ECO bench has 17 guard cases, run at the end
+  of `+test=control`, since the bench already has the twelve runs that
+  the design check allows. Only one of the 51 mutants that sign-off draws
+  touches the guard logic. Later commits add three cases (0x1A, 0x19 and
+  a core reset with no `CTRL` write after it, 20 in all) and the project's
+  own mutation check of the guard's RTL lines (`make check-guard-mutants`,
+  16 of 16 caught on the bench of 568ab78; it failed first with
+  `guard_not_reset` surviving, which the third case now catches). These
+  ran as sign-off's lock, design and bench checks on the ECO
+  configuration and in the guard mutant check, not in a clean
+  `make signoff` (below). Not offered by the bench: a release with a clear
+  (bit 2), 0x1B, a release while the guard has not tripped, 0x1A during
+  traffic, and 0x19 taken just before a decision. The three read-backs
+  taken while traffic runs leave out `STATUS` bit 2 and the accepted
+  count, and the model checks read and write windows at their two ends
+  only (`runs/eco_guard.rst`, section Guard mutants).
 - The new flops add three inversions to one chain (SDFHx1 has QN only),
   which test patterns must allow for; the scan shift check passes with
   them. Four removed fillers were LVT and now hold RVT logic; the implant
@@ -172,9 +178,13 @@ Open, listed and not blocking release 1.0 (they hold for release 1.1 too):
 - The placer put part of P5 in the channel between tile columns 2 and 3
   and the SRAM capture logic beside P0, not in the regions of the physical
   plan; timing is met with them there.
-- Commits after 509c9f0 change records and documents, and the synthesis
-  stamp (f352add). CI passed in 1,002 s at the landing of 3b32236, with
-  the ECO's part of `make test`. `signoff/pending` is empty; no check of
+- Commits after 509c9f0 add the guard cases and the guard mutant check
+  above, copy `tb/README.rst` into the ECO's patched sources (4781418),
+  hash the macros' views in the synthesis stamp (f352add) and add the
+  guard mutant check to `make signoff` (ef8040b); none changes a netlist
+  or layout. No clean `make signoff` ran after them. CI passed in 1,002 s
+  at the landing of 3b32236 and in 1,137 s in a rehearsal of f2c2bd6
+  (`.ci/run` from a fresh clone). `signoff/pending` is empty; no check of
   the sign-off command fails.
 - The design holds about 126,000 cells in all (7,034 a tile and 13,225 of
   the top's own), against the first estimate of 403,000; the planned size
@@ -202,7 +212,8 @@ followed by the project's own checks on the final layouts (scan shift,
 unknowns after reset, layout targets, flat timing, timing exceptions, the
 handshake proofs) and the hand-off of both levels, then the same for the
 release 1.1 ECO built on the routed release 1.0 top (its synthesis,
-layout, sign-off, `check-guard`, `check-formal-guard` and hand-off), is
+layout, sign-off, `check-guard`, `check-formal-guard`, `check-guard-mutants`
+since ef8040b, and hand-off), is
 
     make signoff
 
@@ -237,7 +248,8 @@ script imports any other Python package.
 | `tb/` | testbenches of both levels, the SRAM's simulation model and the open items of the benches |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | the layout flow: shared stage scripts and each block's settings |
-| `checks/` | the project's own checks: scan shift, unknowns after reset, targets, flat timing, timing exceptions, pin order, the handshake proofs |
+| `checks/` | the project's own checks: scan shift, unknowns after reset, targets, flat timing, timing exceptions, pin order, the handshake proofs, the guard mutants |
+| `eco/guard/` | release 1.1's saturation guard: patches to a copy of the sources, the ECO script, its make rules and its design description |
 | `signoff/` | sign-off configurations and the locked limits |
 | `runs/` | run table, run records, layout pictures and sign-off figures |
 | `tools/` | everything that names the team's tools |
