@@ -175,8 +175,11 @@ gave::
 A second run of the script into a scratch folder wrote a DEF and a
 netlist identical to the first, byte for byte.
 
-Not run or unmet
-----------------
+Not run or unmet in that run
+----------------------------
+
+Each of these ran later, in the runs below and in the release 1.1 run,
+except antennas, for which the kit has no rules.
 
 - frozen on the ECO configuration cannot run while its start is the
   release's .odb (see above).
@@ -456,3 +459,16 @@ The check leaves these parts of the guard unmutated:
   ``feq_core_regs`` are mutated, in the listed and probe runs.
 - Every mutant is judged on the RTL with one seed and the control run
   only, and not on the synthesized or ECO netlist.
+
+Repeated code in the ECO script
+-------------------------------
+
+The project's duplicate finder (``duplicates --change --base 88d3859``)
+lists two places in ``eco/guard/eco.tcl``, both left as they are. The
+script ends with the same fill, supply connection, save and extraction
+sequence as the release's finish stage, because the released stage script
+loads its own start database and cannot be sourced after the edits. Two
+pairs of small query procedures (the driver and the loads of a net, the
+output and input nets of an instance) share their shape, and each pair is
+kept apart because the callers read more plainly that way.
+
