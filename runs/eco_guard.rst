@@ -463,7 +463,7 @@ The check leaves these parts of the guard unmutated:
 Repeated code in the ECO script
 -------------------------------
 
-The project's duplicate finder (``duplicates --change --base 88d3859``)
+A duplicate finder (``duplicates --change --base 88d3859``)
 lists two places in ``eco/guard/eco.tcl``, both left as they are. The
 script ends with the same fill, supply connection, save and extraction
 sequence as the release's finish stage, because the released stage script
