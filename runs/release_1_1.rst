@@ -127,3 +127,30 @@ the kit has no LVS deck, so LVS traces metal only. The SRAM has a typical
 view only. ``make check-formal-guard-bad`` ran after the run of the commit
 before, not inside the release run. The CI test of commit 509c9f0 was not
 rehearsed before the run.
+
+After the release
+-----------------
+
+Commits 18f9e2e and 568ab78 add three guard cases (20 in all), and
+de98d72 to ef8040b the guard mutant check (``make check-guard-mutants``)
+and its place in ``make signoff``. None changes a netlist or layout. On
+a clone of ef8040b, with the release run's tile, top and ECO layouts
+copied into its build folder and the patched sources and reference
+synthesis made afresh (the netlist equal to the release run's), the
+ECO configuration's function checks and the guard mutant check passed::
+
+    signoff run signoff/feq_top_guard.toml --only lock,design,bench,coverage,mutants,gatesim,rtl -j 8
+    PASS  bench        16 of 16 items passed, 128 s
+    PASS  coverage     3 of 3 items passed, 133 s
+    PASS  rtl          7 of 7 items passed, 380 s
+    PASS  gatesim      24 of 24 items passed, 384 s
+    PASS  mutants      2 of 2 items passed, 514 s
+    SIGNOFF PARTIAL feq_top-guard (not signed off): 7 passed; not run: size, equiv, ...
+
+    unmutated: passed, 20 cases, 20 guard cases, 10 s
+    guard mutants: 16 caught, 0 survived, 0 not judged of 16, 57 s, PASS
+    check-guard-mutants: PASS
+    check-guard-mutants-bad: PASS
+
+The sign-off command's mutants, coverage and survivor (92) are the same
+as in the release run. No clean ``make signoff`` has run these commits.
