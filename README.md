@@ -133,10 +133,11 @@ Release 1.1, listed and not blocking:
   a core reset with no `CTRL` write after it, 20 in all) and the project's
   own mutation check of the guard's RTL lines (`make check-guard-mutants`,
   16 of 16 caught on the bench of 568ab78; it failed first with
-  `guard_not_reset` surviving, which the third case now catches). These
-  ran as sign-off's lock, design and bench checks on the ECO
-  configuration and in the guard mutant check, not in a clean
-  `make signoff` (below). Not offered by the bench: a release with a clear
+  `guard_not_reset` surviving, which the third case now catches). At
+  ef8040b they passed sign-off's lock, design, bench, coverage, rtl,
+  gatesim and mutant checks on the ECO configuration and the guard mutant
+  check, with the release run's layouts, not in a clean `make signoff`
+  (`runs/release_1_1.rst`, section After the release). Not offered by the bench: a release with a clear
   (bit 2), 0x1B, a release while the guard has not tripped, 0x1A during
   traffic, and 0x19 taken just before a decision. The three read-backs
   taken while traffic runs leave out `STATUS` bit 2 and the accepted
