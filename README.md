@@ -184,8 +184,9 @@ Open, listed and not blocking release 1.0 (they hold for release 1.1 too):
   hash the macros' views in the synthesis stamp (f352add) and add the
   guard mutant check to `make signoff` (ef8040b); none changes a netlist
   or layout. No clean `make signoff` ran after them. CI passed in 1,002 s
-  at the landing of 3b32236 and in 1,137 s in a rehearsal of f2c2bd6
-  (`.ci/run` from a fresh clone). `signoff/pending` is empty; no check of
+  at the landing of 3b32236, and in rehearsals from a fresh clone in
+  1,137 s at f2c2bd6 and 1,234 s at ef8040b (`.ci/run`).
+  `signoff/pending` is empty; no check of
   the sign-off command fails.
 - The design holds about 126,000 cells in all (7,034 a tile and 13,225 of
   the top's own), against the first estimate of 403,000; the planned size
