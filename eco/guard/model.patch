@@ -671,7 +671,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +        read = result.reads[0]
 +        require(read["control"] and read["value"][0] == 0, f"CTRL reads {read['value'][0]:x}")
 +        require(read["value"][1] & 0xF01 == 0, f"STATUS reads {read['value'][1]:08x}")
-+        taken = [event[0] for event in result.events if event[1] == "write"][0]
++        taken = edges_of(result, "write")[0]
 +        saturated = [e[0] for e in result.events if e[1] == "saturate" and e[0] > taken]
 +        require(saturated, "no saturation after the reset")
 +        commits = [c for c in edges_of(result, "commit") if c > taken]
@@ -695,7 +695,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +
 +    def check(result):
 +        trip = first_trip(result)
-+        taken = [event[0] for event in result.events if event[1] == "write"]
++        taken = edges_of(result, "write")
 +        require(taken[0] > trip, f"write taken at {taken[0]}, trip at {trip}")
 +        require(result.reads[0]["value"][1] & 0x801 == 0x801, "freeze or tripped not read back")
 +        require(result.reads[1]["value"] == (0x8, result.reads[1]["value"][1] & 0x600),
@@ -758,7 +758,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    case = guard_case(name, flip=flip, writes=[(offer, offer, fm.ADDR_CTRL, 0x18)])
 +
 +    def check(result):
-+        taken = [event[0] for event in result.events if event[1] == "write"]
++        taken = edges_of(result, "write")
 +        require(taken == [decision + 1 if after else decision - 1], f"write taken at {taken}")
 +        take = taken[0]
 +        causes = decided(result)
@@ -798,11 +798,11 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +        require(len(trips) == 2 and trips[0] < low < trips[1], f"trips {trips}, release at {low}")
 +        require(not [e for e in edges_of(result, "apply") if e > trips[0]], "an apply after the trip")
 +        read = result.reads[0]
-+        require(result.reads[0]["value"][0] == 0x8, f"CTRL reads {result.reads[0]['value'][0]:x}")
++        require(read["value"][0] == 0x8, f"CTRL reads {read['value'][0]:x}")
 +        require(read["exact"] and read["settled"][1] & 0xF05 == 0x600,
 +                f"read-back {read['settled'][1]:08x}")
 +        causes = decided(result)
-+        taken = [event[0] for event in result.events if event[1] == "write"][0]
++        taken = edges_of(result, "write")[0]
 +        accepted = [e for e, c in causes.items() if taken < e < trips[1] and c == "accepted"]
 +        require(accepted, "nothing accepted between the release and the second trip")
 +        require({c for e, c in causes.items() if e >= trips[1]} == {"frozen"}, "acceptance after the second trip")
@@ -826,7 +826,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +
 +    def check(result):
 +        trip = first_trip(result)
-+        taken = [event[0] for event in result.events if event[1] == "write"]
++        taken = edges_of(result, "write")
 +        require(taken[0] == decision + 1, f"release taken at {taken[0]}, want {decision + 1}")
 +        take = taken[0]
 +        causes = decided(result)
