@@ -241,6 +241,36 @@ files built the run.
      - 0
      - 1,231.1 / 5,100.4 / 5,103.3
      - SIGNOFF PASS at the tile, the 1.0 top and the ECO top, every project check passed; release 1.1
+   * - Guard mutant check, first run (:doc:`eco_guard`)
+     - 4ca2198 (check), 509c9f0 (patches)
+     - RTL, control run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - FAIL: 15 of 16 caught, guard_not_reset survived; a new case followed
+   * - Guard mutant check with guard_reset_idle (:doc:`eco_guard`)
+     - 568ab78
+     - RTL, control run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS: 16 of 16 caught
+   * - ECO function checks after the release (:doc:`release_1_1`)
+     - ef8040b
+     - RTL, netlists of the release run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PARTIAL: lock, design, bench, coverage, rtl, gatesim and mutants pass; guard mutants 16 of 16
 
 Tile run 4 judged the unchanged layout of run 3 once more, because run 3's
 report, which the top's levels check reads, had been removed by a run
