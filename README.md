@@ -182,8 +182,9 @@ Open, listed and not blocking release 1.0 (they hold for release 1.1 too):
 - Commits after 509c9f0 add the guard cases and the guard mutant check
   above, copy `tb/README.rst` into the ECO's patched sources (4781418),
   hash the macros' views in the synthesis stamp (f352add) and add the
-  guard mutant check to `make signoff` (ef8040b); none changes a netlist
-  or layout. No clean `make signoff` ran after them. CI passed in 1,002 s
+  guard mutant check to `make signoff` (ef8040b), and tidy the case
+  generator (4ed02e2, generated cases unchanged, lock, design and bench
+  passing after it); none changes a netlist or layout. No clean `make signoff` ran after them. CI passed in 1,002 s
   at the landing of 3b32236, and in rehearsals from a fresh clone in
   1,137 s at f2c2bd6 and 1,234 s at ef8040b (`.ci/run`).
   `signoff/pending` is empty; no check of
