@@ -293,7 +293,8 @@ test:
 
 # every level from its sources to GDS, the release 1.1 ECO on the release 1.0 top, the sign-off
 # command at each level and on the ECO, then the project's own checks on the final layouts and
-# on the ECO's; every step runs, and the target fails if any failed
+# on the ECO's, each check's bad input (seen to fail) last; every step runs, and the target fails
+# if any failed
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
 signoff:
@@ -304,7 +305,8 @@ signoff:
 	for level in feq_tile feq_top feq_top_guard; do \
 	    signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff($$level)"; \
 	done; \
-	for check in check-scan check-xprop check-targets check-flat check-exceptions check-formal check-guard check-formal-guard check-guard-mutants; do \
+	for check in check-scan check-xprop check-targets check-flat check-exceptions check-formal check-guard check-formal-guard check-guard-mutants \
+	    check-formal-bad check-formal-guard-bad check-guard-mutants-bad; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	for level in feq_tile feq_top; do \
