@@ -126,6 +126,9 @@ Release 1.1, listed and not blocking:
 - The ECO's frozen check starts from release 1.0's final DEF, not its
   .odb, because the check's OpenROAD cannot read the layout tool's .odb
   schema; the DEF is written by the same finish stage from that database.
+  Tried again on 2026-12-24 with the machine's OpenROAD 26Q2: `read_db`
+  of release 1.0's `6_final.odb` still stops with "incompatible database
+  schema revision 0.139 > 0.129".
 - At the release commit the ECO bench has 17 guard cases, run at the end
   of `+test=control`, since the bench already has the twelve runs that
   the design check allows. Only one of the 51 mutants that sign-off draws
