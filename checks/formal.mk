@@ -1,6 +1,7 @@
 # formal checks of the register handshake, with Yosys and sby
 # check-formal: the fabric end's guarantees, the core end against a capture at every idle edge,
-# the coefficient store's use of the override data, and a reach run beside each proof
+# the coefficient store's use of the override data, the store's environment as the
+# adaptation block and the core end drive it, and a reach run beside each proof
 # check-formal-bad: each proof fails with a counterexample on an observable mutant
 FORMAL_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
@@ -21,17 +22,22 @@ FORMAL_REGBANK_FILES = $(addprefix $(FORMAL_SOURCES)/,feq_pkg.sv feq_sync.sv feq
 	feq_regbank_write_request_early.sv)
 FORMAL_STORE_FILES = $(addprefix $(FORMAL_SOURCES)/,feq_pkg.sv clock_gate_cell.sv feq_clock_gate.sv feq_coef_store.sv \
 	store_check.sv feq_coef_store_update_not_busy.sv)
+FORMAL_ENVIRONMENT_FILES = $(addprefix $(FORMAL_SOURCES)/,feq_pkg.sv feq_sync.sv clock_gate_cell.sv sram_cell.sv \
+	feq_clock_gate.sv feq_sram_256x96.sv feq_history.sv feq_gradient.sv feq_coef_store.sv feq_adapt.sv feq_core_regs.sv \
+	store_environment.sv)
 
 .PHONY: check-formal check-formal-bad
 .PHONY: formal-regbank-proof formal-regbank-reach formal-core-environment formal-core-free formal-core-data formal-core-reach
 .PHONY: formal-core-bad formal-regbank-bad formal-store-proof formal-store-reach formal-store-bad
+.PHONY: formal-environment-proof formal-environment-reach formal-environment-bad
 
 check-formal:
 	@$(call formal_all,formal-regbank-proof formal-regbank-reach formal-core-environment formal-core-free \
-	    formal-core-data formal-core-reach formal-store-proof formal-store-reach)
+	    formal-core-data formal-core-reach formal-store-proof formal-store-reach \
+	    formal-environment-proof formal-environment-reach)
 
 check-formal-bad:
-	@$(call formal_all,formal-core-bad formal-regbank-bad formal-store-bad)
+	@$(call formal_all,formal-core-bad formal-regbank-bad formal-store-bad formal-environment-bad)
 
 $(FORMAL_SOURCES)/%.sv: $(FORMAL_RTL)/%.sv
 	@mkdir -p $(@D)
@@ -89,6 +95,9 @@ formal-core-environment formal-core-free formal-core-data formal-core-reach form
 
 formal-store-proof formal-store-reach formal-store-bad: formal-store-%: $(FORMAL_STORE_FILES)
 	@$(call formal_run,store,$*,$(call formal_expect,$*))
+
+formal-environment-proof formal-environment-reach formal-environment-bad: formal-environment-%: $(FORMAL_ENVIRONMENT_FILES)
+	@$(call formal_run,store_environment,$*,$(call formal_expect,$*))
 
 # included in another makefile, its default goal stays
 ifneq ($(firstword $(MAKEFILE_LIST)),$(lastword $(MAKEFILE_LIST)))
