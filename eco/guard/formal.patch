@@ -69,3 +69,70 @@ diff -ruN a/checks/formal/store_check.sv b/checks/formal/store_check.sv
  
  module store_check
    import feq_pkg::*;
+diff -ruN a/checks/formal/store_environment.sv b/checks/formal/store_environment.sv
+--- a/checks/formal/store_environment.sv
++++ b/checks/formal/store_environment.sv
+@@ -12,10 +12,11 @@
+ // - The SRAM macros are empty, so a row read from the history is any value at
+ //   every edge. The row reaches the control only through the tag check.
+ // - Every register behind a clock gate is cut to a free value at every edge
+-//   (cutpoint in the .sby script). The datapath drives nothing here and is
+-//   removed first, so the cut takes the error port register and the history's
+-//   capture register. Of these only the error tag and slot reach the control,
+-//   through the tag check.
++//   (cutpoint in the .sby script). These are the error port register, the
++//   history's capture register and the datapath of the gradient and the
++//   store. The error tag and slot reach the control through the tag check,
++//   and the store's operand stage through the coefficient clip, which the
++//   guard's trip reads. The rest of the datapath feeds only the operand stage.
+ // scan_en then reaches nothing, since it drives only the clock gates.
+ //
+ // With FREEZE_NOT_CONNECTED the adaptation block sees freeze at 0, a wiring
+@@ -65,6 +66,7 @@
+   logic event_accumulator_saturated;
+   logic event_coefficient_saturated;
+   logic event_update;
++  logic commit_clear;
+   logic acknowledge;
+   logic [31:0] acknowledge_read_data;
+   logic adapt_freeze;
+@@ -109,7 +111,8 @@
+     .event_frozen                (event_frozen),
+     .event_accumulator_saturated (event_accumulator_saturated),
+     .event_coefficient_saturated (event_coefficient_saturated),
+-    .event_update                (event_update)
++    .event_update                (event_update),
++    .commit_clear                (commit_clear)
+   );
+ 
+   feq_core_regs u_core_regs (
+@@ -143,7 +146,8 @@
+     .event_frozen                (event_frozen),
+     .event_accumulator_saturated (event_accumulator_saturated),
+     .event_coefficient_saturated (event_coefficient_saturated),
+-    .event_update                (event_update)
++    .event_update                (event_update),
++    .commit_clear                (commit_clear)
+   );
+ 
+   logic started = 1'b0;
+@@ -174,8 +178,9 @@
+     end
+   end
+ 
+-  // reach: an error dropped in each kind of sequence, an access held off, and
+-  // an update or an apply at the first edge after an update's commit
++  // reach: an error dropped in each kind of sequence, an access held off, an
++  // update or an apply at the first edge after an update's commit, and an
++  // error dropped in an apply taken with freeze in force through the trip alone
+   logic tag_match;
+   logic apply_mode;
+   logic update_closed = 1'b0;
+@@ -194,6 +199,7 @@
+       cover (store_busy & u_core_regs.captured_q);
+       cover (update_closed & store_update_start);
+       cover (update_closed & store_apply);
++      cover (store_busy & apply_mode & tag_match & !u_core_regs.freeze_q);
+     end
+   end
+ 
