@@ -5,7 +5,7 @@
 // the enable: at 1 it opens every gate, which is the shift mode and outside
 // this check.
 //
-// Environment, read from the RTL of the adaptation block and not proved here.
+// Environment, proved of the adaptation block and the core end in store_environment.
 // The core end takes an apply only with access_hold at 0, and access_hold is
 // busy or a decision due. An update starts only on an error accepted at a
 // decision edge, with freeze at 0 and the stale window closed. The window is

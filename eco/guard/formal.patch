@@ -52,7 +52,7 @@ diff -ruN a/checks/formal/store_check.sv b/checks/formal/store_check.sv
 --- a/checks/formal/store_check.sv
 +++ b/checks/formal/store_check.sv
 @@ -8,10 +8,13 @@
- // Environment, read from the RTL of the adaptation block and not proved here.
+ // Environment, proved of the adaptation block and the core end in store_environment.
  // The core end takes an apply only with access_hold at 0, and access_hold is
  // busy or a decision due. An update starts only on an error accepted at a
 -// decision edge, with freeze at 0 and the stale window closed. The window is
