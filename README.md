@@ -165,8 +165,11 @@ Open, listed and not blocking release 1.0 (they hold for release 1.1 too):
   handshake proofs (`make check-formal`) show that it gives the same port
   behaviour from every reachable state in mission mode. The proof of the
   coefficient store that carries that to the ports assumes that no update
-  or apply starts while the store is busy, which is read from the RTL and
-  not proved, and with `scan_en` at 1 the mutant can reach a coefficient.
+  or apply starts while the store is busy. Since commit 2c39f4a that
+  assumption is proved too, on the adaptation block and the core end as
+  connected in the top, for the release and the patched RTL
+  (`runs/formal_store_assumption.rst`). The proofs are of the RTL in
+  mission mode; with `scan_en` at 1 the mutant can reach a coefficient.
 - Not covered by the bench: the other counts' saturation (each needs
   262,140 cycles or more), `scan_en` at 1 and `scan_out` in the functional
   bench (the specification defines them only in shift), a write lost to a
