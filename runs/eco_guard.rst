@@ -472,3 +472,161 @@ pairs of small query procedures (the driver and the loads of a net, the
 output and input nets of an instance) share their shape, and each pair is
 kept apart because the callers read more plainly that way.
 
+
+Guard cases for the listed release gaps
+---------------------------------------
+
+Commits 670dfd4 and c554a29 add five guard cases, a finer check of the
+write windows in the case generator, the stale bit in one read-back, and
+four guard mutants. The design and the released files are unchanged, and
+every change is in the bench, model and cases patches and in the mutant
+list.
+
+======================================  =================================================
+Case                                    Gap it closes
+======================================  =================================================
+``guard_release_clear``                 0x1C after a trip: counts, ``STATUS`` bits 8 to
+                                        10 and ``tripped`` cleared, adaptation resumes
+``guard_release_apply``                 an override, then 0x1B after a trip: an apply of
+                                        the stored set, ``tripped`` cleared, freeze held
+                                        by bit 0 until 0x8
+``guard_release_idle``                  0x18 during traffic while the guard has not
+                                        tripped: blocks, counts and coefficients equal
+                                        those of ``guard_none``
+``guard_release_traffic``               0x1A offered during traffic between two
+                                        decisions after a trip: release, refused apply
+``guard_release_freeze_edge``           0x19 taken at W, one edge before a decision, and
+                                        the error decided at W + 1 dropped as frozen
+======================================  =================================================
+
+The generator now offers each write at every line of its window, with the
+other writes of the case at their low ends, and once with all of them at
+their high ends. Blocks, counts, coefficients and the read-back flags must
+agree in every run, and a settled ``STATUS`` window must hold in every run.
+Combinations of lines across the windows of one case are not tried, since
+``guard_apply`` alone would need 125 runs. The files of the 20 earlier
+cases came out unchanged under the finer check, and only the stale flag
+below changes ``guard_reset``'s ``writes.hex``. ``gen_cases.py --check``
+took 104 s and 116 s in two runs, against 56 s before.
+
+The accepted count cannot be compared in the read-backs taken during
+traffic. In ``guard_release_held``, ``guard_release_edge``,
+``guard_release_idle`` and ``guard_release_traffic`` the longest run of
+edges over which the masked ``STATUS`` holds in every run of the window is
+25 edges. With a 24-edge floor for the window in a trial copy, the first
+read ended 31 edges after the start of its run, so the bench's end check
+failed (``STATUS read ends at line 402, the model's window at 396``). The
+bench cannot place the core edge of a read any closer, since the
+specification does not fix it. In ``guard_reset`` the stale bit holds 0 over
+the whole read window (145 edges), so the model marks it in ``writes.hex``
+and the bench compares that read under 0xE05. The count there holds for
+four edges at most and is not compared either.
+
+=================================  ==========  =========
+Figure                             Before      After
+=================================  ==========  =========
+Guard cases in the control run     20          25
+Read-backs                         19          26
+Compared under 0xFFFF0F05          16          21
+Compared under 0xE05               0           1
+Compared under 0xE01               3           4
+Guard mutants caught               16 of 16    20 of 20
+=================================  ==========  =========
+
+The five cases took the control run past the release bench's watchdog of
+200 us (``guard_release_apply: BENCH MISMATCH watchdog expired`` in the
+first trial). The patched bench now allows 300 us for the control run
+and keeps 200 us for every other run. The control run ends at 217 us in
+sign-off's bench run, in 5.2 s of wall time.
+
+Runs on the ECO's own copy from ``make guard-sources`` of commit 670dfd4,
+with the mutant list of c554a29. The three model commands ran on the copy
+before the last bench edit (the declaration of the watchdog's variable),
+which changes no model or case file.
+
+::
+
+    python3 model/feq_model.py --selftest      26 passed, 0 failed
+    python3 model/gen_cases.py --check         cases match the generator
+    python3 model/check_cases.py               9 passed, 0 failed, 26 not read
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 28 s
+    PASS  bench        16 of 16 items passed, 106 s
+    unmutated: passed, 25 cases, 25 guard cases, 5 s
+    release_clear_ignored          caught      guard_release_clear: BENCH MISMATCH at 195236.620 ns: after write 0: STATUS reads 00000801, expected 00000000
+    release_refuses_apply          caught      guard_release_apply: BENCH MISMATCH at 201484.000 ns: valid block 560 after edge 201484: eq_data c3db2f80c3db2...
+    release_toggles                caught      guard_release_idle: BENCH MISMATCH at 207196.620 ns: after write 0: STATUS reads 00000801, expected 00000000
+    release_lost_to_apply          caught      guard_release_apply: BENCH MISMATCH at 201506.620 ns: after write 2: STATUS reads 00000a01, expected 00000201
+    guard mutants: 20 caught, 0 survived, 0 not judged of 20, 74 s, PASS
+    check-guard-mutants: PASS
+    guard mutants: 0 caught, 1 survived, 0 not judged of 1, 15 s, FAIL
+    check-guard-mutants-bad: PASS
+
+The sign-off lines are from ``signoff run signoff/feq_top_guard.toml --only
+lock,design,bench -j 4``, which ends ``SIGNOFF PARTIAL`` as a partial run
+does. The other 16 mutants have the first mismatches of the table in Guard
+mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change in ``feq_core_regs``
+     - Caught by
+   * - release_clear_ignored
+     - a write with bits 4 and 2 does not release
+     - guard_release_clear
+   * - release_refuses_apply
+     - bit 4 refuses every apply, bit 0 set or not
+     - guard_release_apply
+   * - release_toggles
+     - a release sets ``tripped`` when it is 0
+     - guard_release_idle
+   * - release_lost_to_apply
+     - a release that is also an apply leaves ``tripped``
+     - guard_release_apply
+
+On a copy made from the patches before 670dfd4 (20 cases), the same four
+mutants all survived (``guard mutants: 0 caught, 4 survived, 0 not judged of
+4, 27 s, FAIL``), so each is caught by a new case only. For
+``guard_release_traffic`` and ``guard_release_freeze_edge`` no such mutant
+was found. Four probe mutants outside the list were run on both copies.
+A refused apply with the release that does not set ``refused`` was caught by
+``guard_refused``, and a release that does not clear ``tripped`` when bit 0
+is set by ``guard_release_freeze``, on both copies. Freeze in force dropped
+at the edge of a release write and an apply term rewritten around the
+release bit survived on both, and both are equivalent to the RTL: no error
+is decided and no other access is taken at the edge of a write, and the
+rewritten apply term equals the original for every value of bits 0 and 4.
+What the two cases add, the take of a write between decisions and the
+decision one edge after it, is release 1.0 logic outside the guard's lines.
+
+Each new check was seen to fail once on a bad input, in scratch copies
+that were then deleted:
+
+- With the expected ``CTRL`` of ``guard_release_traffic`` set to 0x9, the
+  bench failed with ``after write 0: CTRL reads 00000008, expected
+  00000009``. With the frozen count of ``guard_release_freeze_edge``'s
+  ``final.hex`` set to 0x7A, it failed with ``final register 0x30 reads
+  0000007b, expected 0000007a``. With the stale bit of ``guard_reset``'s
+  expected ``STATUS`` flipped, it failed with ``STATUS reads 000d0000,
+  expected 00030004 under mask 00000e05``.
+- The other three new cases failed on the mutants above.
+- With the model changed in a scratch script so that ``guard_release_idle``'s
+  write offered at line 302, inside its window of lines 300 to 304, is taken
+  as 0x19, the two ends of the window still agreed and the finer check
+  failed with ``guard_release_idle: the writes' windows change the expect``.
+
+Sign-off's coverage and mutant checks on the same copy
+(``--only coverage,mutants -j 4``) pass, with the figures of the ECO's
+earlier runs: lines 100%, branches 178 of 179, and of the 51 mutants drawn
+49 caught, 1 equivalent and 1 survivor (92, the request capture)::
+
+    PASS  coverage     3 of 3 items passed, 135 s
+    PASS  mutants      2 of 2 items passed, 545 s
+            note: survivor 92 (control): .../rtl/feq_core_regs.sv:109: u_core_regs.request_sync stuck at 1 in 'request_sync & !captured_q', in the logic of u_core_regs.hold_data_q
+
+Not run: the gate-level and other sign-off checks on this copy, and
+``make signoff``. The model README, a released file, still describes the
+cases and scope before release 1.1. The patched bench README holds the guard
+cases' scope.
