@@ -271,6 +271,36 @@ files built the run.
      - n/a
      - n/a
      - PARTIAL: lock, design, bench, coverage, rtl, gatesim and mutants pass; guard mutants 16 of 16
+   * - Clean run after the release (:doc:`release_1_1`)
+     - d5421d0
+     - final, GDS, both levels, ECO, hand-off
+     - +66.1 / +25.3 / +25.3
+     - 0
+     - +9.7 / +8.7 / +8.7
+     - 0 / 0 / n/a
+     - 0
+     - 1,231.1 / 5,100.4 / 5,103.3
+     - SIGNOFF PASS at all three levels, every project check and each bad-input task passed; GDS byte-equal to the release run's
+   * - Store environment proof (:doc:`formal_store_assumption`)
+     - 2c39f4a, fd63e86
+     - RTL, release and patched
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS: proof and reach on both copies, the bad task fails with a counterexample
+   * - Guard cases for the release gaps (:doc:`eco_guard`)
+     - 670dfd4, c554a29
+     - RTL, control run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PARTIAL: lock, design, bench, coverage and mutants pass; guard mutants 20 of 20
 
 Tile run 4 judged the unchanged layout of run 3 once more, because run 3's
 report, which the top's levels check reads, had been removed by a run

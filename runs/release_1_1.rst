@@ -153,4 +153,25 @@ ECO configuration's function checks and the guard mutant check passed::
     check-guard-mutants-bad: PASS
 
 The sign-off command's mutants, coverage and survivor (92) are the same
-as in the release run. No clean ``make signoff`` has run these commits.
+as in the release run.
+
+Commit d5421d0 adds the bad-input tasks of the handshake proofs, of their
+patched copy and of the guard mutant check to ``make signoff``. A clean
+``make signoff`` of that commit, from a fresh clone with an empty build
+folder at four threads, ran from 21:17 to 23:36 UTC on 2026-12-24 (139
+minutes, without ``--record``). Its tile, 1.0 top and ECO top GDS files
+are byte-equal to the release run's, and so are the figures::
+
+    SIGNOFF PASS feq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS feq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS feq_top-guard: 31 passed; not applicable: antenna, rebuilt, faults
+    unmutated: passed, 20 cases, 20 guard cases, 9 s
+    guard mutants: 16 caught, 0 survived, 0 not judged of 16, 55 s, PASS
+    check-formal-bad: PASS
+    check-formal-guard-bad: PASS
+    check-guard-mutants-bad: PASS
+    signoff: PASS
+
+The ECO top's synthesized count there is 13,336 cells, against 13,282 in
+``runs/signoff.csv``, within the record check's tolerance.
