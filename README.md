@@ -132,32 +132,42 @@ Release 1.1, listed and not blocking:
 - At the release commit the ECO bench has 17 guard cases, run at the end
   of `+test=control`, since the bench already has the twelve runs that
   the design check allows. Only one of the 51 mutants that sign-off draws
-  touches the guard logic. Later commits add three cases (0x1A, 0x19 and
-  a core reset with no `CTRL` write after it, 20 in all) and the project's
-  own mutation check of the guard's RTL lines (`make check-guard-mutants`,
-  16 of 16 caught on the bench of 568ab78; it failed first with
-  `guard_not_reset` surviving, which the third case now catches). At
-  ef8040b they passed sign-off's lock, design, bench, coverage, rtl,
-  gatesim and mutant checks on the ECO configuration and the guard mutant
-  check, with the release run's layouts, not in a clean `make signoff`
-  (`runs/release_1_1.rst`, section After the release). Not offered by the bench: a release with a clear
-  (bit 2), 0x1B, a release while the guard has not tripped, 0x1A during
-  traffic, and 0x19 taken just before a decision. The three read-backs
-  taken while traffic runs leave out `STATUS` bit 2 and the accepted
-  count, and the model checks read and write windows at their two ends
-  only (`runs/eco_guard.rst`, section Guard mutants).
+  touches the guard logic, so the project's own mutation check
+  (`make check-guard-mutants`) mutates the guard's RTL lines one at a time.
+  Later commits add eight cases (25 in all): 0x1A and 0x19 in a pause, a
+  core reset with no `CTRL` write after it, a release with a clear (0x1C),
+  0x1B after a trip, a release while the guard has not tripped, 0x1A
+  during traffic and 0x19 taken one edge before a decision. The guard
+  mutant check catches 20 of 20 on the bench of 670dfd4; four of those
+  mutants survive on the 20-case bench and one (`guard_not_reset`)
+  survived until the core reset case came. The case generator now offers
+  each write at every line of its window, not only at the two ends, with
+  the other writes of a case at their low ends, and once with all at their
+  high ends; combinations across windows are not tried. Sign-off's lock,
+  design, bench, coverage and mutant checks pass on the ECO configuration
+  with these cases (`runs/eco_guard.rst`, section Guard cases for the
+  listed release gaps).
+- The five `STATUS` read-backs taken during traffic leave the accepted
+  count out of the comparison, and four of them `STATUS` bit 2 as well
+  (`guard_reset` compares it), because there the masked `STATUS` holds for
+  at most 25 edges across the read's window and the specification does
+  not fix the core edge at which a read is taken.
+  For `guard_release_traffic` and `guard_release_freeze_edge` no guard
+  mutant was found that only they catch; what they add is release 1.0's
+  timing of a write between decisions.
 - The new flops add three inversions to one chain (SDFHx1 has QN only),
   which test patterns must allow for; the scan shift check passes with
-  them. Four removed fillers were LVT and now hold RVT logic; the implant
-  there was not checked beyond the sign-off command's DRC.
+  them. Four removed fillers were LVT and now hold RVT logic. The kit's
+  DRC deck, which the sign-off command runs, has only the rule that Vt
+  layers must not overlap (VT.AUX.2) and no width or spacing rule for
+  them, so the gaps that the RVT cells leave in the LVT layer are judged
+  by no deck on this machine.
 - `runs/signoff.csv` keeps 13,282 synthesized cells for the ECO top, from
   the ECO's first runs, whose reference synthesis had read a stale tile
   view; the release runs give 13,336, within the record check's
   tolerance. Commit f352add makes the synthesis stage hash the macros'
   views, which changes no netlist of a clean build; no clean run followed
   it.
-- `make check-formal-guard-bad` ran on the tree of the run of 3b32236 and
-  is not a step of `make signoff`.
 
 Open, listed and not blocking release 1.0 (they hold for release 1.1 too):
 
