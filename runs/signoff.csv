@@ -45,6 +45,6 @@ feq_top-guard,max_delays_ns,1.55
 feq_top-guard,period_ns,1
 feq_top-guard,power_mw,87.476
 feq_top-guard,setup_slack_ns,0.025269
-feq_top-guard,synth_cells,13282
+feq_top-guard,synth_cells,13336
 feq_top-guard,timed_endpoints,37350
 feq_top-guard,wire_length_um,663629
