@@ -140,3 +140,27 @@ adds these:
   implant there was checked only by the sign-off command's DRC.
 - The ECO's frozen check starts from release 1.0's final DEF, because the
   check cannot read the layout tool's database.
+
+Later clean runs of release 1.1
+-------------------------------
+
+The commits after the release change tests, proofs and build bookkeeping only: eight more guard
+cases (25 in all), the project's mutation check of the guard's RTL lines
+(20 of 20 caught), a proof of the coefficient store's environment, and the
+bad-input tasks of the proofs and of the mutation check as steps of
+``make signoff``. No netlist or layout changes. Two clean ``make signoff``
+runs followed, each from a fresh clone with an empty build folder, and
+both ended in ``signoff: PASS`` with SIGNOFF PASS at the tile, the 1.0
+top and the ECO top. Their GDS files are byte-equal to the release
+run's, so the hand-off of release 1.1 stands as released.
+
+=========  ====================================  =======  ==================================
+Commit     Run (UTC)                             Minutes  Note
+=========  ====================================  =======  ==================================
+d5421d0    24 Dec 2026 21:17 to 23:36            139      record check passed at each level
+170ea9e    24 Dec 2026 22:19 to 25 Dec 00:38     138      ``--record``, which renewed
+                                                          ``runs/signoff.csv``
+=========  ====================================  =======  ==================================
+
+The record of both runs is in "Release run: clean build and sign-off of
+release 1.1" in ``runs/``, section After the release.

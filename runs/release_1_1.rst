@@ -175,3 +175,30 @@ are byte-equal to the release run's, and so are the figures::
 
 The ECO top's synthesized count there is 13,336 cells, against 13,282 in
 ``runs/signoff.csv``, within the record check's tolerance.
+
+Commit 170ea9e carries the five guard cases for the release gaps (25 in
+all), the four release mutants of the guard mutant check (20 in all) and
+the proof of the coefficient store's environment. A clean ``make signoff
+SIGNOFF_ARGS=--record`` of that commit, from a fresh clone with an empty
+build folder at four threads, ran from 22:19 on 24 December to 00:38 UTC
+on 25 December 2026 (138 minutes), partly beside the run above. With
+``--record`` the record check writes the figures instead of comparing
+them, so each level shows one check fewer. The GDS files are again
+byte-equal to the release run's::
+
+    SIGNOFF PASS feq_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS feq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS feq_top-guard: 30 passed; not applicable: antenna, rebuilt, faults, record
+    check-formal: PASS
+    check-formal-guard: PASS
+    unmutated: passed, 25 cases, 25 guard cases, 11 s
+    guard mutants: 20 caught, 0 survived, 0 not judged of 20, 92 s, PASS
+    check-formal-bad: PASS
+    check-formal-guard-bad: PASS
+    check-guard-mutants-bad: PASS
+    signoff: PASS
+
+The renewed ``runs/signoff.csv`` differs from the old one only in the
+ECO top's synthesized count, now 13,336. The size and record checks of
+the ECO configuration, run on that build with the renewed file
+(``--only size,record``), passed with ``record 2 of 2 items passed``.

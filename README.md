@@ -44,13 +44,17 @@ SIGNOFF PASS at the tile (28 checks), the 1.0 top (30) and the ECO top
 and gathered the hand-off of all three, ending in `signoff: PASS` after
 132 minutes. Its record is `runs/release_1_1.rst`, and the release note
 is `doc/release.rst`. Release 1.0 and release 1.1 are both signed off;
-the top of release 1.1 is the ECO top, on release 1.0's tile.
+the top of release 1.1 is the ECO top, on release 1.0's tile. Two later
+clean runs, of d5421d0 and 170ea9e, passed in the same way with
+byte-equal GDS files and the same figures.
 
 ## Targets
 
 Figures are from the release 1.1 run of commit 509c9f0
 (`runs/release_1_1.rst`), which equal the release 1.0 run's
-(`runs/release_1.rst`) for the tile and the 1.0 top.
+(`runs/release_1.rst`) for the tile and the 1.0 top, and the clean runs
+of d5421d0 and 170ea9e. The guard cases counted in the table are the
+release run's 17; 170ea9e runs 25.
 
 | Target | Required | Tile | Top, release 1.0 | Top, release 1.1 (ECO) | Source |
 |---|---|---|---|---|---|
@@ -162,12 +166,6 @@ Release 1.1, listed and not blocking:
   layers must not overlap (VT.AUX.2) and no width or spacing rule for
   them, so the gaps that the RVT cells leave in the LVT layer are judged
   by no deck on this machine.
-- `runs/signoff.csv` keeps 13,282 synthesized cells for the ECO top, from
-  the ECO's first runs, whose reference synthesis had read a stale tile
-  view; the release runs give 13,336, within the record check's
-  tolerance. Commit f352add makes the synthesis stage hash the macros'
-  views, which changes no netlist of a clean build; no clean run followed
-  it.
 
 Open, listed and not blocking release 1.0 (they hold for release 1.1 too):
 
@@ -195,16 +193,18 @@ Open, listed and not blocking release 1.0 (they hold for release 1.1 too):
 - The placer put part of P5 in the channel between tile columns 2 and 3
   and the SRAM capture logic beside P0, not in the regions of the physical
   plan; timing is met with them there.
-- Commits after 509c9f0 add the guard cases and the guard mutant check
-  above, copy `tb/README.rst` into the ECO's patched sources (4781418),
-  hash the macros' views in the synthesis stamp (f352add) and add the
-  guard mutant check to `make signoff` (ef8040b), and tidy the case
-  generator (4ed02e2, generated cases unchanged, lock, design and bench
-  passing after it); none changes a netlist or layout. No clean `make signoff` ran after them. CI passed in 1,002 s
-  at the landing of 3b32236, and in rehearsals from a fresh clone in
-  1,137 s at f2c2bd6 and 1,234 s at ef8040b (`.ci/run`).
-  `signoff/pending` is empty; no check of
-  the sign-off command fails.
+- Commits after 509c9f0 change tests, proofs and build bookkeeping only:
+  eight guard cases, the guard mutant check, the store environment proof,
+  the bad-input tasks as steps of `make signoff` (d5421d0), the macros'
+  views in the synthesis stamp (f352add) and `tb/README.rst` in the ECO's
+  patched sources (4781418). Clean `make signoff` runs of d5421d0 and of
+  170ea9e (the latter with `--record`, which renewed `runs/signoff.csv`)
+  both passed at all three levels with every project check, and their GDS
+  files are byte-equal to the release run's (`runs/release_1_1.rst`,
+  section After the release). CI passed in 1,080 s at the last landing,
+  and a rehearsal from a fresh clone of 77dc44a (`.ci/run`, beside the
+  second clean run) passed in 1,383 s. `signoff/pending` is empty; no
+  check of the sign-off command fails.
 - The design holds about 126,000 cells in all (7,034 a tile and 13,225 of
   the top's own), against the first estimate of 403,000; the planned size
   was corrected to it after the first synthesis, and nothing was added or
