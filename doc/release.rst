@@ -162,5 +162,8 @@ d5421d0    24 Dec 2026 21:17 to 23:36            139      record check passed at
                                                           ``runs/signoff.csv``
 =========  ====================================  =======  ==================================
 
-The record of both runs is in "Release run: clean build and sign-off of
-release 1.1" in ``runs/``, section After the release.
+On the build of the second run, the sign-off command with ``--release``,
+which lets nothing stay open, gave SIGNOFF PASS at the tile (28 checks),
+the 1.0 top (30) and the ECO top (31). The record of these runs is in
+"Release run: clean build and sign-off of release 1.1" in ``runs/``,
+section After the release.

@@ -291,6 +291,16 @@ files built the run.
      - 0
      - 1,231.1 / 5,100.4 / 5,103.3
      - SIGNOFF PASS at all three levels with ``--record`` (renewed ``signoff.csv``), every project check passed, guard mutants 20 of 20; GDS byte-equal to the release run's
+   * - Release bars on that build (:doc:`release_1_1`)
+     - 170ea9e
+     - sign-off command only, ``--release``
+     - +66.1 / +25.3 / +25.3
+     - 0
+     - +9.7 / +8.7 / +8.7
+     - 0 / 0 / n/a
+     - 0
+     - 1,231.1 / 5,100.4 / 5,103.3
+     - SIGNOFF PASS at all three levels (28, 30 and 31 checks), record checks against the renewed ``signoff.csv`` passed
    * - Store environment proof (:doc:`formal_store_assumption`)
      - 2c39f4a, fd63e86
      - RTL, release and patched

@@ -202,3 +202,16 @@ The renewed ``runs/signoff.csv`` differs from the old one only in the
 ECO top's synthesized count, now 13,336. The size and record checks of
 the ECO configuration, run on that build with the renewed file
 (``--only size,record``), passed with ``record 2 of 2 items passed``.
+
+On the build of that run, with the renewed file, the sign-off command ran
+once more at each level with ``--release``, which applies the release
+bars and lets nothing stay open. The three levels ran side by side at
+four threads each, from 00:53 to 02:00 UTC on 25 December 2026, and each
+record check compared every figure with the renewed file::
+
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS feq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS feq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS feq_top-guard: 31 passed; not applicable: antenna, rebuilt, faults

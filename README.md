@@ -201,7 +201,9 @@ Open, listed and not blocking release 1.0 (they hold for release 1.1 too):
   170ea9e (the latter with `--record`, which renewed `runs/signoff.csv`)
   both passed at all three levels with every project check, and their GDS
   files are byte-equal to the release run's (`runs/release_1_1.rst`,
-  section After the release). CI passed in 1,080 s at the last landing,
+  section After the release). On the second run's build the sign-off
+  command with `--release` (the release bars, nothing open) gave SIGNOFF
+  PASS at all three levels. CI passed in 1,080 s at the last landing,
   and a rehearsal from a fresh clone of 77dc44a (`.ci/run`, beside the
   second clean run) passed in 1,383 s. `signoff/pending` is empty; no
   check of the sign-off command fails.
