@@ -206,7 +206,7 @@ the ECO configuration, run on that build with the renewed file
 On the build of that run, with the renewed file, the sign-off command ran
 once more at each level with ``--release``, which applies the release
 bars and lets nothing stay open. The three levels ran side by side at
-four threads each, from 00:53 to 02:00 UTC on 25 December 2026, and each
+four threads each, from 00:45 to 01:54 UTC on 25 December 2026, and each
 record check compared every figure with the renewed file::
 
     PASS  record       15 of 15 items passed, 0 s
