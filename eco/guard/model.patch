@@ -771,12 +771,16 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    return case
 +
 +
++def frozen_decision(name, flip):
++    """The decisions of the case without timed writes, and its first frozen one 100 lines after the flip."""
++    causes = decided(trial(guard_case(name, flip=flip)))
++    return causes, min(e for e, c in causes.items() if e >= flip + 100 and c == "frozen")
++
++
 +def guard_release(name, after):
 +    """A release during traffic, taken one edge after a decision or one edge before one."""
 +    flip = 200
-+    base = guard_case(name, flip=flip)
-+    causes = decided(trial(base))
-+    decision = min(e for e, c in causes.items() if e >= flip + 100 and c == "frozen")
++    _, decision = frozen_decision(name, flip)
 +    # offered at a decision edge, the write waits one edge
 +    offer = decision if after else decision - 1
 +    case = guard_case(name, flip=flip, writes=[(offer, offer, fm.ADDR_CTRL, 0x18)])
@@ -841,9 +845,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +def guard_release_set(name, after):
 +    """A release that sets freeze during traffic, one edge after a decision or one before it, then 0x8 in a pause."""
 +    flip = 200
-+    base = guard_case(name, flip=flip)
-+    causes = decided(trial(base))
-+    decision = min(e for e, c in causes.items() if e >= flip + 100 and c == "frozen")
++    _, decision = frozen_decision(name, flip)
 +    low, high = gap_window(GUARD_GAPS[0])
 +    # offered at a decision edge, the write waits one edge
 +    offer = decision if after else decision - 1
@@ -970,9 +972,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +def guard_release_traffic():
 +    # 0x1A during traffic after a trip: the release is taken and the apply refused
 +    flip = 200
-+    base = guard_case("guard_release_traffic", flip=flip)
-+    causes = decided(trial(base))
-+    decision = min(e for e, c in causes.items() if e >= flip + 100 and c == "frozen")
++    causes, decision = frozen_decision("guard_release_traffic", flip)
 +    # the window ends before the next decision, so that every line of it gives the same take
 +    following = min(e for e in causes if e > decision)
 +    low, high = decision + 1, following - 1
