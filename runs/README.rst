@@ -301,6 +301,36 @@ files built the run.
      - 0
      - 1,231.1 / 5,100.4 / 5,103.3
      - SIGNOFF PASS at all three levels (28, 30 and 31 checks), record checks against the renewed ``signoff.csv`` passed
+   * - First start of the clean run of 170ea9e (:doc:`release_1_1`)
+     - 170ea9e
+     - tile flow, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - STOPPED after 1 minute by hand, to start again with ``--record``
+   * - CI rehearsal with an emptied environment (:doc:`release_1_1`)
+     - 77dc44a
+     - CI, tile synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - FAIL after 648 s: the caller had emptied the environment, so the kit's path was unset and synthesis found no Liberty; not a project fault
+   * - CI rehearsal (:doc:`release_1_1`)
+     - 77dc44a
+     - CI (``.ci/run``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS in 1,383 s, beside the second clean run
    * - Store environment proof (:doc:`formal_store_assumption`)
      - 2c39f4a, fd63e86
      - RTL, release and patched

@@ -215,3 +215,23 @@ record check compared every figure with the renewed file::
     SIGNOFF PASS feq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS feq_top-guard: 31 passed; not applicable: antenna, rebuilt, faults
+
+Two runs around these did not decide anything about the design. The
+first start of the clean run of 170ea9e was stopped by hand a minute in,
+during the tile's flow, and started again with ``--record``. A CI
+rehearsal of 77dc44a started with an emptied environment failed after
+648 s, because the kit's path was then unset and synthesis could not read
+the Liberty files::
+
+    ERROR: [LIB-001] cannot read /platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz: No such file or directory (os error 2)
+
+Started again with the machine's environment, as CI starts it, the
+rehearsal (``.ci/run``, which empties ``HOME`` itself) passed in 1,383 s
+beside the second clean run.
+
+The layout pictures in ``runs/`` (the tile, the 1.0 top, its floorplan and the ECO's south strip)
+were drawn from the release run's layouts, to which these runs' GDS files
+are byte-equal, so none was drawn again. Commit 5d23d78 later moves three
+copies of one step of the case generator into a helper; the generated
+cases are unchanged (``gen_cases.py --check`` passed on the patched copy),
+and no clean run followed it.

@@ -197,7 +197,8 @@ Open, listed and not blocking release 1.0 (they hold for release 1.1 too):
   eight guard cases, the guard mutant check, the store environment proof,
   the bad-input tasks as steps of `make signoff` (d5421d0), the macros'
   views in the synthesis stamp (f352add) and `tb/README.rst` in the ECO's
-  patched sources (4781418). Clean `make signoff` runs of d5421d0 and of
+  patched sources (4781418), and a helper in the case generator (5d23d78,
+  generated cases unchanged, no clean run after it). Clean `make signoff` runs of d5421d0 and of
   170ea9e (the latter with `--record`, which renewed `runs/signoff.csv`)
   both passed at all three levels with every project check, and their GDS
   files are byte-equal to the release run's (`runs/release_1_1.rst`,
