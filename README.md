@@ -159,6 +159,10 @@ Release 1.1, listed and not blocking:
   For `guard_release_traffic` and `guard_release_freeze_edge` no guard
   mutant was found that only they catch; what they add is release 1.0's
   timing of a write between decisions.
+- The guard mutation check runs RTL mutants only, through the control
+  run alone and with one seed. Two probe mutants outside its list survived
+  and were judged equivalent to the RTL by reasoning, not by a proof
+  (`runs/eco_guard.rst`).
 - The new flops add three inversions to one chain (SDFHx1 has QN only),
   which test patterns must allow for; the scan shift check passes with
   them. Four removed fillers were LVT and now hold RVT logic. The kit's
