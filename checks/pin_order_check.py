@@ -187,14 +187,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--pins", required=True, help="pin order of the block")
     parser.add_argument("--lef", required=True, help="abstract of the block")
-    parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the level that places it")
+    parser.add_argument("--def", dest="def_file",
+                        help="final DEF of the level that places it; without it only the abstract is compared")
     parser.add_argument("--master", required=True, help="the block's macro name")
     args = parser.parse_args()
 
     try:
         order = read_pin_order(args.pins)
         size, shapes, supplies = read_abstract(args.lef, args.master)
-        instances, connected = read_instances(args.def_file, args.master)
+        instances, connected = read_instances(args.def_file, args.master) if args.def_file else ([], set())
     except CheckError as error:
         print(f"FAIL pin order: {error}")
         return 1
@@ -206,6 +207,10 @@ def main():
     passed = report("abstract", compare(order, abstract, "abstract"),
                     "every pin on the same edge and layer, at the same position and in the same order")
 
+    if not args.def_file:
+        # the top level of the project: no level above places it
+        print(f"note placement: no placing level given, so the placement of {args.master} is not compared")
+        return 0 if passed else 1
     if not instances:
         print(f"FAIL placement: no instance of {args.master} in {args.def_file}")
         return 1

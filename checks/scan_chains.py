@@ -8,11 +8,17 @@ import sys
 import netlist
 
 
+def is_spare(flop):
+    return flop.split("/")[-1].lstrip("\\").startswith("spare")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True, help="module of the level")
     parser.add_argument("--svh", help="write the chain lengths and inversions for the testbench")
     parser.add_argument("--json", help="write every chain with its flops and clocks")
+    parser.add_argument("--spares", action="store_true",
+                        help="release 1.2's grade: set apart the spare scan flops, which must be on no chain")
     parser.add_argument("files", nargs="+", help="netlists and cell models")
     arguments = parser.parse_args()
 
@@ -30,6 +36,12 @@ def main():
         return 1
 
     on_chains = [flop for chain in traced for flop in chain.flops]
+    spares = []
+    if arguments.spares:
+        spares = [flop for flop in everything if is_spare(flop)]
+        everything = [flop for flop in everything if not is_spare(flop)]
+        print(f"scan chains: {len(spares)} spare scan flops set apart, "
+              f"{sum(1 for flop in on_chains if is_spare(flop))} of them on a chain")
     for chain in traced:
         clocks = sorted(set(chain.clocks))
         print(f"scan chains: {chain.name}: {chain.length} flops, {'inverting' if chain.invert else 'non-inverting'}, "
@@ -54,8 +66,10 @@ def main():
                  "clocks": sorted(set(chain.clocks)), "flops": chain.flops, "flop_clocks": chain.clocks}
                 for index, chain in enumerate(traced)]}, record, indent=1)
 
-    if twice or missing:
-        print(f"scan chains: FAIL {missing} scan flops on no chain, {twice} on a chain twice")
+    spares_on_chains = len(set(spares) & set(on_chains))
+    if twice or missing or spares_on_chains:
+        spare_text = f", {spares_on_chains} spare flops on a chain" if arguments.spares else ""
+        print(f"scan chains: FAIL {missing} scan flops on no chain, {twice} on a chain twice{spare_text}")
         return 1
     return 0
 

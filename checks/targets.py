@@ -8,6 +8,7 @@ import sys
 
 import layout
 import netlist
+import spares
 
 UTILIZATION_PCT = 58.0
 UTILIZATION_TOLERANCE = 1.0
@@ -281,6 +282,8 @@ def main():
     parser.add_argument("--tile-lef", required=True, help="the tile's abstract that the top was built with")
     parser.add_argument("--tile-chains", required=True)
     parser.add_argument("--top-chains", required=True)
+    parser.add_argument("--spares", action="store_true",
+                        help="release 1.2's grade: the spare cells' count and mix at each level")
     arguments = parser.parse_args()
 
     try:
@@ -328,6 +331,10 @@ def main():
         ("chains feq_top", lambda: chains("chains feq_top", arguments.top_chains,
                                           {"count": 9, "*": "clk_core", 8: "clk_fabric"})),
     ]
+    if arguments.spares:
+        for level, design in (("feq_tile", tile), ("feq_top", top)):
+            checks.append((f"spares {level}", lambda level=level, design=design:
+                           [judge(*verdict) for verdict in spares.judge_level(level, design)]))
     for name, check in checks:
         try:
             check()

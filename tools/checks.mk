@@ -19,6 +19,9 @@ CHECKS_TOP_STAGE ?= 6_final
 CHECKS_TILE_NETLIST ?= $(CHECKS_TILE_BUILD)/$(CHECKS_TILE_STAGE).v
 CHECKS_TOP_NETLIST ?= $(CHECKS_TOP_BUILD)/$(CHECKS_TOP_STAGE).v
 
+# the grade adds --spares (spare scan flops set apart, and on no chain)
+CHECKS_SCAN_OPTIONS ?=
+
 CHECKS_SIM = poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) -nospecify
 
 # run DIR, the simulation's other words; the log keeps every line, the console the verdicts
@@ -51,7 +54,7 @@ check-scan-tile: $(CHECKS_ALIASES)
 	@$(call checks_need,$(CHECKS_TILE_NETLIST))
 	@cp $(CHECKS_TILE_NETLIST) $(CHECKS_OUT)/scan_tile/feq_tile.v
 	@echo "scan shift: feq_tile from $(CHECKS_TILE_NETLIST)"
-	@$(CHECKS_PYTHON) checks/scan_chains.py --top feq_tile --svh $(CHECKS_OUT)/scan_tile/chains.svh \
+	@$(CHECKS_PYTHON) checks/scan_chains.py $(CHECKS_SCAN_OPTIONS) --top feq_tile --svh $(CHECKS_OUT)/scan_tile/chains.svh \
 	    --json $(CHECKS_OUT)/scan_tile/chains.json $(CHECKS_MODELS) $(CHECKS_OUT)/scan_tile/feq_tile.v
 	@$(call checks_sim,$(CHECKS_OUT)/scan_tile,+incdir+. --top scan_shift_tb \
 	    $(abspath $(CHECKS_MODELS) $(CHECKS_ALIASES)) feq_tile.v $(abspath checks/scan_shift_tb.sv))
@@ -62,7 +65,7 @@ check-scan-top: $(CHECKS_ALIASES)
 	@cp $(CHECKS_TILE_NETLIST) $(CHECKS_OUT)/scan_top/feq_tile.v
 	@cp $(CHECKS_TOP_NETLIST) $(CHECKS_OUT)/scan_top/feq_top.v
 	@echo "scan shift: feq_top from $(CHECKS_TOP_NETLIST) with the tiles from $(CHECKS_TILE_NETLIST)"
-	@$(CHECKS_PYTHON) checks/scan_chains.py --top feq_top --svh $(CHECKS_OUT)/scan_top/chains.svh \
+	@$(CHECKS_PYTHON) checks/scan_chains.py $(CHECKS_SCAN_OPTIONS) --top feq_top --svh $(CHECKS_OUT)/scan_top/chains.svh \
 	    --json $(CHECKS_OUT)/scan_top/chains.json $(CHECKS_MODELS) $(CHECKS_SRAM_MODEL) \
 	    $(CHECKS_OUT)/scan_top/feq_tile.v $(CHECKS_OUT)/scan_top/feq_top.v
 	@$(call checks_sim,$(CHECKS_OUT)/scan_top,+incdir+. +define+SCAN_TOP --top scan_shift_tb \
@@ -110,20 +113,22 @@ CHECKS_LEFS = $(sort $(wildcard $(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_*_1x_22012
 	$(CHECKS_PLATFORM)/lef/fakeram7_256x32.lef
 CHECKS_TARGETS_INPUTS = $(CHECKS_TILE_BUILD)/1_synth.v $(CHECKS_TILE_BUILD)/2_floorplan.def $(CHECKS_TILE_BUILD)/$(CHECKS_TILE_STAGE).def \
 	$(CHECKS_TOP_BUILD)/$(CHECKS_TOP_STAGE).def $(CHECKS_TILE_NETLIST) $(CHECKS_TOP_NETLIST) $(CHECKS_TILE_VIEW) $(CHECKS_LEFS)
+# the grade adds --spares (the spare cells' count and mix at each level)
+CHECKS_TARGETS_OPTIONS ?=
 
 check-targets:
 	@rm -rf $(CHECKS_OUT)/targets && mkdir -p $(CHECKS_OUT)/targets
 	@$(call checks_need,$(CHECKS_TARGETS_INPUTS))
 	@echo "targets: tile $(CHECKS_TILE_STAGE), top $(CHECKS_TOP_STAGE), tile view $(CHECKS_TILE_VIEW)"
-	@$(CHECKS_PYTHON) checks/scan_chains.py --top feq_tile --json $(CHECKS_OUT)/targets/tile_chains.json \
+	@$(CHECKS_PYTHON) checks/scan_chains.py $(CHECKS_SCAN_OPTIONS) --top feq_tile --json $(CHECKS_OUT)/targets/tile_chains.json \
 	    $(CHECKS_MODELS) $(CHECKS_TILE_NETLIST) > $(CHECKS_OUT)/targets/chains.log; \
-	$(CHECKS_PYTHON) checks/scan_chains.py --top feq_top --json $(CHECKS_OUT)/targets/top_chains.json \
+	$(CHECKS_PYTHON) checks/scan_chains.py $(CHECKS_SCAN_OPTIONS) --top feq_top --json $(CHECKS_OUT)/targets/top_chains.json \
 	    $(CHECKS_MODELS) $(CHECKS_SRAM_MODEL) $(CHECKS_TILE_NETLIST) $(CHECKS_TOP_NETLIST) >> $(CHECKS_OUT)/targets/chains.log; \
 	grep FAIL $(CHECKS_OUT)/targets/chains.log; \
 	$(CHECKS_PYTHON) checks/targets.py --lef $(CHECKS_LEFS) --tile-lef $(CHECKS_TILE_VIEW) \
 	    --tile-floorplan $(CHECKS_TILE_BUILD)/2_floorplan.def --tile-synth $(CHECKS_TILE_BUILD)/1_synth.v --tile $(CHECKS_TILE_BUILD)/$(CHECKS_TILE_STAGE).def \
 	    --top $(CHECKS_TOP_BUILD)/$(CHECKS_TOP_STAGE).def \
-	    --tile-chains $(CHECKS_OUT)/targets/tile_chains.json --top-chains $(CHECKS_OUT)/targets/top_chains.json
+	    --tile-chains $(CHECKS_OUT)/targets/tile_chains.json --top-chains $(CHECKS_OUT)/targets/top_chains.json $(CHECKS_TARGETS_OPTIONS)
 
 # constraints of each level and mode
 CHECKS_MODES = func shift
