@@ -197,3 +197,68 @@ guard cases run at the end of its ``+test=control``.
        connection, before extraction, and the GDS is streamed from that
        DEF.
      - The ECO configuration's drc check (the GDS against the database)
+
+Release 1.2: 1.125 GHz grade
+----------------------------
+
+New in release 1.2. The rows come from release 1.0's and release 1.1's
+sign-off figures and constraints taken to a period of 888 ps, against the
+grade's plan (Basketry-FEQ physical plan, section Release 1.2: the
+1.125 GHz grade). Each row is covered by checks of the release 1.2
+release run, which is still to come, so every result is pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1. The port-fed cones, into the capture register, the capture
+       clock gate and ``pending`` in the history, P0's clock gate, and
+       the error clock gate and the tag register in the gradient engine,
+       lose the whole 112 ps, since the port budgets stay in
+       picoseconds. With release 1.0's delays, five of the six endpoint
+       groups fail at 888 ps, by up to 50.2 ps (``adc_valid`` to
+       ``pending``). A region that moved the
+       capture logic beside the SRAMs would add about 100 um of wire to
+       such a path.
+     - high
+     - The six port-fed paths are rows of the grade's table of what
+       888 ps asks (physical plan, section Release 1.2: the 1.125 GHz
+       grade). The capture logic stays beside P0, and only P5 gets a
+       placement region.
+     - The release 1.2 release run: the grade top's sign-off timing at
+       SS (checks ``slack`` and ``corners``), with the six endpoint
+       groups read in the run record, pending; ``signoff run --early``
+       on the placed grade top, pending.
+   * - G2. The tile's core is frozen at 1,813.9 um2, and its 1,058.8 um2
+       of synthesized cells give 58.37%, so the 58% target leaves about
+       11 um2 of growth. A mapping for 888 ps grows the area (the first
+       synthesis trials of release 1.2: 1,084.5 um2, 59.8%, with LVT and
+       RVT). An outline derived again from the new netlist breaks the
+       drop-in and the die-area goal: before release 1.0, one more row in
+       the tile's derived outline took the top's die to 57,552 um2,
+       against at most 56,500 um2.
+     - high
+     - The grade tile keeps its synthesized area within the target at the
+       frozen outline and gains speed from SLVT and repair (the same
+       trials with SLVT: 1,067.0 um2, 58.8%).
+     - The release 1.2 release run: the targets check on the grade tile
+       (utilization, outline), pending; the sign-off ``goals`` check of
+       ``feq_tile-1125`` (die area), pending; the pin order checks of the
+       grade tile and top against release 1.0's LEF
+       (``check-grade-pins-tile``, ``check-grade-pins-top``), pending.
+   * - G3. Release 1.0's shift constraints bound the functional ports and
+       both directions of the crossings with ``set_max_delay 1000``, and
+       the sign-off holds the longest ``set_max_delay`` of every mode to
+       one period, 0.888 ns for the grade, so the shift mode would fail
+       the sdc check.
+     - medium
+     - The grade's constraints bound these paths, the reset pins and
+       ``scan_en`` to 888 ps or less in both modes; ``scan_en`` is split
+       as 530 ps at the top and 350 ps in the tile.
+     - The release 1.2 release run: the sign-off ``sdc`` check of
+       ``feq_tile-1125`` and ``feq_top-1125`` in the func and shift
+       modes, pending.

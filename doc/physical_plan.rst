@@ -150,3 +150,174 @@ the rest of the cycle. The minimum input delay of the tile's data inputs
 is 24 ps, the clock-to-output of the fastest flop at FF less the 5% early
 derate, because every input is launched by a top register on the same
 balanced clock.
+
+Release 1.2: the 1.125 GHz grade
+--------------------------------
+
+New in release 1.2. The grade lays out release 1.1's RTL again at a core
+period of 888 ps (1.125 GHz), 18 GS/s per tributary at 16 samples a
+cycle, as a drop-in for release 1.1. The outlines, the pins and their
+order, the bump points and the strips of both levels are release 1.0's,
+``clk_fabric`` stays at 400 MHz and the shift mode at 100 MHz. The targets
+are unchanged: an insertion of at most 595 ps and a skew within 100 ps, a
+static drop of 1% in the tile and 2% at the top, an SLVT share of at most
+35% of the cells at each level, and the tile's 58% utilization. The
+levels are ``feq_tile-1125`` and ``feq_top-1125``, built with
+``make GRADE=1125``, and nothing that the released levels get changes.
+
+Budgets at 888 ps
+~~~~~~~~~~~~~~~~~
+
+The paths of the section Timing budgets keep their cycle, so each now has
+888 ps. The port budgets stay in picoseconds, as the requirements give
+them, so the whole 112 ps comes out of the time inside the partition. With
+the uncertainty and the derates unchanged, a path with release 1.0's
+delays loses exactly 112 ps of slack. The table gives the figures at
+1,000 ps and what they become at 888 ps with the same delays, at SS.
+
+=================================  ==========================  ==========  ========
+Path                               Budget at 888 ps            1,000 ps    888 ps
+=================================  ==========================  ==========  ========
+tile, T2 product to T3 sum         one period                  +66.1 ps    -45.9 ps
+gradient engine, tap multiply to   one period                  +24.9 ps    -87.1 ps
+the product register
+coefficient store, gradient to     one period                  +50.2 ps    -61.8 ps
+the update stage
+broadcast register to every tile   600 ps as the tile's input  +118.7 ps   +6.7 ps
+coefficient register, and commit   delay, 288 ps inside the
+                                   tile (400 ps at 1,000 ps)
+``adc_valid`` to ``pending``       400 ps outside, 488 ps      +61.8 ps    -50.2 ps
+                                   inside
+``adc_valid`` to the capture       the same                    +100.3 ps   -11.7 ps
+clock gate
+``adc_valid`` to P0's clock gate   the same                    +114.7 ps   +2.7 ps
+``adc_data`` to the capture        the same                    +105.4 ps   -6.6 ps
+register
+``err_valid`` to the error clock   550 ps outside, 338 ps      +81.3 ps    -30.7 ps
+gate                               inside
+``err_tag`` to the error register  the same                    +103.4 ps   -8.6 ps
+=================================  ==========================  ==========  ========
+
+The figures at 1,000 ps are release 1.0's release run:
+
+- The tile's worst setup, +66.1 ps, is its sign-off timing, from
+  ``t2_product[0][0]`` to ``t3_sum[0][16]``.
+- The gradient engine's +24.9 ps is the flat timing check's worst setup
+  over every endpoint. A path-class report on the same routed top (the
+  grade's path-class session run with release 1.0's settings on
+  25 December 2026, the flow's timing with the routed wires) puts it at
+  ``u_adapt.u_gradient.product[7][14]``, launched from
+  ``multiply_tap[1]``. The top's sign-off timing gives that endpoint
+  +33.0 ps.
+- The coefficient store's +50.2 ps is the top's sign-off timing, at
+  ``stage_step[15]`` from ``product_valid``. The path-class report gives
+  the store +34.8 ps, at ``stage_leak[15]``.
+- The broadcast's +118.7 ps is the flat timing check's. The path-class
+  report, which times the tiles by their timing view, gives +118.8 ps at
+  ``u_tile_15``, pin ``coef[172]``.
+- The six port-fed cones are the top's sign-off timing. The path-class
+  report gives them 6 to 14 ps more (+71.3, +108.5, +122.9, +112.1,
+  +95.4 and +109.4 ps in the order of the table), so a grade layout that
+  the flow shows just meeting them can still fail sign-off.
+
+So the tile, the gradient engine, the store and five of the six cones
+must be made faster for the grade, and the broadcast keeps only 6.7 ps.
+
+The port budgets, in picoseconds, are release 1.0's at both levels. At
+the top, ``adc_*`` and ``eq_*`` have 400 ps outside and so 488 ps inside,
+``err_*`` 550 ps outside and 338 ps inside, and the AHB ports 1,250 ps on
+the 2,500 ps fabric clock. The tile's own budgets are release 1.0's,
+unchanged in picoseconds: an input delay of 550 ps on ``in_samples`` and
+``in_valid`` (338 ps inside), of 600 ps on ``coef``, ``coef_commit``,
+``rst_core_n``, ``scan_in`` and ``test_mode`` (288 ps inside), an output
+delay of 550 ps on ``out_samples``, ``out_valid`` and ``scan_out``
+(338 ps inside), a minimum input delay of 24 ps, and in shift mode 4 ns
+at each chain end at 100 MHz.
+
+Every bound of one core period is 888 ps in both modes: the reset pins,
+both directions of the crossings between the clocks, the scan ports in
+mission mode and the functional ports in shift mode. ``scan_en`` has to
+reach every scan flop and clock gate within one period, and the bound is
+split between the levels: 530 ps at the top from the pin to the tile pins
+and 350 ps in the tile, 880 ps in all (release 1.0: 550 and 350 ps,
+900 ps). In release 1.0's release run the top's worst setup was this
+path, +25.3 ps at ``u_tile_8`` against 550 ps, which with the same delays
+leaves +5.3 ps at 530 ps.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+LVT stays the first threshold at both levels, as in release 1.0, for the
+tap cells, flops and clock buffers. RVT and SLVT are offered to synthesis
+and to repair, which take SLVT where a path needs the speed. An SLVT cell
+has the footprint of its LVT twin. The targets check holds SLVT to at
+most 35% of the cells at each level.
+
+The tile's core is frozen at 1,813.9 um2, and its synthesized area must
+stay within the 58% target (with its 1% tolerance, at most about
+1,070 um2); release 1.0's netlist has 1,058.8 um2, 58.4%. The first
+synthesis trials of release 1.2 (synthesis runs of the tile on
+25 December 2026 in an experiment folder of the build, commit to come)
+gave:
+
+==========================  ======  ==========  ===========  ==========
+Synthesis                   Cells   Area um2    Utilization  SLVT cells
+==========================  ======  ==========  ===========  ==========
+1,000 ps, LVT and RVT       7,034   1,058.8     58.4%        0
+888 ps, LVT and RVT         7,296   1,084.5     59.8%, off   0
+                                                target
+888 ps, LVT, RVT and SLVT   7,180   1,067.0     58.8%        753 (10.5%)
+==========================  ======  ==========  ===========  ==========
+
+The grade therefore offers SLVT from synthesis on, and keeps the outline.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Release 1.0's release run draws 4.06 mW a tile and 87.47 mW in all at TT
+on the sustained workload. Taken as almost all switching and internal
+power, which scale with the clock, this gives the grade about 98.5 mW,
+about 4.57 mW a tile. (In that run's power table the top's cells and the
+SRAMs leak 0.4 mW; the tiles' leakage is not given apart.) The top's
+static drop was 1.70%, on VSS, worst at the SRAM ``g_macro[0]`` (that
+run's drop report); scaled the same way it becomes about 1.91%, against
+the limit of 2%. The grade's sign-off counts 1.7 mW for each SRAM instead
+of 1.5 mW. These are estimates; the figures are to come from the grade's
+release run.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level of the grade carries spare cells for a later metal-only
+change, about 1% of its own cells: a mix of inverters, buffers, NAND2,
+NOR2, AOI and OAI gates and a few scan flops, with their inputs tied low,
+their outputs open and names that begin with ``spare``. The spare flops
+are on no chain and no clock. The top has a group beside the control
+logic of each strip (south, west and east), and the tile a small group
+beside its valid pipeline. For the count and the places, see the run
+record of the grade.
+
+P5 and the capture logic
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan puts P5 in the east strip, under the ``eq_data`` pins, but
+release 1.0's placement did not hold it there. In the routed top of
+release 1.0's release run, by the cells' placed origins, 164 of the 529
+P5 cells (slices, clock gates and ``eq_valid``) lie in the east strip,
+298 in the channels between tile columns (207 in the eastmost), 29 in the
+channels between tile rows and 38 in the south strip. The grade holds
+P5 in the east strip by a placement region that runs from one row east
+of the tile array to the core's east edge, over the core's full height.
+No other logic gets a region.
+
+The history's capture logic (the capture register, its clock gate and
+its control) stays beside P0 in the west strip, and not beside the SRAMs
+in the south strip, because it is fed from the ``adc_*`` pins on the west
+edge, and ``adc_valid`` to ``pending`` and ``adc_data`` to the capture
+register are among the cones that 888 ps leaves short. In release 1.0's
+routed top the capture register, its clock gate and its control lie 4 to
+8 um from the west edge, between 83 and 143 um up, beside P0's clock gate
+and valid register, while the SRAMs stand in the south-west corner below
+about 44 um. A region that moved the capture logic beside the SRAMs would
+add about 100 um of wire to a port-fed path. ``pending``, which
+release 1.0 placed beside the SRAMs, is already the worst of the cones.

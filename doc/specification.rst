@@ -424,3 +424,36 @@ from ``scan_in[k]`` through a top segment and both chains of tiles 2 k and
 2 k + 1 to ``scan_out[k]``. Chain 8 holds the fabric registers. The shift
 mode runs both clocks at 100 MHz with ``scan_en`` and ``test_mode`` at 1 and
 both resets held at 1.
+
+Speed grade of 1.125 GHz (new in release 1.2)
+---------------------------------------------
+
+Release 1.2 is a speed grade of release 1.1. It has the same function and
+RTL, and both levels are laid out again at a core period of 888 ps
+(1.125 GHz). It is a drop-in for release 1.1: the outlines, pins, pin
+order and bumps of the tile and the top are release 1.1's.
+
+- ``clk_core`` has a period of 888 ps. ``clk_fabric`` stays at 400 MHz.
+  The shift mode is unchanged: both clocks at 100 MHz, ``scan_en`` and
+  ``test_mode`` at 1 and both resets held at 1. In mission mode
+  ``test_mode`` is 0, as before.
+- Every cycle and bit of this document holds as written: the function,
+  the register map and reset values, the saturation guard, and every
+  latency and loop counted in core cycles (five edges from P0 to P5, a
+  commit at edge A + 53 at TAPS 3, a ``LATENCY`` reset value of 1,025).
+- The port budgets are release 1.1's in picoseconds (Basketry-FEQ
+  integration notes, section Port budgets): 400 ps on ``adc_*`` and
+  ``eq_*``, 550 ps on ``err_*`` and 1,250 ps on the AHB ports. The bound
+  on the reset and scan pins, one core period, becomes 888 ps.
+
+What changes for a user is time, not cycles. Each tributary carries
+18 GS/s (16 samples a cycle at 1.125 GHz) instead of 16 GS/s. The
+input-to-output latency of five cycles is 4.44 ns instead of 5.0 ns, a
+loop of 1,024 cycles is 909 ns, and the store's sequence of up to 55 core
+cycles holds a register access for up to 48.8 ns. The equalizer's loop
+and ``LATENCY`` stay counted in core cycles. The minimum reset length
+stays 20 ns: of the terms that it covers (section Resets, Minimum
+length), the fabric cycles are unchanged and the core cycles are shorter.
+The power figure of the grade is to come from its release run; the
+physical plan gives an estimate (Basketry-FEQ physical plan, section
+Release 1.2: the 1.125 GHz grade).
