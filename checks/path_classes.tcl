@@ -7,7 +7,9 @@
 # in two, a class is empty, or a cone or pin group finds nothing, and when the stage can't be read.
 source $::env(FLOW_LIB)/setup.tcl
 
+# another build of the level (an experiment) is named beside it in every verdict and summary line
 set level $::env(PATHS_LEVEL)
+if {$build ne "build/$level"} { append level " ($build)" }
 set stage $::env(PATHS_STAGE)
 set near_ps $::env(PATHS_NEAR_PS)
 set problems 0

@@ -21,15 +21,15 @@ grade-paths:
 # one session a stage; every stage runs, and a stage without its verdict line fails
 paths_session = BUILD=$(PATHS_BUILD) PATHS_LEVEL=$(LEVEL) PATHS_STAGE=$(1) PATHS_NEAR_PS=$(PATHS_NEAR_PS) \
 	PATHS_CLASSES=$(2) PATHS_REPORT=$(3)/$(1).paths.rpt $(PNR) checks/path_classes.tcl > $(3)/logs/$(1).paths.log 2>&1
-paths_verdict = grep -qE "^paths $(LEVEL) $(1): (PASS|FAIL)" $(2)/logs/$(1).paths.log
+paths_verdict = grep -qE "^paths $(LEVEL)( \(.*\))? $(1): (PASS|FAIL)" $(2)/logs/$(1).paths.log
 
 grade-paths-stages:
 	@mkdir -p $(PATHS_OUT)/logs
 	@failed=""; for stage in $(STAGES); do \
-	    $(call paths_session,$$stage,$(PATHS_CLASSES),$(PATHS_OUT)) || failed="$$failed $$stage"; \
+	    passed=1; $(call paths_session,$$stage,$(PATHS_CLASSES),$(PATHS_OUT)) || passed=0; \
 	    cat $(PATHS_OUT)/$$stage.paths.rpt; echo; \
-	    $(call paths_verdict,$$stage,$(PATHS_OUT)) || { echo "grade-paths: no verdict, see $(PATHS_OUT)/logs/$$stage.paths.log"; \
-	        failed="$$failed $$stage"; }; \
+	    $(call paths_verdict,$$stage,$(PATHS_OUT)) || { echo "grade-paths: no verdict, see $(PATHS_OUT)/logs/$$stage.paths.log"; passed=0; }; \
+	    [ $$passed = 1 ] || failed="$$failed $$stage"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "grade-paths $(LEVEL): FAIL in$$failed"; exit 1; fi; echo "grade-paths $(LEVEL): PASS"
 
