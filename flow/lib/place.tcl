@@ -14,8 +14,16 @@ if {[info exists ::env(BUFFER_PORTS)] && $::env(BUFFER_PORTS)} {
 repair_design
 repair_timing -setup
 
+# spare cells of a level whose settings plan them, legalised with the rest
+set spare_plan [expr {[info exists ::env(SPARE_PLAN)] ? $::env(SPARE_PLAN) : ""}]
+if {$spare_plan ne ""} {
+    source $::env(FLOW_LIB)/spares.tcl
+    insert_spares $spare_plan
+}
+
 # legal rows
 detailed_placement
+if {$spare_plan ne ""} { hold_spares }
 optimize_mirroring
 check_placement -verbose
 
