@@ -1,18 +1,30 @@
 DESIGN ?= feq_tile
 THREADS ?= 4
+# GRADE=1125 builds release 1.2's 1.125 GHz grade of the design, from its own settings
+# (flow/DESIGN/grade_1125.mk) into its own folder, beside the released levels
+GRADE ?=
+LEVEL := $(DESIGN)$(if $(GRADE),_$(GRADE))
 
-BUILD := build/$(DESIGN)
+BUILD := build/$(LEVEL)
 FLOW_LIB := flow/lib
 BLOCK_DIR := flow/$(DESIGN)
+# spare cells: only a grade's settings name a plan (release 1.2), so the releases get none
+SPARE_PLAN :=
 
 include $(FLOW_LIB)/asap7.mk
 include $(BLOCK_DIR)/config.mk
+ifneq ($(GRADE),)
+include $(BLOCK_DIR)/grade_$(GRADE).mk
+endif
 include tools/tools.mk
 
 export DESIGN THREADS BUILD FLOW_LIB BLOCK_DIR TOP VERILOG_FILES
 export PLATFORM_DIR TECH_LEF CELL_LEFS SS_LIBS TT_LIBS FF_LIBS
 export RC_TCL RCX_RULES TRACKS_TCL TAP_CELL TAP_DISTANCE DONT_USE FILL_CELLS
-export SDC_FILE SHIFT_SDC_FILE VT
+export SDC_FILE SHIFT_SDC_FILE VT SPARE_PLAN
+# a grade's placement regions, none in the releases
+REGIONS_TCL ?=
+export REGIONS_TCL
 export QT_QPA_PLATFORM := offscreen
 
 # pictures and checks read DEF in stock OpenROAD
@@ -45,7 +57,7 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 	$(SYNTH) > $(BUILD)/logs/1_synth.log 2>&1 || (tail -30 $(BUILD)/logs/1_synth.log; exit 1)
 
 STAMP_INPUTS_2_floorplan = $(BUILD)/1_synth.v $(STAGE_LIB) $(FLOW_LIB)/floorplan.tcl $(FLOW_LIB)/scan_swap.tcl \
-	$(BLOCK_DIR)/floorplan.tcl $(wildcard $(BLOCK_DIR)/pins.tcl $(BLOCK_DIR)/pin_plan.tcl $(BLOCK_DIR)/power.tcl)
+	$(BLOCK_DIR)/floorplan.tcl $(wildcard $(BLOCK_DIR)/pins.tcl $(BLOCK_DIR)/pin_plan.tcl $(BLOCK_DIR)/power.tcl) $(REGIONS_TCL)
 STAMP_VARS_2_floorplan = $(FLOORPLAN_VARS)
 $(BUILD)/2_floorplan.stamp: $(BUILD)/1_synth.v
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.stamp
@@ -58,7 +70,8 @@ $(BUILD)/3_1_global.stamp: $(BUILD)/2_floorplan.odb
 $(BUILD)/3_1_global.odb: $(BUILD)/3_1_global.stamp
 	$(PNR) $(FLOW_LIB)/global_place.tcl > $(BUILD)/logs/3_1_global.log 2>&1 || (tail -30 $(BUILD)/logs/3_1_global.log; exit 1)
 
-STAMP_INPUTS_3_2_place = $(BUILD)/3_1_global.odb $(STAGE_LIB) $(FLOW_LIB)/place.tcl
+SPARE_INPUTS = $(if $(SPARE_PLAN),$(FLOW_LIB)/spares.tcl $(SPARE_PLAN))
+STAMP_INPUTS_3_2_place = $(BUILD)/3_1_global.odb $(STAGE_LIB) $(FLOW_LIB)/place.tcl $(SPARE_INPUTS)
 STAMP_VARS_3_2_place = $(PLACE_VARS)
 $(BUILD)/3_2_place.stamp: $(BUILD)/3_1_global.odb
 $(BUILD)/3_2_place.odb: $(BUILD)/3_2_place.stamp
@@ -141,18 +154,20 @@ $(PIN_ORDER): $(BUILD)/6_final.odb $(FLOW_LIB)/pin_order.py
 # the tile's pin order against its abstract and its placement in the top's final DEF, at either level
 PLACED_BLOCK = feq_tile
 PLACING_BLOCK = feq_top
+PLACED_BUILD = build/$(PLACED_BLOCK)$(if $(GRADE),_$(GRADE))
+PLACING_BUILD = build/$(PLACING_BLOCK)$(if $(GRADE),_$(GRADE))
 ifeq ($(DESIGN),$(PLACED_BLOCK))
 PIN_CHECK_ORDER = $(PIN_ORDER)
 PIN_CHECK_LEF = $(VIEW_LEF)
-PIN_CHECK_DEF = build/$(PLACING_BLOCK)/6_final.def
+PIN_CHECK_DEF = $(PLACING_BUILD)/6_final.def
 PIN_CHECK_INPUTS = $(PIN_CHECK_ORDER) $(PIN_CHECK_LEF) $(PIN_CHECK_DEF)
 else
-PIN_CHECK_ORDER = build/$(PLACED_BLOCK)/6_final.pins
+PIN_CHECK_ORDER = $(PLACED_BUILD)/6_final.pins
 PIN_CHECK_LEF = $(TILE_VIEWS)/$(PLACED_BLOCK).lef
 PIN_CHECK_DEF = $(BUILD)/6_final.def
 PIN_CHECK_INPUTS = $(PIN_CHECK_ORDER) $(PIN_CHECK_LEF) $(BUILD)/6_final.odb
-$(PIN_CHECK_ORDER): build/$(PLACED_BLOCK)/6_final.odb $(FLOW_LIB)/pin_order.py
-	python3 $(FLOW_LIB)/pin_order.py --out $@ build/$(PLACED_BLOCK)/6_final.def
+$(PIN_CHECK_ORDER): $(PLACED_BUILD)/6_final.odb $(FLOW_LIB)/pin_order.py
+	python3 $(FLOW_LIB)/pin_order.py --out $@ $(PLACED_BUILD)/6_final.def
 endif
 PIN_CHECK = python3 checks/pin_order_check.py --master $(PLACED_BLOCK) --lef $(PIN_CHECK_LEF) --def $(PIN_CHECK_DEF)
 check-pin-order: $(PIN_CHECK_INPUTS) checks/pin_order_check.py
@@ -229,7 +244,7 @@ record-floorplan-picture: $(BUILD)/6_final.odb $(BLOCK_DIR)/picture.py $(FLOW_LI
 
 # checks of a stage: constraints, supplies and macros, then the floorplan and scan plan
 CHECK_STAGE ?= 3_1_global
-LIMITS_FILE = signoff/$(DESIGN).limits.toml
+LIMITS_FILE = signoff/$(LEVEL).limits.toml
 export LIMITS_FILE
 check: $(BUILD)/$(CHECK_STAGE).odb
 	@CHECK_DEF=$(BUILD)/$(CHECK_STAGE).def $(OPENROAD) $(FLOW_LIB)/check_stage.tcl > $(BUILD)/logs/check_stage.log 2>&1; \
@@ -257,7 +272,7 @@ equiv: $(BUILD)/$(CHECK_STAGE).odb
 
 # sign-off's early checks of the constraints and taps
 early: $(BUILD)/$(CHECK_STAGE).odb
-	@signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff_early --early $(BUILD)/$(CHECK_STAGE).def \
+	@signoff run signoff/$(LEVEL).toml -j $(THREADS) --out $(BUILD)/signoff_early --early $(BUILD)/$(CHECK_STAGE).def \
 	    > $(BUILD)/logs/signoff_early.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|SIGNOFF)|^ +fail" $(BUILD)/logs/signoff_early.log; exit $$status
 
 # the CI run of a block: through global placement, then every check, each run even if one before failed
@@ -275,7 +290,8 @@ ci-tile:
 
 # the test of every landing: the model, the function checks with mutants at both levels,
 # the tile through global placement with its checks, the top's early checks on its netlist,
-# and the proofs of the register handshake
+# the proofs of the register handshake, release 1.1's bench, and the release 1.2 grade's
+# configurations, its tile's bench and its tile through global placement with the early checks
 CI_OUT = build/ci
 test:
 	python3 model/feq_model.py --selftest
@@ -290,27 +306,30 @@ test:
 	$(MAKE) --no-print-directory check-formal
 	$(MAKE) --no-print-directory guard-sources
 	signoff run signoff/feq_top_guard.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/feq_top_guard
+	signoff run signoff/feq_tile_1125.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/feq_tile_1125
+	signoff run signoff/feq_top_1125.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/feq_top_1125
+	$(MAKE) --no-print-directory DESIGN=feq_tile GRADE=1125 global early
 
-# every level from its sources to GDS, the release 1.1 ECO on the release 1.0 top, the sign-off
-# command at each level and on the ECO, then the project's own checks on the final layouts and
-# on the ECO's, each check's bad input (seen to fail) last; every step runs, and the target fails
-# if any failed
+# every level from its sources to GDS, the release 1.1 ECO on the release 1.0 top, both levels of
+# the release 1.2 grade, the sign-off command at each of the five levels, then the project's own
+# checks on the final layouts, the ECO's and the grade's, each check's bad input (seen to fail)
+# last, and the hand-offs; every step runs, and the target fails if any failed
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
 signoff:
 	@failed=""; \
-	for step in "DESIGN=feq_tile finish views spef" "DESIGN=feq_top finish spef" guard-synth guard-layout; do \
+	for step in "DESIGN=feq_tile finish views spef" "DESIGN=feq_top finish spef" guard-synth guard-layout grade-layout; do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed build($$step)"; \
 	done; \
-	for level in feq_tile feq_top feq_top_guard; do \
+	for level in feq_tile feq_top feq_top_guard feq_tile_1125 feq_top_1125; do \
 	    signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff($$level)"; \
 	done; \
 	for check in check-scan check-xprop check-targets check-flat check-exceptions check-formal check-guard check-formal-guard check-guard-mutants \
-	    check-formal-bad check-formal-guard-bad check-guard-mutants-bad; do \
+	    check-grade check-formal-bad check-formal-guard-bad check-guard-mutants-bad check-grade-bad; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	for level in feq_tile feq_top; do \
-	    $(MAKE) --no-print-directory DESIGN=$$level handoff || failed="$$failed handoff($$level)"; \
+	for level in "DESIGN=feq_tile" "DESIGN=feq_top" "DESIGN=feq_tile GRADE=1125" "DESIGN=feq_top GRADE=1125"; do \
+	    $(MAKE) --no-print-directory $$level handoff || failed="$$failed handoff($$level)"; \
 	done; \
 	$(MAKE) --no-print-directory guard-handoff || failed="$$failed guard-handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; echo "signoff: PASS"
@@ -326,3 +345,5 @@ FORCE:
 -include checks/formal.mk
 # release 1.1: the saturation guard as an ECO of the released top
 include eco/guard/eco.mk
+# release 1.2: the 1.125 GHz grade
+include flow/grade_1125.mk

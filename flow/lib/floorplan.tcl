@@ -19,5 +19,10 @@ source $::env(BLOCK_DIR)/pins.tcl
 # scan flops
 source $::env(FLOW_LIB)/scan_swap.tcl
 
+# placement regions of a grade, none in the releases
+if {[info exists ::env(REGIONS_TCL)] && $::env(REGIONS_TCL) ne ""} {
+    source $::env(REGIONS_TCL)
+}
+
 report_stage 2_floorplan
 save_stage 2_floorplan
