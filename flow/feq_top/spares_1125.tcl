@@ -2,7 +2,8 @@
 # A group beside the control logic of each strip:
 #   south: the register bank, the core registers and the core reset register
 #   west: P0's valid register and clock gate, the history's sample capture and its control
-#   east: the P5 slices and clock gates of the tiles in the east column
+#   east: P5, the output slices, their clock gates and eq_valid (held in the east strip by the
+#         grade's placement region, which the group joins)
 # 280 spares, about 1% of the 27,249 standard cells (taps, tiles and SRAMs aside) of
 # build/feq_top_1125/3_2_place.def before spares. RVT, the flavour of most of the top's cells.
 spare_tie TIELOx1_ASAP7_75t_R 8
@@ -28,4 +29,4 @@ proc spare_units {count} {
 spare_group south {u_regbank.* u_core_regs.* core_rst_n_q*} [spare_units 4]
 spare_group west {p0_valid* u_p0_gate.* u_adapt.u_history.captured* u_adapt.u_history.block_phase*
     u_adapt.u_history.block_seen* u_adapt.u_history.u_capture_gate.*} [spare_units 2]
-spare_group east {g_p5[3].* g_p5[7].* g_p5[11].* g_p5[15].*} [spare_units 2]
+spare_group east {g_p5[* eq_valid*} [spare_units 2]

@@ -53,20 +53,25 @@ proc matches_any {name patterns} {
     return 0
 }
 
-# centroid of the placed cells that a group names, in database units
+# centroid of the placed cells that a group names, in database units, and the placement
+# region that holds all of them (NULL if none or not one), which the spares must join to be
+# placed among them
 proc spare_target {block name patterns} {
     set sum_x 0
     set sum_y 0
     set count 0
+    set regions {}
     foreach inst [$block getInsts] {
         if {![$inst isPlaced] || ![matches_any [plain_name $inst] $patterns]} { continue }
         set box [$inst getBBox]
         incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
         incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
         incr count
+        dict set regions [$inst getRegion] 1
     }
     if {$count == 0} { error "spares: group $name: no placed cell matches $patterns" }
-    list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count
+    set region [expr {[dict size $regions] == 1 ? [lindex [dict keys $regions] 0] : "NULL"}]
+    list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count $region
 }
 
 proc cell_kind {master_name} {
@@ -151,7 +156,12 @@ proc insert_spares {plan} {
             set kind [cell_kind [$master getName]]
             lappend spares [create_spare $block "${::spare_prefix}_${name}_${kind}_[llength $spares]" $master $point]
         }
-        tie_inputs $block $name $spares
+        set ties [tie_inputs $block $name $spares]
+        set region [lindex $target 3]
+        if {$region ne "NULL"} {
+            foreach inst [concat $spares $ties] { $region addInst $inst }
+            puts "spares: group $name joins region [$region getName]"
+        }
         dict set ::spare_targets $name $target
         puts "spares: group $name, [llength $spares] cells at the centroid of [lindex $target 2] cells matching $patterns"
     }
@@ -201,9 +211,10 @@ proc report_group {report block name} {
         set box_min [corner_of min $box_min [$box xMin] [$box yMin]]
         set box_max [corner_of max $box_max [$box xMax] [$box yMax]]
     }
-    lassign [dict get $::spare_targets $name] target_x target_y matched
+    lassign [dict get $::spare_targets $name] target_x target_y matched region
     puts $report "group $name: $spares spares"
     puts $report "  target (centroid of $matched matching cells): [um_point $block $target_x $target_y]"
+    if {$region ne "NULL"} { puts $report "  in placement region [$region getName], with the cells it matches" }
     puts $report "  centroid: [um_point $block [expr {$sum_x / $spares}] [expr {$sum_y / $spares}]]"
     puts $report "  bounding box: [um_point $block {*}$box_min] to [um_point $block {*}$box_max]"
     foreach master [lsort [dict keys $kinds]] {
