@@ -31,6 +31,38 @@ PIN_FAMILIES = [
 ]
 
 STRIP_COLOURS = {"west": 0xdbe9f6, "east": 0xdcf0d5, "south": 0xfbf0c8}
+
+# the tile's registers by name family, clock gates with the valid pipeline that enables them
+TILE_LOGIC = [
+    ("valid pipeline and clock gates", r"(t\d_valid|u_\w+_gate\.)", 0x2ca02c),
+    ("coefficient register (coef_q)", r"coef_q", 0xd62728),
+    ("sample register (t1_samples)", r"t1_samples", 0x1f77b4),
+    ("product register (t2_product)", r"t2_product", 0x8c564b),
+    ("sum register (t3_sum)", r"t3_sum", 0x9467bd),
+    ("output register (out_samples)", r"out_samples", 0xff7f0e),
+]
+
+TILE_PINS = [
+    ("in_samples, in_valid", r"in_", 0x1f77b4),
+    ("out_samples, out_valid", r"out_", 0x2ca02c),
+    ("coef, coef_commit", r"coef", 0xd62728),
+    ("clocks and resets", r"(clk_|rst_)", 0x17becf),
+    ("scan and test", r"(scan_|test_mode)", 0x7f7f7f),
+]
+
+# what the floorplan mode draws at each level: cell classes, pin families, supply pins,
+# and how the picture is laid out: classed cells grow by a margin (um) to show at the level's
+# scale, the pin labels take side_px pixels each side of the die
+LEVELS = {
+    "top": {"logic": STRIP_LOGIC, "pins": PIN_FAMILIES, "logic_name": "the strips' logic",
+            "supply": "supply bump points", "grow": 0.25, "side_px": 104},
+    "tile": {"logic": TILE_LOGIC, "pins": TILE_PINS, "logic_name": "the register families",
+             "supply": "supply pins", "grow": 0.0, "side_px": 124},
+}
+
+# spare groups, in the order of the spare report
+SPARE_COLOURS = [0xffd400, 0xff00ff, 0x00e5ff, 0xff8c00, 0x00c853]
+SPARE_PREFIX = "spare_"
 NOT_DRAWN = re.compile(r"(FILLER|DECAP|TAPCELL|PHY_EDGE)")
 
 
@@ -123,9 +155,10 @@ class Canvas:
         self.cell = self.layout.create_cell("floorplan")
         self.styles = []
 
-    def layer(self, fill, frame=None, hollow=False, width=1):
+    # line_style is the viewer's style number, None for its default (solid)
+    def layer(self, fill, frame=None, hollow=False, width=1, line_style=None):
         index = len(self.styles) + 1
-        self.styles.append((index, fill, fill if frame is None else frame, hollow, width))
+        self.styles.append((index, fill, fill if frame is None else frame, hollow, width, line_style))
         return self.layout.layer(index, 0)
 
     def box(self, layer, box):
@@ -141,13 +174,15 @@ class Canvas:
         view = lay.LayoutView()
         view.show_layout(self.layout, False)
         view.clear_layers()
-        for index, fill, frame, hollow, line in self.styles:
+        for index, fill, frame, hollow, line, line_style in self.styles:
             properties = lay.LayerProperties()
             properties.source = f"{index}/0"
             properties.fill_color = fill
             properties.frame_color = frame
             properties.dither_pattern = 1 if hollow else 0
             properties.width = line
+            if line_style is not None:
+                properties.line_style = line_style
             view.insert_layer(view.end_layers(), properties)
         for key, value in {"background-color": "#ffffff", "grid-visible": "false", "text-visible": "true",
                            "text-lazy-rendering": "false", "default-font-size": "1", "text-color": "#000000"}.items():
@@ -156,84 +191,103 @@ class Canvas:
         view.save_image_with_options(png, width, height, 0, 2, 0, box, False)
 
 
-def floorplan(args):
-    sizes = read_sizes(args.lef)
-    scale_dbu, die, pins = read_pins(args.def_file)
-    rows, components = read_layout(args.def_file)
-    die_box = db.DBox(*(value / scale_dbu for value in die))
+def read_spare_groups(report):
+    # group names and counts as the spare inserter reported them
+    groups = re.findall(r"^group (\S+): (\d+) spares$", open(report).read(), re.M)
+    if not groups:
+        raise SystemExit(f"picture: {report} lists no spare group")
+    return {name: int(count) for name, count in groups}
 
-    macros = {}
-    cells = []
+
+def read_regions(path):
+    # each region's rectangles, in microns, and the number of components assigned to it
+    text = open(path).read()
+    scale = int(re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M).group(1))
+    section = re.search(r"^\s*REGIONS\s+(\d+)\s*;(.*?)^\s*END\s+REGIONS", text, re.M | re.S)
+    if not section:
+        raise SystemExit(f"picture: {path} has no REGIONS section")
+    regions = []
+    for statement in filter(str.strip, section.group(2).split(";")):
+        name = re.match(r"\s*-\s+(\S+)", statement).group(1)
+        corners = [(int(x) / scale, int(y) / scale)
+                   for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)]
+        boxes = [db.DBox(*corners[index], *corners[index + 1]) for index in range(0, len(corners), 2)]
+        members = len(re.findall(rf"\+\s+REGION\s+{re.escape(name)}\s*;", text))
+        regions.append((name, boxes, members))
+    if len(regions) != int(section.group(1)):
+        raise SystemExit(f"picture: {path}: REGIONS gives {section.group(1)} regions, "
+                         f"{len(regions)} parsed")
+    return regions
+
+
+def spare_group_of(name, groups):
+    # the longest group name wins, so that a group named like another's prefix is told apart
+    matches = [group for group in groups if name.startswith(f"{SPARE_PREFIX}{group}_")]
+    if not matches:
+        raise SystemExit(f"picture: spare cell {name} belongs to no group of the spare report")
+    return max(matches, key=len)
+
+
+def sort_components(components, sizes, spare_groups):
+    macros, cells = {}, []
+    spares = {group: [] for group in spare_groups}
     for name, master, x, y, orientation in components:
         if master not in sizes:
             raise SystemExit(f"picture: no LEF gives the size of {master} ({name})")
         box = placed_box(x, y, orientation, sizes[master])
         if sizes[master][2]:
             macros.setdefault(master, []).append((name, box))
+        elif spare_groups and name.startswith(SPARE_PREFIX):
+            spares[spare_group_of(name, spare_groups)].append((name, box))
         elif not NOT_DRAWN.search(master):
             cells.append((name, box))
-    tiles = sorted(macros.pop(args.tile, []), key=lambda item: int(re.sub(r"\D", "", item[0]) or 0))
-    srams = sorted((item for items in macros.values() for item in items), key=lambda item: item[1].left)
-    if not tiles:
-        raise SystemExit(f"picture: no {args.tile} instance in {args.def_file}")
+    return macros, cells, spares
 
-    core = db.DBox()
-    for x, y, site, length in rows:
-        core += db.DBox(x, y, x + length, y + sizes[site][1])
-    array = db.DBox()
-    for _, box in tiles:
-        array += box
-    strips = {
-        "west": db.DBox(die_box.left, array.bottom, array.left, die_box.top),
-        "east": db.DBox(array.right, array.bottom, die_box.right, die_box.top),
-        "south": db.DBox(die_box.left, die_box.bottom, die_box.right, array.bottom),
-    }
 
-    # picture frame: pin labels west, east and south of the die, the legend below
-    width = args.width
-    side_px, title_px, south_px, legend_px = 104, 34, 64, 236
-    pixel = die_box.width() / (width - 2 * side_px)
-    height = round(title_px + die_box.height() / pixel + south_px + legend_px)
-    frame = db.DBox(die_box.left - side_px * pixel, die_box.top + title_px * pixel - height * pixel,
-                    die_box.right + side_px * pixel, die_box.top + title_px * pixel)
+def draw_spares(canvas, spares, reported, grow):
+    # each group's cells and the box around them in the group's colour; tie cells counted apart
+    items = []
+    for index, (group, members) in enumerate(spares.items()):
+        ties = [name for name, _ in members if name.startswith(f"{SPARE_PREFIX}{group}_tie_")]
+        count = len(members) - len(ties)
+        if count != reported[group]:
+            raise SystemExit(f"picture: spare group {group} has {count} cells in the DEF, "
+                             f"the spare report gives {reported[group]}")
+        colour = SPARE_COLOURS[index % len(SPARE_COLOURS)]
+        cell_layer = canvas.layer(colour)
+        group_layer = canvas.layer(colour, hollow=True, width=2)
+        around = db.DBox()
+        for _, box in members:
+            canvas.box(cell_layer, box.enlarged(grow, grow))
+            around += box
+        canvas.box(group_layer, around.enlarged(4 * canvas.pixel, 4 * canvas.pixel))
+        items.append((cell_layer, f"spare group {group}: {count} spares, {len(ties)} tie cells"))
+    return items
 
-    canvas = Canvas(pixel)
-    strip_layers = {edge: canvas.layer(colour) for edge, colour in STRIP_COLOURS.items()}
-    cell_layer = canvas.layer(0xc8c8c8)
-    logic_layers = [canvas.layer(colour) for _, _, colour in STRIP_LOGIC]
-    core_layer = canvas.layer(0x505050, hollow=True)
-    tile_layer = canvas.layer(0xe4e8f4, 0x1f3f8f, width=2)
-    sram_layer = canvas.layer(0xffcc80, 0xb35900, width=2)
-    bump_layer = canvas.layer(0xb39ddb, hollow=True)
-    die_layer = canvas.layer(0x000000, hollow=True, width=2)
-    pin_layers = [canvas.layer(colour) for _, _, colour in PIN_FAMILIES]
-    mark_layer = canvas.layer(0x404040)
-    # no frame on the text layer, which would mark each text origin with a dot
-    text_layer = canvas.layer(0x000000, width=0)
 
-    # strips, core and cells
-    for edge, box in strips.items():
-        canvas.box(strip_layers[edge], box)
-    canvas.box(core_layer, core)
-    patterns = [re.compile(pattern) for _, pattern, _ in STRIP_LOGIC]
-    logic_counts = [0] * len(STRIP_LOGIC)
-    for name, box in cells:
-        group = next((index for index, pattern in enumerate(patterns) if pattern.match(name)), None)
-        if group is None:
-            canvas.box(cell_layer, box)
-        else:
-            canvas.box(logic_layers[group], box.enlarged(0.25, 0.25))
-            logic_counts[group] += 1
+def draw_regions(canvas, regions):
+    # outline of each placement region; its name goes west of its lower west corner, on the text
+    # layer (above the region it would run into the title when the region reaches the die's top)
+    if not regions:
+        return [], []
+    layer = canvas.layer(0x000000, hollow=True, width=2, line_style=2)
+    items, labels = [], []
+    for name, boxes, members in regions:
+        around = db.DBox()
+        for box in boxes:
+            canvas.box(layer, box)
+            around += box
+        labels.append((name, around.left - 4 * canvas.pixel, around.bottom + 9 * canvas.pixel))
+        items.append((layer, f"placement region {name}: {members} cells assigned"))
+    return items, labels
 
-    # macros with their names
-    for name, box in tiles:
-        canvas.box(tile_layer, box)
-        canvas.text(text_layer, name, box.center().x, box.center().y, db.HAlign.HAlignCenter)
-    for number, (name, box) in enumerate(srams):
-        canvas.box(sram_layer, box)
-        canvas.text(text_layer, str(number), box.center().x, box.center().y, db.HAlign.HAlignCenter)
-    canvas.box(die_layer, die_box)
 
+def draw_pins(canvas, pins, scale_dbu, die, pin_families, layers):
+    # supply pins as they are, signal pins as ticks on their edge with labels outside the die
+    pixel = canvas.pixel
+    die_box = db.DBox(*(value / scale_dbu for value in die))
+    bump_layer, pin_layers, mark_layer, text_layer = (layers[key] for key in ("bump", "pins", "mark", "text"))
+    supply_layers = set()
     # bump points and edge pins, each edge's pins labelled in runs of adjacent pins
     signal_pins = []
     off_edge = set()
@@ -243,13 +297,14 @@ def floorplan(args):
                 box = db.DBox(x1 / scale_dbu, y1 / scale_dbu, x2 / scale_dbu, y2 / scale_dbu)
                 if pin["use"] in ("POWER", "GROUND"):
                     canvas.box(bump_layer, box)
+                    supply_layers.add(layer)
                     continue
                 edges = edge_of((x1, y1, x2, y2), die)
                 if len(edges) == 1:
                     signal_pins.append((edges[0], box, pin["name"]))
                 else:
                     off_edge.add(pin["name"])
-    families = [re.compile(pattern) for _, pattern, _ in PIN_FAMILIES]
+    families = [re.compile(pattern) for _, pattern, _ in pin_families]
     tick = 7.5 * pixel
     gap = 4.0
     runs = {edge: [] for edge in EDGES}
@@ -301,32 +356,128 @@ def floorplan(args):
                             level - 8 * pixel, anchor)
                 south_row = 1 - south_row
 
+    return runs, off_edge, sorted(supply_layers)
+
+
+def floorplan(args):
+    profile = LEVELS[args.level]
+    sizes = read_sizes(args.lef)
+    scale_dbu, die, pins = read_pins(args.def_file)
+    rows, components = read_layout(args.def_file)
+    die_box = db.DBox(*(value / scale_dbu for value in die))
+    reported_spares = read_spare_groups(args.spares) if args.spares else {}
+    regions = read_regions(args.def_file) if args.regions else []
+
+    macros, cells, spares = sort_components(components, sizes, reported_spares)
+    tiles = sorted(macros.pop(args.tile, []), key=lambda item: int(re.sub(r"\D", "", item[0]) or 0))
+    srams = sorted((item for items in macros.values() for item in items), key=lambda item: item[1].left)
+    if args.level == "top" and not tiles:
+        raise SystemExit(f"picture: no {args.tile} instance in {args.def_file}")
+    if args.level == "tile" and (tiles or srams):
+        raise SystemExit(f"picture: {args.def_file} has macros, which a tile has not")
+
+    core = db.DBox()
+    for x, y, site, length in rows:
+        core += db.DBox(x, y, x + length, y + sizes[site][1])
+    strips = {}
+    if tiles:
+        array = db.DBox()
+        for _, box in tiles:
+            array += box
+        strips = {
+            "west": db.DBox(die_box.left, array.bottom, array.left, die_box.top),
+            "east": db.DBox(array.right, array.bottom, die_box.right, die_box.top),
+            "south": db.DBox(die_box.left, die_box.bottom, die_box.right, array.bottom),
+        }
+
+    # picture frame: pin labels west, east and south of the die, the legend below; the frame's
+    # height waits for the legend's length
+    width = args.width
+    side_px, title_px, south_px = profile["side_px"], 34, 64
+    pixel = die_box.width() / (width - 2 * side_px)
+    frame_left = die_box.left - side_px * pixel
+    frame_top = die_box.top + title_px * pixel
+
+    canvas = Canvas(pixel)
+    strip_layers = {edge: canvas.layer(STRIP_COLOURS[edge]) for edge in strips}
+    cell_layer = canvas.layer(0xc8c8c8)
+    logic_layers = [canvas.layer(colour) for _, _, colour in profile["logic"]]
+    core_layer = canvas.layer(0x505050, hollow=True)
+    tile_layer = canvas.layer(0xe4e8f4, 0x1f3f8f, width=2)
+    sram_layer = canvas.layer(0xffcc80, 0xb35900, width=2)
+    bump_layer = canvas.layer(0xb39ddb, hollow=True)
+    die_layer = canvas.layer(0x000000, hollow=True, width=2)
+    pin_layers = [canvas.layer(colour) for _, _, colour in profile["pins"]]
+    mark_layer = canvas.layer(0x404040)
+
+    # strips, core and cells
+    for edge, box in strips.items():
+        canvas.box(strip_layers[edge], box)
+    canvas.box(core_layer, core)
+    patterns = [re.compile(pattern) for _, pattern, _ in profile["logic"]]
+    logic_counts = [0] * len(profile["logic"])
+    for name, box in cells:
+        group = next((index for index, pattern in enumerate(patterns) if pattern.match(name)), None)
+        if group is None:
+            canvas.box(cell_layer, box)
+        else:
+            canvas.box(logic_layers[group], box.enlarged(profile["grow"], profile["grow"]))
+            logic_counts[group] += 1
+    # the optional marks come before the text layer, which stays on top
+    spare_items = draw_spares(canvas, spares, reported_spares, profile["grow"])
+    region_items, region_labels = draw_regions(canvas, regions)
+    # no frame on the text layer, which would mark each text origin with a dot
+    text_layer = canvas.layer(0x000000, width=0)
+    for name, x, y in region_labels:
+        canvas.text(text_layer, name, x, y, db.HAlign.HAlignRight)
+
+    # macros with their names
+    for name, box in tiles:
+        canvas.box(tile_layer, box)
+        canvas.text(text_layer, name, box.center().x, box.center().y, db.HAlign.HAlignCenter)
+    for number, (name, box) in enumerate(srams):
+        canvas.box(sram_layer, box)
+        canvas.text(text_layer, str(number), box.center().x, box.center().y, db.HAlign.HAlignCenter)
+    canvas.box(die_layer, die_box)
+
+    runs, off_edge, supply_layers = draw_pins(canvas, pins, scale_dbu, die, profile["pins"],
+                                              {"bump": bump_layer, "pins": pin_layers, "mark": mark_layer,
+                                               "text": text_layer})
+
     # title and legend
     title = f"{args.title}, die {die_box.width():.3f} x {die_box.height():.3f} um"
-    canvas.text(text_layer, title, frame.left + 10 * pixel, die_box.top + 18 * pixel)
-    sram_masters = sorted(macros)
-    legend = [(tile_layer, f"tile ({args.tile}) with its instance name"),
-              (sram_layer, f"SRAM ({', '.join(sram_masters)}), west to east:")]
-    legend += [(None, f"{number}: {name}") for number, (name, _) in enumerate(srams)]
-    legend += [(die_layer, "die"), (core_layer, "core (rows)"), (bump_layer, "supply bump points, M9")]
-    legend += [(strip_layers[edge], f"{edge} strip") for edge in STRIP_COLOURS]
+    canvas.text(text_layer, title, frame_left + 10 * pixel, die_box.top + 18 * pixel)
+    legend = []
+    if tiles:
+        legend += [(tile_layer, f"tile ({args.tile}) with its instance name")]
+    if srams:
+        legend += [(sram_layer, f"SRAM ({', '.join(sorted(macros))}), west to east:")]
+        legend += [(None, f"{number}: {name}") for number, (name, _) in enumerate(srams)]
+    legend += [(die_layer, "die"), (core_layer, "core (rows)"),
+               (bump_layer, f"{profile['supply']}, {', '.join(supply_layers)}")]
+    legend += [(strip_layers[edge], f"{edge} strip") for edge in strips]
     legend += [(cell_layer, "other standard cells")]
     right = [(logic_layers[index], f"{label} ({logic_counts[index]} cells)")
-             for index, (label, _, _) in enumerate(STRIP_LOGIC)]
-    right += [(pin_layers[index], f"pins: {label}") for index, (label, _, _) in enumerate(PIN_FAMILIES)]
+             for index, (label, _, _) in enumerate(profile["logic"])]
+    right += [(pin_layers[index], f"pins: {label}") for index, (label, _, _) in enumerate(profile["pins"])]
+    right += spare_items + region_items
     top = die_box.bottom - south_px * pixel
     for column, items in enumerate((legend, right)):
-        left = frame.left + (16 + column * 474) * pixel
+        left = frame_left + (16 + column * 474) * pixel
         for row, (layer, label) in enumerate(items):
             y = top - (14 + 17 * row) * pixel
             if layer is not None:
                 canvas.box(layer, db.DBox(left, y - 5 * pixel, left + 16 * pixel, y + 5 * pixel))
             canvas.text(text_layer, label, left + 24 * pixel, y)
 
+    # 236 pixels of legend at the least, which the release pictures have
+    legend_px = max(236, 15 + 17 * max(len(legend), len(right)))
+    height = round(title_px + die_box.height() / pixel + south_px + legend_px)
+    frame = db.DBox(frame_left, frame_top - height * pixel, die_box.right + side_px * pixel, frame_top)
     canvas.save(args.png, width, height, frame)
     counts = ", ".join(f"{edge} {len(runs[edge])}" for edge in EDGES)
     print(f"picture: {args.def_file} to {args.png}, {width} x {height} pixels, {len(tiles)} tiles, "
-          f"{len(srams)} SRAMs, {sum(logic_counts)} cells of the strips' logic by name, edge pins {counts}")
+          f"{len(srams)} SRAMs, {sum(logic_counts)} cells of {profile['logic_name']} by name, edge pins {counts}")
     if off_edge:
         print(f"picture: {len(off_edge)} signal pins touch no single die edge and are not drawn: "
               f"{' '.join(sorted(off_edge)[:10])}")
@@ -393,6 +544,11 @@ def main():
     floorplan_mode.add_argument("--tile", default="feq_tile")
     floorplan_mode.add_argument("--title", default="floorplan")
     floorplan_mode.add_argument("--width", type=int, default=1000)
+    floorplan_mode.add_argument("--level", choices=sorted(LEVELS), default="top",
+                                help="cell classes and pin families of the top or of the tile (no macros)")
+    floorplan_mode.add_argument("--spares", metavar="SPARES_RPT",
+                                help="mark the spare cells by the groups of this spare report")
+    floorplan_mode.add_argument("--regions", action="store_true", help="outline and name the DEF's regions")
     marked_mode = modes.add_parser("marked")
     marked_mode.add_argument("def_file")
     marked_mode.add_argument("png")
