@@ -226,7 +226,7 @@ $(PICTURES)/%.png: $(BUILD)/%.odb $(FLOW_LIB)/picture.tcl
 RECORD_RESOLUTION ?= 0.1
 record-picture: $(BUILD)/6_final.odb $(FLOW_LIB)/picture.tcl
 	@mkdir -p runs $(PICTURES)/logs
-	PICTURE_DEF=$(BUILD)/6_final.def PICTURE=$(abspath runs/$(DESIGN).png) PICTURE_RESOLUTION=$(RECORD_RESOLUTION) \
+	PICTURE_DEF=$(BUILD)/6_final.def PICTURE=$(abspath runs/$(LEVEL).png) PICTURE_RESOLUTION=$(RECORD_RESOLUTION) \
 	    $(OPENROAD) $(FLOW_LIB)/picture.tcl > $(PICTURES)/logs/picture_record.log 2>&1 || (tail -20 $(PICTURES)/logs/picture_record.log; exit 1)
 
 # floorplan of a block with hardened blocks from its final DEF: macros, strips, the logic
@@ -240,7 +240,7 @@ $(PICTURES)/6_final_floorplan.png: $(BUILD)/6_final.odb $(BLOCK_DIR)/picture.py 
 
 record-floorplan-picture: $(BUILD)/6_final.odb $(BLOCK_DIR)/picture.py $(FLOW_LIB)/pin_order.py
 	@mkdir -p runs
-	$(call FLOORPLAN_PICTURE,runs/$(DESIGN)_floorplan.png)
+	$(call FLOORPLAN_PICTURE,runs/$(LEVEL)_floorplan.png)
 
 # checks of a stage: constraints, supplies and macros, then the floorplan and scan plan
 CHECK_STAGE ?= 3_1_global
