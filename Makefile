@@ -22,9 +22,10 @@ export DESIGN THREADS BUILD FLOW_LIB BLOCK_DIR TOP VERILOG_FILES
 export PLATFORM_DIR TECH_LEF CELL_LEFS SS_LIBS TT_LIBS FF_LIBS
 export RC_TCL RCX_RULES TRACKS_TCL TAP_CELL TAP_DISTANCE DONT_USE FILL_CELLS
 export SDC_FILE SHIFT_SDC_FILE VT SPARE_PLAN
-# a grade's placement regions, none in the releases
+# a grade's placement regions and last repair on the routed design, none in the releases
 REGIONS_TCL ?=
-export REGIONS_TCL
+ECO_TCL ?=
+export REGIONS_TCL ECO_TCL
 export QT_QPA_PLATFORM := offscreen
 
 # pictures and checks read DEF in stock OpenROAD
@@ -89,7 +90,7 @@ $(BUILD)/5_route.stamp: $(BUILD)/4_cts.odb
 $(BUILD)/5_route.odb: $(BUILD)/5_route.stamp
 	$(PNR) $(FLOW_LIB)/route.tcl > $(BUILD)/logs/5_route.log 2>&1 || (tail -30 $(BUILD)/logs/5_route.log; exit 1)
 
-STAMP_INPUTS_6_final = $(BUILD)/5_route.odb $(STAGE_LIB) $(FLOW_LIB)/finish.tcl $(BLOCK_DIR)/eco.tcl
+STAMP_INPUTS_6_final = $(BUILD)/5_route.odb $(STAGE_LIB) $(FLOW_LIB)/finish.tcl $(BLOCK_DIR)/eco.tcl $(ECO_TCL)
 STAMP_VARS_6_final = $(FINISH_VARS)
 $(BUILD)/6_final.stamp: $(BUILD)/5_route.odb
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp

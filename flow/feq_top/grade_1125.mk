@@ -13,3 +13,4 @@ MACRO_HASH := $(call block_hash,$(MACRO_LEFS) $(SS_MACRO_LIBS) $(FF_MACRO_LIBS))
 REGIONS_TCL = flow/feq_top/regions_1125.tcl
 # spare cells for a later metal-only change
 SPARE_PLAN = flow/feq_top/spares_1125.tcl
+ECO_TCL = flow/feq_top/eco_1125.tcl

@@ -8,8 +8,11 @@ set ::clock_tree_built 1
 load_settings
 load_modes
 
-# block edits, then fill
+# block edits, then a grade's own repair on the routed design (none in the releases), then fill
 source $::env(BLOCK_DIR)/eco.tcl
+if {[info exists ::env(ECO_TCL)] && $::env(ECO_TCL) ne ""} {
+    source $::env(ECO_TCL)
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
