@@ -319,7 +319,7 @@ test:
 SIGNOFF_ARGS ?=
 signoff:
 	@failed=""; \
-	for step in "DESIGN=feq_tile finish views spef" "DESIGN=feq_top finish spef" guard-synth guard-layout grade-layout; do \
+	for step in "DESIGN=feq_tile finish views spef" "DESIGN=feq_top finish views spef" guard-synth guard-layout grade-layout; do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed build($$step)"; \
 	done; \
 	for level in feq_tile feq_top feq_top_guard feq_tile_1125 feq_top_1125; do \
