@@ -39,3 +39,6 @@ include flow/grade_1125_checks.mk
 
 # slack by path class at each stage (make grade-paths)
 include flow/grade_1125_paths.mk
+
+# release 1.1's control run at 888 ps on a grade copy of its bench (make check-grade-bench)
+include flow/grade_1125_bench.mk
