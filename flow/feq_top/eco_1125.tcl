@@ -1,12 +1,42 @@
-# release 1.2: the last hold repair of the grade top, on the routed design
-# Port budgets count from the mean clock arrival at the registers, which the stages before
-# this one took before any wire was extracted. Sign-off reads the constraints on extracted
-# wires, where the mean comes out some 20 ps earlier at the fast corner, so inputs that end
-# on registers clocked late (the error register, P0's data) miss hold there. The wires are
-# extracted, the constraints read again as sign-off reads them, and the routed design is
-# repaired, rerouted and extracted in rounds.
+# release 1.2: the last repair of the grade top, on the routed design
+# Port budgets count from the mean clock arrival at the registers. The stages before this one
+# took it before any wire was extracted, so the wires are extracted and the constraints read
+# again first.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 load_modes
+
+# Sign-off times each corner in a session of its own, against the register nearest that
+# corner's mean, and on its own delay calculation. In the grade top's first sign-off runs its
+# reference registers stood up to 25 ps from where this session's reference puts the budgets
+# (hold misses of 12 to 17 ps on adc_data and err_value, an output setup miss of 7 ps on
+# eq_data, where this session showed 8 ps and more in hand). The core clock's port delays of
+# the functional constraints are therefore tightened by a fixed 25 ps here, for this repair
+# only; sign-off reads the constraints as committed.
+set port_margin 25.0
+set_mode func
+set core_reference [at_mean_arrival clk_core]
+puts [format "eco: reference %s, port delays against the core clock tightened by %.1f ps" \
+    [get_full_name [lindex $core_reference end]] $port_margin]
+
+# each port delay of the functional constraints against the core clock, tightened: a later
+# reference flatters input hold and output setup, an earlier one input setup and output hold
+set tighten [dict create set_input_delay,max $port_margin set_input_delay,min -$port_margin \
+    set_output_delay,max $port_margin set_output_delay,min $port_margin]
+set handle [open $::env(SDC_FILE)]
+set tightened 0
+foreach line [split [read $handle] \n] {
+    if {[regexp {^(set_(?:input|output)_delay) \{\*\}\$core_reference -(max|min) (\S+) \[get_ports (.+)\]$} \
+            $line -> command kind value ports]} {
+        $command {*}$core_reference -$kind [expr {$value + [dict get $tighten $command,$kind]}] [get_ports $ports]
+        incr tightened
+    }
+}
+close $handle
+if {$tightened == 0} {
+    error "eco: no port delay against the core clock in $::env(SDC_FILE)"
+}
+
+# repair, reroute and extract in rounds
 repair_routed_timing -hold_margin $::env(HOLD_MARGIN) \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -route_args [list -output_drc $build/reports/6_final.eco_drc.rpt -verbose 0]
