@@ -326,7 +326,8 @@ signoff:
 	    signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff($$level)"; \
 	done; \
 	for check in check-scan check-xprop check-targets check-flat check-exceptions check-formal check-guard check-formal-guard check-guard-mutants \
-	    check-grade check-formal-bad check-formal-guard-bad check-guard-mutants-bad check-grade-bad; do \
+	    check-grade check-grade-bench check-grade-bench-same \
+	    check-formal-bad check-formal-guard-bad check-guard-mutants-bad check-grade-bad check-grade-bench-bad; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	for level in "DESIGN=feq_tile" "DESIGN=feq_top" "DESIGN=feq_tile GRADE=1125" "DESIGN=feq_top GRADE=1125"; do \
