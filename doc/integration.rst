@@ -345,6 +345,126 @@ its LEF and pin order must equal release 1.0's, and the target fails if
 either differs. The tile's files are release 1.0's. These are the files
 of release 1.1 (commit 509c9f0), whose release run gathered them.
 
+Release 1.2 (1.125 GHz grade)
+-----------------------------
+
+Release 1.2 is a speed grade of release 1.1 at a core period of 888 ps
+(Basketry-FEQ specification, section Speed grade of 1.125 GHz). It drops
+in for release 1.1: the outlines, pins, pin order, bump points and strips
+of both levels are release 1.0's. The figures below are from the grade's
+final layouts (commit ef25789) and their runs in the run record
+"Release 1.2 runs: the 1.125 GHz grade".
+
+Hand-off
+~~~~~~~~
+
+``make DESIGN=feq_tile GRADE=1125 handoff`` and
+``make DESIGN=feq_top GRADE=1125 handoff`` gather the grade's views into
+``build/feq_tile_1125/handoff`` and ``build/feq_top_1125/handoff``, the
+same files under the same names as release 1.0's (section Hand-off files):
+GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS, TT and FF, both
+modes' SDC (the grade's constraints at 888 ps) and the pin order. The
+grade top's GDS holds the grade tile's GDS. The tile's hand-off runs the
+pin order check against the grade tile's LEF and its 16 instances in the
+grade top. ``make signoff`` gathers both after sign-off.
+
+The project's pin checks of the grade (``check-grade-pins-tile`` and
+``check-grade-pins-top``, part of ``make check-grade``) compare the grade's
+pin orders with release 1.0's abstracts: every pin on the same edge and
+layer, at the same position and in the same order, and at the tile also
+the 7,984 tile pins placed in the grade top. Both pass on the final
+layouts. The pin order files of both levels are byte-equal to release
+1.0's. The LEFs are not: each grade LEF adds obstructions on the SLVTN
+and SLVTP layers over the whole outline, because the grade uses SLVT
+cells, and is otherwise equal to release 1.0's (a comparison of the two
+builds' LEFs, run record of release 1.2). A neighbour that reads the
+abstract sees the same pins, size and routing obstructions.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets are release 1.0's in picoseconds (section Port budgets),
+so each leaves 112 ps less inside the partition:
+
+========================================  =========  =========  ==============
+Ports                                     Clock      Budget     Inside at
+                                                                888 ps
+========================================  =========  =========  ==============
+``adc_data``, ``adc_valid``               core       400 ps     488 ps
+``err_valid``, ``err_slot``,              core       550 ps     338 ps
+``err_tag``, ``err_value``
+``eq_data``, ``eq_valid``                 core       400 ps     488 ps
+AHB inputs and outputs                    fabric     1,250 ps   1,250 ps of
+                                                                2,500 ps
+``rst_core_n``, ``rst_fabric_n``          none       888 ps     (one period)
+``scan_en``, ``scan_in``, ``scan_out``    none       888 ps     (one period);
+                                                                ``scan_en``
+                                                                530 ps to the
+                                                                tile pins
+========================================  =========  =========  ==============
+
+The shift mode is unchanged (100 MHz, 4 ns each way at the chain ends).
+Inside the tile the budgets are release 1.0's in picoseconds as well;
+the tile's ``scan_en`` share stays 350 ps, so the two shares take 880 ps
+of the 888 ps period.
+
+Clocks
+~~~~~~
+
+From the flat timing check of ``make check-grade`` on the final layouts,
+measured as in the section Clocks, over 23,629 registers (19,520 in the
+tiles):
+
+======  ==========================  =======  =====================
+Corner  Insertion, earliest-latest  Skew     SRAM clock pins
+======  ==========================  =======  =====================
+SS      333.9 to 398.9 ps           65.0 ps  378.5 to 380.4 ps
+FF      198.3 to 243.1 ps           44.8 ps  220.9 to 222.7 ps
+======  ==========================  =======  =====================
+
+Both are within the limits (at most 595 ps, within 100 ps). The latest
+registers are P5's output slices, which the grade holds in the east strip
+under the ``eq_data`` pins, so the equalizer's side sees the late end of
+the spread; the mean insertion, which every port budget counts from, is
+what the neighbours should balance to. Sign-off's clocks check on the
+final layout finds the latest port register, ``g_p5[14].slice[16]``, at
+397.9 ps at SS, 47.6 ps after the port registers' mean of 350.3 ps; it
+allows 44.4 ps, so the check fails at SS (it passes at TT and FF) and the
+item is open. The fabric clock's insertion was not measured on the
+grade.
+
+Spare cells for a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each grade level carries spare cells, placed at placement and kept fixed
+and ``dont_touch`` through the clock tree, routing and repair. Their
+names begin with ``spare_``. Every input is tied low through a
+``TIELOx1`` cell, one tie for up to eight spares, and every output is
+open. A spare flop is on no scan chain and no clock. Each copy of the
+tile carries its group, so the top holds 16 more tile groups.
+
+=====  =====  ======  ======================================  ====================================  =====
+Level  Group  Spares  Place (centroid, um)                    Mix                                   Ties
+=====  =====  ======  ======================================  ====================================  =====
+tile   core   80      (25.08, 14.79), beside the valid        16 INVx2, 12 BUFx2, 14 NAND2x1,       10
+                      pipeline and its clock gates            14 NOR2x1, 6 AOI21x1, 4 AOI22x1,
+                                                              6 OAI21x1, 4 OAI22x1, 4 SDFHx1; LVT
+top    south  210     (90.15, 12.16), beside the register     48 INVx2, 30 BUFx2, 36 NAND2x1,       27
+                      bank and the core registers             36 NOR2x1, 12 each of AOI21x1,
+                                                              AOI22x1, OAI21x1, OAI22x1 and
+                                                              SDFHx1; RVT
+top    west   105     (5.43, 99.12), beside P0's valid        24 INVx2, 15 BUFx2, 18 NAND2x1,       14
+                      register and the history's capture      18 NOR2x1, 6 each of AOI21x1,
+                      logic                                   AOI22x1, OAI21x1, OAI22x1 and
+                                                              SDFHx1; RVT
+top    east   105     (251.40, 122.94), in P5's placement     as the west group                     14
+                      region, beside P5 and ``eq_valid``
+=====  =====  ======  ======================================  ====================================  =====
+
+That is 1.00% of the tile's cells and 1.04% of the top's own, by the
+targets check of the final layouts. Each level's ``reports/spares.rpt``
+lists every group's target, centroid, bounding box and cells.
+
 Open items
 ----------
 
