@@ -36,7 +36,14 @@ if {$tightened == 0} {
     error "eco: no port delay against the core clock in $::env(SDC_FILE)"
 }
 
-# repair, reroute and extract in rounds
+# The tree puts P5, at the far end of the east strip, last: at ef25789 sign-off found P5's
+# registers 47.6 ps after the mean of the top's registers at SS, over the 5% of the period
+# (44.4 ps) that it allows registers on port paths. The routed tree is evened out first (skew
+# 80.2 ps to 68.8 ps in the trial of the run record), then timing is repaired, rerouted and
+# extracted in rounds.
+repair_clock_tree -max_skew 40 \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -route_args [list -output_drc $build/reports/6_final.clock_drc.rpt -verbose 0]
 repair_routed_timing -hold_margin $::env(HOLD_MARGIN) \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -route_args [list -output_drc $build/reports/6_final.eco_drc.rpt -verbose 0]
