@@ -204,8 +204,11 @@ Release 1.2: 1.125 GHz grade
 New in release 1.2. The rows come from release 1.0's and release 1.1's
 sign-off figures and constraints taken to a period of 888 ps, against the
 grade's plan (Basketry-FEQ physical plan, section Release 1.2: the
-1.125 GHz grade). Each row is covered by checks of the release 1.2
-release run, which is still to come, so every result is pending.
+1.125 GHz grade). Each row is covered by checks of the grade's sign-off and project
+checks; the results below are from the runs on the layouts of commit
+ef25789 (2026-12-25, 05:12 to 05:40 UTC, run record of release 1.2,
+section on the final runs), which the clean run of the same commit
+rebuilds.
 
 .. list-table::
    :header-rows: 1
@@ -229,10 +232,16 @@ release run, which is still to come, so every result is pending.
        888 ps asks (physical plan, section Release 1.2: the 1.125 GHz
        grade). The capture logic stays beside P0, and only P5 gets a
        placement region.
-     - The release 1.2 release run: the grade top's sign-off timing at
-       SS (checks ``slack`` and ``corners``), with the six endpoint
-       groups read in the run record, pending; ``signoff run --early``
-       on the placed grade top, pending.
+     - The grade top's sign-off timing at SS (``slack`` 39 of 39 and
+       ``corners`` passed; setup +23.5 ps), with the six endpoint groups
+       read in the run record by the project's path-class report at
+       placement, after the tree and at the end (at the end, in that
+       report, +28.0 to +74.4 ps: error gate +28.0, capture register
+       +28.3, tag register +30.3, ``pending`` +40.5, P0 gate +63.2,
+       capture gate +74.4); ``signoff run --early`` on the placed grade
+       top (``make GRADE=1125 DESIGN=feq_top CHECK_STAGE=3_2_place
+       early``): lock, placement, exceptions, sdc and constrained
+       passed.
    * - G2. The tile's core is frozen at 1,813.9 um2, and its 1,058.8 um2
        of synthesized cells give 58.37%, so the 58% target leaves about
        11 um2 of growth. A mapping for 888 ps grows the area (the first
@@ -245,11 +254,14 @@ release run, which is still to come, so every result is pending.
      - The grade tile keeps its synthesized area within the target at the
        frozen outline and gains speed from SLVT and repair (the same
        trials with SLVT: 1,067.0 um2, 58.8%).
-     - The release 1.2 release run: the targets check on the grade tile
-       (utilization, outline), pending; the sign-off ``goals`` check of
-       ``feq_tile-1125`` (die area), pending; the pin order checks of the
-       grade tile and top against release 1.0's LEF
-       (``check-grade-pins-tile``, ``check-grade-pins-top``), pending.
+     - The targets check on the grade tile (``make check-grade``):
+       1,067.0 um2 of synthesized cells, 58.8% of the frozen core of
+       1,813.9 um2 (target 58 +- 1), the tile view equal to the layout's
+       52.758 by 36.180 um; the sign-off ``goals`` check of
+       ``feq_tile-1125``: die 1,908.8 um2 (at most 1,930), passed; the
+       pin order checks of the grade tile and top against release 1.0's
+       LEF (``check-grade-pins-tile``, ``check-grade-pins-top``):
+       passed, both pin order files byte-equal to release 1.0's.
    * - G3. Release 1.0's shift constraints bound the functional ports and
        both directions of the crossings with ``set_max_delay 1000``, and
        the sign-off holds the longest ``set_max_delay`` of every mode to
@@ -259,6 +271,6 @@ release run, which is still to come, so every result is pending.
      - The grade's constraints bound these paths, the reset pins and
        ``scan_en`` to 888 ps or less in both modes; ``scan_en`` is split
        as 530 ps at the top and 350 ps in the tile.
-     - The release 1.2 release run: the sign-off ``sdc`` check of
-       ``feq_tile-1125`` and ``feq_top-1125`` in the func and shift
-       modes, pending.
+     - The sign-off ``sdc`` check of ``feq_tile-1125`` (22 of 22) and
+       ``feq_top-1125`` (passed) over both modes, with the longest
+       ``set_max_delay`` at 0.888 ns.

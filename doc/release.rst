@@ -167,3 +167,24 @@ which lets nothing stay open, gave SIGNOFF PASS at the tile (28 checks),
 the 1.0 top (30) and the ECO top (31). The record of these runs is in
 "Release run: clean build and sign-off of release 1.1" in ``runs/``,
 section After the release.
+
+Release 1.2 (not declared)
+--------------------------
+
+Release 1.2 is to be a 1.125 GHz grade of release 1.1: the same function
+and RTL, laid out again at a core period of 888 ps with the same
+outlines, pins, pin order and bumps (Basketry-FEQ specification, section
+Speed grade of 1.125 GHz; physical plan, section Release 1.2). Its levels
+are ``feq_tile-1125`` and ``feq_top-1125``, built with ``make GRADE=1125``
+and judged by ``signoff/feq_tile_1125.toml`` and
+``signoff/feq_top_1125.toml``. It is not declared: its top cannot give
+SIGNOFF PASS while release 1.1's bench, which the grade must run as it
+stands, stops its control run at 888 ps in its own planner before any
+mismatch of the design (``tb/pending``; the stand-in
+``make check-grade-bench`` passes). Releases 1.0 and 1.1 remain the
+signed-off releases.
+
+The state of each level, its runs and figures, and what stands open are
+in the run record "Release 1.2 runs: the 1.125 GHz grade" in ``runs/``;
+the grade's hand-off and spare stock are in the integration notes,
+section Release 1.2.

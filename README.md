@@ -9,7 +9,8 @@ error that the equalizer returns. It is built on ASAP7 at a 1.0 GHz core
 clock as 16 copies of the hardened tile `feq_tile` under the top `feq_top`,
 which holds sample distribution, the coefficient store, a regressor history
 in three `fakeram7_256x32` SRAMs, the gradient engine and an AHB-Lite
-register bank on a 400 MHz fabric clock.
+register bank on a 400 MHz fabric clock. Release 1.2, still open, is a
+1.125 GHz grade of the same design.
 
 ![The top's floorplan: tiles, SRAMs, strips and the registers of each group of the plan, pins and bump points (release run)](runs/feq_top_floorplan.png)
 
@@ -47,6 +48,53 @@ is `doc/release.rst`. Release 1.0 and release 1.1 are both signed off;
 the top of release 1.1 is the ECO top, on release 1.0's tile. Two later
 clean runs, of d5421d0 and 170ea9e, passed in the same way with
 byte-equal GDS files and the same figures.
+
+## Release 1.2, the 1.125 GHz grade (open)
+
+Release 1.2 is release 1.1's function and RTL laid out again at a core
+period of 888 ps (1.125 GHz, 18 GS/s per tributary), as a drop-in for
+release 1.1: the same outlines, pins, pin order and bumps at both levels
+(specification, section Speed grade of 1.125 GHz; physical plan, section
+Release 1.2). `make GRADE=1125 DESIGN=feq_tile|feq_top ...` builds a
+level's grade into `build/feq_tile_1125` or `build/feq_top_1125` from its
+own settings (`flow/feq_*/grade_1125.mk`, `constraints/feq_*_1125*.sdc`),
+and its configurations are `signoff/feq_tile_1125.toml` (`feq_tile-1125`)
+and `signoff/feq_top_1125.toml` (`feq_top-1125`). The grade adds LVT, RVT
+and SLVT cells (SLVT 8.1% of the tile's cells, 17.9% of the top's), spare
+cells (80 in the tile, 420 at the top in three groups), P5 held in the
+east strip by a placement region, and a last repair of the top on the
+routed design. Releases 1.0 and 1.1 build as before.
+
+Status (runs of 2026-12-25, `runs/release_1_2.rst`):
+
+- The grade tile passes every check of the sign-off command on its final
+  layout (27 checks; the record check needed its first `--record` run).
+- The grade top, at ef25789, passed slack (setup +23.5 ps at SS, hold
+  +8.3 ps at FF), electrical, sdc, exceptions, crossings, equivalence, rtl,
+  LVS, DRC and the rest that could run, but failed clocks on port skew at
+  SS (P5's registers 47.6 ps after the mean, limit 44.4 ps). Commit
+  210870f evens out the routed tree before the last repair; on a copy of
+  the layout sign-off's slack and clocks then passed (port skew at most
+  18.5 ps, setup +19.9 ps, hold +7.6 ps). The full runs of both grade
+  levels on 210870f's layout are in the run record.
+- The grade top's bench stops its control run at 888 ps in release 1.1's
+  bench, which the grade must run as it stands: the bench's planner
+  calibrates a write's delay to the core at the two phases of the fabric
+  clock that a 1.0 ns core clock gives, and at 0.888 ns there are 222.
+  The bench, coverage and mutant checks and the two gate simulations of
+  that run are listed in `tb/pending`, so the top can be SIGNOFF OPEN at
+  best, not PASS, and release 1.2 is not declared. `make check-grade-bench`
+  stands in: the control run at 888 ps on a copy of the bench whose
+  calibration measures every phase passes with all 25 guard cases (RTL,
+  one seed; `tb/README.rst`).
+- The project's checks on the grade's layouts pass (`make check-grade` on
+  ef25789's layouts: scan shift, four-state, 18 targets with the spare
+  count and mix and the SLVT share, flat timing in both modes, insertion
+  398.9 ps SS and skew 65.0 ps, exceptions, and the pin order of both
+  levels against release 1.0's abstracts).
+- A clean `make signoff SIGNOFF_ARGS=--record` of ef25789, which builds and
+  judges all five levels, was started at 05:04 UTC, before the two fixes
+  above; its result is in `runs/release_1_2.rst`.
 
 ## Targets
 
@@ -171,6 +219,30 @@ Release 1.1, listed and not blocking:
   them, so the gaps that the RVT cells leave in the LVT layer are judged
   by no deck on this machine.
 
+Release 1.2 (1.125 GHz grade), open:
+
+- Not signed off. The grade top's control run at 888 ps stops in the locked
+  bench's planner (bench, coverage, mutants and both gate simulations of
+  that run, `tb/pending`); the stand-in `make check-grade-bench` passes.
+  The bench is fixed for the grade as release 1.1's, so this cannot be
+  mended in the project; it stays open until the bench may change.
+- The clean run of this session was of ef25789, before the port skew fix
+  (210870f) and the gate simulation rows; no clean `make signoff` has run
+  on 210870f or later.
+- Weak points, all passing: the port-fed cones keep little margin (flat
+  timing at SS +4.9 ps at the error gate on ef25789's layout; sign-off
+  setup +19.9 ps at the capture register after 210870f); the last repair
+  tightens the top's port delays by a fixed 25 ps, a figure taken from the
+  gap seen between the layout tool's and sign-off's reference registers,
+  not derived; the top's drop was 1.914% (VSS, at SRAM `g_macro[0]`, limit
+  2%) on a trial layout before the spares, and power 102.3 mW there.
+- The grade's LEFs equal release 1.0's but for SLVT implant obstructions
+  over the outline; pins and pin order are equal (pin order files
+  byte-equal).
+- The first full sign-off of the grade tile failed its rtl check once (728
+  product and sum registers without a partner, cause not found); every
+  later run paired all 1,220 registers and passed.
+
 Open, listed and not blocking release 1.0 (they hold for release 1.1 too):
 
 - Top control mutant 92 survives the sign-off command's mutant check. The
@@ -233,6 +305,11 @@ patched copy (`make guard-sources`). `.ci/run` calls it; from a fresh
 clone with an empty HOME it passed in 1,011 s at commit 88d3859 and in
 1,002 s at 3b32236, with the ECO's part.
 
+`make test` also runs the lock, design and bench checks of the grade tile's
+configuration, the lock and design checks of the grade top's, and the grade
+tile through global placement with sign-off's early run; a rehearsal from a
+fresh clone of ef25789 (`.ci/run`) passed in 1,351 s.
+
 A whole build and sign-off of both levels, from a clean checkout to GDS,
 followed by the project's own checks on the final layouts (scan shift,
 unknowns after reset, layout targets, flat timing, timing exceptions, the
@@ -242,6 +319,16 @@ layout, sign-off, `check-guard`, `check-formal-guard`, `check-guard-mutants`
 since ef8040b, and hand-off), is
 
     make signoff
+
+Since commit ee7cc6a it also builds and judges both levels of the release
+1.2 grade (`make grade-layout`, then the sign-off command on
+`signoff/feq_tile_1125.toml` and `signoff/feq_top_1125.toml`), runs
+`check-grade` (the project's checks on the grade's layouts),
+`check-grade-bench` and `check-grade-bench-same` (the control run's
+stand-in at 888 ps) and their bad inputs, and gathers the grade's hand-off
+(`make DESIGN=feq_tile GRADE=1125 handoff`, and the same for the top).
+`make grade-paths LEVEL=feq_top_1125` writes the slack by path class at
+each stage, and `make grade-pictures` the grade's pictures in `runs/`.
 
 It fails if any step fails; `SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`. The hand-off views of a level (GDS, LEF, Liberty,
