@@ -20,7 +20,11 @@ puts [format "eco: reference %s, port delays against the core clock tightened by
 
 # each port delay of the functional constraints against the core clock, tightened: a later
 # reference flatters input hold and output setup, an earlier one input setup and output hold
-set tighten [dict create set_input_delay,max $port_margin set_input_delay,min -$port_margin \
+# The project's flat timing check reads these constraints on the flat design, where the mean
+# arrival takes in the tiles' 19,520 registers and lies some 50 ps later than the top's own
+# (393 against 340 ps at SS at 210870f), so the inputs' setup is tightened further there.
+set input_setup_margin 60.0
+set tighten [dict create set_input_delay,max $input_setup_margin set_input_delay,min -$port_margin \
     set_output_delay,max $port_margin set_output_delay,min $port_margin]
 set handle [open $::env(SDC_FILE)]
 set tightened 0
