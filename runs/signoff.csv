@@ -12,6 +12,19 @@ feq_tile,setup_slack_ns,0.066125
 feq_tile,synth_cells,7034
 feq_tile,timed_endpoints,6185
 feq_tile,wire_length_um,40818.1
+feq_tile-1125,cell_area_um2,1240.55
+feq_tile-1125,core_area_um2,1813.9
+feq_tile-1125,die_area_um2,1908.78
+feq_tile-1125,excepted_endpoints,2450
+feq_tile-1125,exceptions,3
+feq_tile-1125,hold_slack_ns,0.008795
+feq_tile-1125,max_delays_ns,0.35
+feq_tile-1125,period_ns,0.888
+feq_tile-1125,power_mw,4.68128
+feq_tile-1125,setup_slack_ns,0.024806
+feq_tile-1125,synth_cells,7180
+feq_tile-1125,timed_endpoints,6185
+feq_tile-1125,wire_length_um,41177.6
 feq_top,bench_freeze_after_block_held_off,3
 feq_top,bench_freeze_held_off,7
 feq_top,bench_read_cycles,7
@@ -30,6 +43,21 @@ feq_top,setup_slack_ns,0.02527
 feq_top,synth_cells,13225
 feq_top,timed_endpoints,37335
 feq_top,wire_length_um,663367
+feq_top-1125,bench_read_cycles,6
+feq_top-1125,bench_samples_per_cycle,16
+feq_top-1125,cell_area_um2,5117.99
+feq_top-1125,core_area_um2,54779.7
+feq_top-1125,die_area_um2,55800.1
+feq_top-1125,excepted_endpoints,11124
+feq_top-1125,exceptions,23
+feq_top-1125,hold_slack_ns,0.007619
+feq_top-1125,max_delays_ns,1.418
+feq_top-1125,period_ns,0.888
+feq_top-1125,power_mw,101.81
+feq_top-1125,setup_slack_ns,0.019915
+feq_top-1125,synth_cells,13728
+feq_top-1125,timed_endpoints,37350
+feq_top-1125,wire_length_um,738512
 feq_top-guard,bench_freeze_after_block_held_off,3
 feq_top-guard,bench_freeze_held_off,7
 feq_top-guard,bench_read_cycles,7
