@@ -547,6 +547,63 @@ on a design mutant. It is the project's simulator on the RTL with one
 seed, not sign-off's run; no netlist or timed simulation was made at
 888 ps. ``make signoff`` runs the three targets since ef25789.
 
+After ef25789: port skew and the flat check
+-------------------------------------------
+
+1. Port skew (commit 210870f). The final sign-off of ef25789's top failed
+   clocks at SS only: ``port_skew`` 47.6 ps (at most 44.4, 5% of the
+   period), ``g_p5[14].slice[16]`` at 397.9 ps against a mean of
+   350.3 ps, 42 of 1,033 port registers over. The last repair now evens
+   out the routed tree first (``repair_clock_tree -max_skew 40``): on a
+   copy of the layout (``build/exp/top_ct``, 05:40 to 06:12 UTC) the tree's
+   skew went from 80.2 to 68.8 ps, and sign-off's slack (39 of 39) and
+   clocks (16 of 16) groups passed, port skew at most 18.5 ps (FF), setup
+   +19.9 ps (``adc_data[331]`` into ``captured[43]``), hold +7.6 ps (FF),
+   output setup +93.9 ps. A second way, moving P5's 16 clock gates one
+   level up the routed tree, stopped the layout tool with an internal
+   error in its parasitic estimate during the routed repair, twice
+   (``build/exp/top_p5``), and was dropped.
+2. The grade levels on 210870f's layout (``/work/main``'s build, whose top
+   DEF is byte-equal to the trial's): the tile's sign-off with
+   ``--record`` (06:16 to 06:27 UTC) gave SIGNOFF PASS, 27 checks, and
+   wrote the tile's rows of ``runs/signoff.csv``; the top's sign-off with
+   ``--record`` (06:27 to 07:21 UTC) gave::
+
+       SIGNOFF OPEN feq_top-1125 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
+
+   with slack 39 of 39 (setup +19.9 ps at SS, hold +7.6 ps at FF), clocks
+   16 of 16 (port skew at most 18.5 ps), power 101.8 mW on the workload at
+   TT (each tile counted with the 4.681 mW of its own run), drop 1.306%
+   VDD at SRAM ``g_macro[2]`` and 1.916% VSS at SRAM ``g_macro[0]`` (at
+   most 2%), DRC 258 rules clean, levels (reading the tile's PASS) and
+   goals passed. The open items are the rows of ``tb/pending``: the
+   control run at 888 ps on RTL and on both netlists, and coverage and
+   mutants, which need it. It wrote the top's rows of
+   ``runs/signoff.csv`` (commit 030743d).
+3. ``make check-grade`` on 210870f's layout failed one part: flat timing
+   at SS in the functional mode, -6.4 ps at
+   ``u_adapt.u_history.captured[18]`` (``adc_data[210]`` into the capture
+   register, a port-fed cone of review G1); every other part passed
+   (targets 18 of 18, scan, four-state, the other flat runs, exceptions,
+   pin order), insertion 379.8 ps SS and skew 54.8 ps. The flat check
+   reads the top's constraints on the flat design, where the mean clock
+   arrival that the port budgets count from takes in the tiles' 19,520
+   registers: its reference was ``u_tile_0/coef_q[298]`` at 393.3 ps,
+   where sign-off, which counts the top's own registers only, took its
+   mean at about 340 ps. Every input of the top therefore has some 50 ps
+   less in the flat check than at sign-off.
+4. Two trials on the flat miss, each on a copy (``build/exp/top_h10``):
+   the inputs' hold tightening of the last repair cut from 25 to 10 ps
+   (-6.7 ps flat, so the hold buffers were not the cause), then the
+   inputs' setup tightening raised from 25 to 60 ps (the repair ended
+   30.2 ps short of that aim; flat -2.1 ps, now at the error clock gate
+   from ``err_valid``). Sign-off's slack and clocks groups on that trial
+   (07:00 to 07:18 UTC, ``build/so/top_i60``) passed: setup +27.4 ps at
+   the error gate, hold +7.3 ps at FF, output setup +94.5 ps, port skew
+   at most 18.0 ps. Commit 1c3d7de keeps the 60 ps. The flat check stays
+   open with its best figure, -2.1 ps at SS; no full sign-off and no
+   ``check-grade`` has run on 1c3d7de's layout.
+
 Release run
 -----------
 
