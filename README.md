@@ -67,34 +67,31 @@ routed design. Releases 1.0 and 1.1 build as before.
 
 Status (runs of 2026-12-25, `runs/release_1_2.rst`):
 
-- The grade tile passes every check of the sign-off command on its final
-  layout (27 checks; the record check needed its first `--record` run).
-- The grade top, at ef25789, passed slack (setup +23.5 ps at SS, hold
-  +8.3 ps at FF), electrical, sdc, exceptions, crossings, equivalence, rtl,
-  LVS, DRC and the rest that could run, but failed clocks on port skew at
-  SS (P5's registers 47.6 ps after the mean, limit 44.4 ps). Commit
-  210870f evens out the routed tree before the last repair; on a copy of
-  the layout sign-off's slack and clocks then passed (port skew at most
-  18.5 ps, setup +19.9 ps, hold +7.6 ps). The full runs of both grade
-  levels on 210870f's layout are in the run record.
-- The grade top's bench stops its control run at 888 ps in release 1.1's
-  bench, which the grade must run as it stands: the bench's planner
-  calibrates a write's delay to the core at the two phases of the fabric
-  clock that a 1.0 ns core clock gives, and at 0.888 ns there are 222.
-  The bench, coverage and mutant checks and the two gate simulations of
-  that run are listed in `tb/pending`, so the top can be SIGNOFF OPEN at
-  best, not PASS, and release 1.2 is not declared. `make check-grade-bench`
+- The grade tile gives SIGNOFF PASS (27 checks; run on 210870f's layout,
+  which wrote its rows of `runs/signoff.csv`).
+- The grade top gives SIGNOFF OPEN on 210870f's layout: 25 checks pass
+  (slack: setup +19.9 ps at SS, hold +7.6 ps at FF; clocks with port skew
+  at most 18.5 ps; drop 1.916% against 2%; 101.8 mW; DRC, LVS,
+  equivalence, rtl, crossings, levels, goals), and the bench, coverage,
+  mutant and gate simulation checks are open, listed in `tb/pending`:
+  release 1.1's bench, which the grade must run as it stands, stops its
+  control run at 888 ps in its own planner, which calibrates a write's
+  delay to the core at the two phases of the fabric clock that a 1.0 ns
+  core clock gives, where 0.888 ns gives 222. `make check-grade-bench`
   stands in: the control run at 888 ps on a copy of the bench whose
   calibration measures every phase passes with all 25 guard cases (RTL,
-  one seed; `tb/README.rst`).
-- The project's checks on the grade's layouts pass (`make check-grade` on
-  ef25789's layouts: scan shift, four-state, 18 targets with the spare
-  count and mix and the SLVT share, flat timing in both modes, insertion
-  398.9 ps SS and skew 65.0 ps, exceptions, and the pin order of both
-  levels against release 1.0's abstracts).
+  one seed; `tb/README.rst`). Release 1.2 is therefore not declared.
+- The project's checks on the grade's layouts: on ef25789's layout
+  `make check-grade` passed in full; on 210870f's it failed one part,
+  flat timing at SS (-6.4 ps, `adc_data` into the capture register),
+  because the flat check's reference for the port budgets takes in the
+  tiles' registers and lies some 50 ps after sign-off's. Commit 1c3d7de
+  tightens the inputs further in the last repair: on a trial the flat
+  miss came to -2.1 ps (at the error clock gate) with sign-off's slack and
+  clocks passing. It stays open; no full run has been made on 1c3d7de.
 - A clean `make signoff SIGNOFF_ARGS=--record` of ef25789, which builds and
-  judges all five levels, was started at 05:04 UTC, before the two fixes
-  above; its result is in `runs/release_1_2.rst`.
+  judges all five levels, ran from 05:04 UTC, before these fixes; its
+  result is in `runs/release_1_2.rst`.
 
 ## Targets
 
@@ -221,27 +218,28 @@ Release 1.1, listed and not blocking:
 
 Release 1.2 (1.125 GHz grade), open:
 
-- Not signed off. The grade top's control run at 888 ps stops in the locked
-  bench's planner (bench, coverage, mutants and both gate simulations of
-  that run, `tb/pending`); the stand-in `make check-grade-bench` passes.
-  The bench is fixed for the grade as release 1.1's, so this cannot be
-  mended in the project; it stays open until the bench may change.
-- The clean run of this session was of ef25789, before the port skew fix
-  (210870f) and the gate simulation rows; no clean `make signoff` has run
-  on 210870f or later.
-- Weak points, all passing: the port-fed cones keep little margin (flat
-  timing at SS +4.9 ps at the error gate on ef25789's layout; sign-off
-  setup +19.9 ps at the capture register after 210870f); the last repair
-  tightens the top's port delays by a fixed 25 ps, a figure taken from the
-  gap seen between the layout tool's and sign-off's reference registers,
-  not derived; the top's drop was 1.914% (VSS, at SRAM `g_macro[0]`, limit
-  2%) on a trial layout before the spares, and power 102.3 mW there.
-- The grade's LEFs equal release 1.0's but for SLVT implant obstructions
-  over the outline; pins and pin order are equal (pin order files
-  byte-equal).
-- The first full sign-off of the grade tile failed its rtl check once (728
-  product and sum registers without a partner, cause not found); every
-  later run paired all 1,220 registers and passed.
+- Not signed off: the grade top's control run at 888 ps stops in the
+  locked bench's planner (bench, coverage, mutants and both gate
+  simulations of that run, `tb/pending`); the stand-in
+  `make check-grade-bench` passes. The bench is fixed for the grade as
+  release 1.1's, so this cannot be mended in the project.
+- The project's flat timing check misses by 2.1 ps at SS on the best trial
+  (error clock gate from `err_valid`, a port-fed cone of review G1), by
+  6.4 ps on 210870f's layout; three changes to the last repair were tried
+  (`runs/release_1_2.rst`). Its reference for the top's port budgets is
+  the mean over top and tile registers, some 50 ps later than sign-off's
+  top-only mean.
+- No clean `make signoff` has run on 210870f or later; the clean run of
+  this session was of ef25789.
+- Weak points, passing: the last repair tightens the top's port delays by
+  fixed margins (60 ps inputs' setup, 25 ps otherwise) taken from the
+  gaps seen between the layout tool's, sign-off's and the flat check's
+  references, not derived; the drop is 1.916% against 2% (VSS, at SRAM
+  `g_macro[0]`); the grade's LEFs equal release 1.0's but for SLVT
+  implant obstructions over the outline (pins and pin order equal); the
+  first full sign-off of the grade tile failed its rtl check once (728
+  product and sum registers without a partner, cause not found), and
+  every later run paired all 1,220 registers and passed.
 
 Open, listed and not blocking release 1.0 (they hold for release 1.1 too):
 
