@@ -125,6 +125,25 @@ release run's 17; 170ea9e runs 25.
 | Sign-off | SIGNOFF PASS at every level | PASS (28 checks) | PASS (30 checks) | PASS (31 checks) | release 1.1 run |
 | Project checks | pass | scan shift, four-state, targets, flat timing, exceptions, handshake proofs, pin order: all pass | the same | the same on the ECO layout and the patched sources (`check-guard`, `check-formal-guard`), hand-off with LEF and pin order equal to 1.0's | release 1.1 run |
 
+The release 1.2 grade, from the sign-off runs on 210870f's layouts
+(06:16 to 07:21 UTC, `runs/release_1_2.rst`) and `make check-grade` on
+ef25789's layouts (05:12 UTC), which 210870f changed only in the top's last
+repair (its flat miss is in the run record):
+
+| Target | Required | Grade tile | Grade top |
+|---|---|---|---|
+| Core clock 888 ps at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | setup slack at least 0 | +24.8 ps | +19.9 ps |
+| Hold at FF, 8 ps uncertainty | at least 0 | +8.8 ps (TT; +9.4 ps FF) | +7.6 ps |
+| Clock insertion and skew over top and tile registers, flat | at most 595 ps, within 100 ps | | 398.9 ps SS, 243.1 ps FF; skew 65.0 ps SS, 44.8 ps FF (ef25789) |
+| Port registers' clock arrival | within 5% of the period of the mean | | at most 18.5 ps (limit 44.4) |
+| SLVT share | at most 35% | 8.1% | 17.9% (ef25789) |
+| Tile utilization, frozen core | 58% +- 1 | 58.8% of synthesized cells | |
+| Spare cells | about 1% of the level's cells | 80, 1.00% | 420 in three groups, 1.04% (ef25789) |
+| Static drop, 1.7 mW per SRAM | 1% tile, 2% top | passed | 1.916% VSS, 1.306% VDD |
+| Power at the workload, TT | none set | 4.68 mW | 101.8 mW with tiles and SRAMs |
+| Die, pins | release 1.0's outlines and pin order | 1,908.8 um2, pin order equal | 55,800 um2, pin order equal |
+| Sign-off | SIGNOFF PASS | PASS (27 checks) | OPEN (25 passed; bench, coverage, mutants, gatesim open) |
+
 ## Closed and open
 
 Closed:
