@@ -351,6 +351,106 @@ files built the run.
      - n/a
      - n/a
      - PARTIAL: lock, design, bench, coverage and mutants pass; guard mutants 20 of 20
+   * - Grade, first build at 888 ps, no spares or region (:doc:`release_1_2`)
+     - f1d4efb
+     - final
+     - +27.5 tile, top passed
+     - 0
+     - +9.3 tile
+     - not read
+     - not run
+     - 1,067.0 (tile synthesized)
+     - timing groups PASS at both levels
+   * - Grade tile, first full sign-off (:doc:`release_1_2`)
+     - f1d4efb
+     - final
+     - +27.5
+     - 0
+     - +9.3
+     - not read
+     - 0
+     - 1,235.1
+     - FAIL: rtl (registers unpaired, once) and record (no row)
+   * - Grade top with 280 spares and the P5 region (:doc:`release_1_2`)
+     - 9528da8
+     - final
+     - passed
+     - 0
+     - -14.1
+     - not read
+     - not run
+     - n/a
+     - FAIL: hold on port-fed registers
+   * - Grade top, first routed repair (:doc:`release_1_2`)
+     - 1d83bf2
+     - final
+     - passed
+     - 0
+     - -15.3
+     - not read
+     - 0
+     - n/a
+     - FAIL: hold, output setup -7.2, port skew; control run open
+   * - Grade top, 420 spares, second repair (:doc:`release_1_2`)
+     - cdb7600
+     - final
+     - +23.5
+     - 0
+     - +8.3
+     - not read
+     - not run
+     - n/a
+     - slack group PASS
+   * - Grade levels on ef25789 (:doc:`release_1_2`)
+     - ef25789
+     - final
+     - +24.8 tile, +23.5 top
+     - 0
+     - +8.8 tile, +8.3 top
+     - not read
+     - 0
+     - n/a
+     - tile FAIL (record only); top FAIL: clocks port skew 47.6 ps, gatesim; check-grade PASS
+   * - Clean make signoff of ef25789 (:doc:`release_1_2`)
+     - ef25789
+     - final
+     - see record
+     - see record
+     - see record
+     - not read
+     - see record
+     - n/a
+     - see the run record
+   * - CI rehearsal (:doc:`release_1_2`)
+     - ef25789
+     - global placement (tile, grade tile)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS, 1,351 s
+   * - Grade levels on 210870f (:doc:`release_1_2`)
+     - 210870f
+     - final
+     - +24.8 tile, +19.9 top
+     - 0
+     - +8.8 tile, +7.6 top
+     - not read
+     - 0
+     - 5,118 (top)
+     - tile SIGNOFF PASS; top SIGNOFF OPEN (bench, coverage, mutants, gatesim on the locked bench's control run); check-grade: flat -6.4 ps
+   * - Grade top, inputs' setup tightened 60 ps in the repair (:doc:`release_1_2`)
+     - 1c3d7de
+     - final
+     - +27.4
+     - 0
+     - +7.3
+     - not read
+     - not run
+     - n/a
+     - slack and clocks PASS; flat -2.1 ps (open)
 
 Tile run 4 judged the unchanged layout of run 3 once more, because run 3's
 report, which the top's levels check reads, had been removed by a run
