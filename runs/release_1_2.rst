@@ -600,9 +600,15 @@ After ef25789: port skew and the flat check
    from ``err_valid``). Sign-off's slack and clocks groups on that trial
    (07:00 to 07:18 UTC, ``build/so/top_i60``) passed: setup +27.4 ps at
    the error gate, hold +7.3 ps at FF, output setup +94.5 ps, port skew
-   at most 18.0 ps. Commit 1c3d7de keeps the 60 ps. The flat check stays
-   open with its best figure, -2.1 ps at SS; no full sign-off and no
-   ``check-grade`` has run on 1c3d7de's layout.
+   at most 18.0 ps. Commit 1c3d7de keeps the 60 ps. ``make check-grade``
+   on 1c3d7de's layout (``/work/main``'s build, 07:29 to 07:33 UTC) failed
+   only flat timing at SS, -2.1 ps at the error clock gate, as on the
+   trial; every other part passed (targets 18 of 18, SLVT 18.3% at the
+   top, 420 spares at 1.04%, insertion 379.8 ps SS and 228.2 ps FF, skew
+   54.8 and 34.1 ps, scan, four-state, exceptions, pin order). The flat
+   check stays open with that figure. Not tried: useful skew at the error
+   clock gate, whose later clock would take hold margin from the error
+   register that hold failed on before the repair.
 
 Release run
 -----------
