@@ -8,3 +8,7 @@ PNR = laypnr -exit -no_init -no_splash -threads $(THREADS)
 
 # equivalence: eqcheck against gatesyn's reference of the RTL
 EQUIV_RUN = tools/equiv.sh
+
+# repair of a routed design, for a grade's last repair: laypnr's own commands in tools/routed_repair.tcl
+ROUTED_REPAIR_TCL = tools/routed_repair.tcl
+export ROUTED_REPAIR_TCL
