@@ -90,7 +90,8 @@ $(BUILD)/5_route.stamp: $(BUILD)/4_cts.odb
 $(BUILD)/5_route.odb: $(BUILD)/5_route.stamp
 	$(PNR) $(FLOW_LIB)/route.tcl > $(BUILD)/logs/5_route.log 2>&1 || (tail -30 $(BUILD)/logs/5_route.log; exit 1)
 
-STAMP_INPUTS_6_final = $(BUILD)/5_route.odb $(STAGE_LIB) $(FLOW_LIB)/finish.tcl $(BLOCK_DIR)/eco.tcl $(ECO_TCL)
+STAMP_INPUTS_6_final = $(BUILD)/5_route.odb $(STAGE_LIB) $(FLOW_LIB)/finish.tcl $(BLOCK_DIR)/eco.tcl $(ECO_TCL) \
+	$(if $(ECO_TCL),$(ROUTED_REPAIR_TCL))
 STAMP_VARS_6_final = $(FINISH_VARS)
 $(BUILD)/6_final.stamp: $(BUILD)/5_route.odb
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp

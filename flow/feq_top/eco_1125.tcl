@@ -44,11 +44,6 @@ if {$tightened == 0} {
 # registers 47.6 ps after the mean of the top's registers at SS, over the 5% of the period
 # (44.4 ps) that it allows registers on port paths. The routed tree is evened out first (skew
 # 80.2 ps to 68.8 ps in the trial of the run record), then timing is repaired, rerouted and
-# extracted in rounds.
-repair_clock_tree -max_skew 40 \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-    -route_args [list -output_drc $build/reports/6_final.clock_drc.rpt -verbose 0]
-repair_routed_timing -hold_margin $::env(HOLD_MARGIN) \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-    -route_args [list -output_drc $build/reports/6_final.eco_drc.rpt -verbose 0]
-check_wiring
+# extracted in rounds, by the layout tool's own commands, which stand in the tools' folder.
+set routed_repair_skew 40
+source $::env(ROUTED_REPAIR_TCL)
