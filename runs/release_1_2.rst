@@ -614,13 +614,25 @@ Release run
 -----------
 
 A clean ``make signoff SIGNOFF_ARGS=--record`` of commit ef25789 was
-started at 05:04:50 UTC from a fresh clone in its own working tree, with
-its build folder under ``/var/cache`` (log ``/var/cache/feq-rel12.log``).
-Its result is to be added to this record. Its ``--record`` writes the
-grade's rows of ``runs/signoff.csv`` (the tile's, which item 9 wrote and
-which was lost, and the top's), and its top sign-off starts after the
-tile's, so the top's power, ir and levels checks read a finished tile
-report.
+started at 05:04:50 UTC from a fresh clone in its own working tree
+(``/work/rel12``), with its build folder under ``/var/cache``
+(``/var/cache/feq-rel12``, log ``/var/cache/feq-rel12.log``). It holds
+neither the port skew fix (210870f) nor the later changes, so it cannot
+be release 1.2's run; it shows the five levels built from one clean
+checkout and the released layouts after the shared stage scripts gained
+the grade's hooks. At 07:43 UTC its verdicts were::
+
+    SIGNOFF PASS feq_tile: 27 passed
+    SIGNOFF PASS feq_top: 29 passed
+    SIGNOFF PASS feq_top-guard: 30 passed
+    SIGNOFF PASS feq_tile-1125: 27 passed
+
+and the GDS files of release 1.0's tile and top and of release 1.1's ECO
+top were byte-equal to those of the clean run of 170ea9e
+(``/var/cache/feq-rel12b``), the grade tile's to ``/work/main``'s build.
+Its grade top's sign-off, the project's checks and the hand-offs were
+still running; what they gave before this record was last written is
+below.
 
 Not run or not judged here
 --------------------------
