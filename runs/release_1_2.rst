@@ -606,7 +606,17 @@ After ef25789: port skew and the flat check
    trial; every other part passed (targets 18 of 18, SLVT 18.3% at the
    top, 420 spares at 1.04%, insertion 379.8 ps SS and 228.2 ps FF, skew
    54.8 and 34.1 ps, scan, four-state, exceptions, pin order). The flat
-   check stays open with that figure. Not tried: useful skew at the error
+   check stays open with that figure. Sign-off of that layout with
+   ``--record`` (07:23 to 08:14 UTC; commit a474370, which moves the
+   layout tool's own repair commands into the tools' folder, rebuilds it
+   byte-equal)::
+
+       SIGNOFF OPEN feq_top-1125 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
+
+   setup +27.4 ps at SS (the error clock gate), hold +7.3 ps at FF, port
+   skew at most 18.0 ps, drop 1.916% VSS and 1.306% VDD, 101.83 mW, DRC,
+   LVS, levels and goals passed; it wrote the top's rows of
+   ``runs/signoff.csv`` (commit 898068b). Not tried: useful skew at the error
    clock gate, whose later clock would take hold margin from the error
    register that hold failed on before the repair.
 

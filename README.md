@@ -69,9 +69,10 @@ Status (runs of 2026-12-25, `runs/release_1_2.rst`):
 
 - The grade tile gives SIGNOFF PASS (27 checks; run on 210870f's layout,
   which wrote its rows of `runs/signoff.csv`).
-- The grade top gives SIGNOFF OPEN on 210870f's layout: 25 checks pass
-  (slack: setup +19.9 ps at SS, hold +7.6 ps at FF; clocks with port skew
-  at most 18.5 ps; drop 1.916% against 2%; 101.8 mW; DRC, LVS,
+- The grade top gives SIGNOFF OPEN on the layout of 1c3d7de (rebuilt
+  byte-equal at a474370): 25 checks pass (slack: setup +27.4 ps at SS,
+  hold +7.3 ps at FF; clocks with port skew at most 18.0 ps; drop 1.916%
+  against 2%; 101.8 mW; DRC, LVS,
   equivalence, rtl, crossings, levels, goals), and the bench, coverage,
   mutant and gate simulation checks are open, listed in `tb/pending`:
   release 1.1's bench, which the grade must run as it stands, stops its
@@ -86,9 +87,9 @@ Status (runs of 2026-12-25, `runs/release_1_2.rst`):
   flat timing at SS (-6.4 ps, `adc_data` into the capture register),
   because the flat check's reference for the port budgets takes in the
   tiles' registers and lies some 50 ps after sign-off's. Commit 1c3d7de
-  tightens the inputs further in the last repair: on a trial the flat
-  miss came to -2.1 ps (at the error clock gate) with sign-off's slack and
-  clocks passing. It stays open; no full run has been made on 1c3d7de.
+  tightens the inputs further in the last repair: on its layout the flat
+  miss is -2.1 ps (at the error clock gate), every other part of
+  `check-grade` passes, and it stays open.
 - A clean `make signoff SIGNOFF_ARGS=--record` of ef25789, which builds and
   judges all five levels, ran from 05:04 UTC, before these fixes; its
   result is in `runs/release_1_2.rst`.
@@ -125,20 +126,20 @@ release run's 17; 170ea9e runs 25.
 | Sign-off | SIGNOFF PASS at every level | PASS (28 checks) | PASS (30 checks) | PASS (31 checks) | release 1.1 run |
 | Project checks | pass | scan shift, four-state, targets, flat timing, exceptions, handshake proofs, pin order: all pass | the same | the same on the ECO layout and the patched sources (`check-guard`, `check-formal-guard`), hand-off with LEF and pin order equal to 1.0's | release 1.1 run |
 
-The release 1.2 grade, from the sign-off runs on 210870f's layouts
-(06:16 to 07:21 UTC, `runs/release_1_2.rst`) and `make check-grade` on
-ef25789's layouts (05:12 UTC), which 210870f changed only in the top's last
-repair (its flat miss is in the run record):
+The release 1.2 grade, from the sign-off runs of the tile on 210870f's
+layout (06:16 to 06:27 UTC) and of the top on 1c3d7de's (07:23 to 08:14
+UTC), and `make check-grade` on 1c3d7de's layouts (07:29 UTC), whose one
+miss, flat timing at SS (-2.1 ps), is in `runs/release_1_2.rst`:
 
 | Target | Required | Grade tile | Grade top |
 |---|---|---|---|
-| Core clock 888 ps at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | setup slack at least 0 | +24.8 ps | +19.9 ps |
-| Hold at FF, 8 ps uncertainty | at least 0 | +8.8 ps (TT; +9.4 ps FF) | +7.6 ps |
-| Clock insertion and skew over top and tile registers, flat | at most 595 ps, within 100 ps | | 398.9 ps SS, 243.1 ps FF; skew 65.0 ps SS, 44.8 ps FF (ef25789) |
-| Port registers' clock arrival | within 5% of the period of the mean | | at most 18.5 ps (limit 44.4) |
-| SLVT share | at most 35% | 8.1% | 17.9% (ef25789) |
+| Core clock 888 ps at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | setup slack at least 0 | +24.8 ps | +27.4 ps |
+| Hold at FF, 8 ps uncertainty | at least 0 | +8.8 ps (TT; +9.4 ps FF) | +7.3 ps |
+| Clock insertion and skew over top and tile registers, flat | at most 595 ps, within 100 ps | | 379.8 ps SS, 228.2 ps FF; skew 54.8 ps SS, 34.1 ps FF |
+| Port registers' clock arrival | within 5% of the period of the mean | | at most 18.0 ps (limit 44.4) |
+| SLVT share | at most 35% | 8.1% | 18.3% |
 | Tile utilization, frozen core | 58% +- 1 | 58.8% of synthesized cells | |
-| Spare cells | about 1% of the level's cells | 80, 1.00% | 420 in three groups, 1.04% (ef25789) |
+| Spare cells | about 1% of the level's cells | 80, 1.00% | 420 in three groups, 1.04% |
 | Static drop, 1.7 mW per SRAM | 1% tile, 2% top | passed | 1.916% VSS, 1.306% VDD |
 | Power at the workload, TT | none set | 4.68 mW | 101.8 mW with tiles and SRAMs |
 | Die, pins | release 1.0's outlines and pin order | 1,908.8 um2, pin order equal | 55,800 um2, pin order equal |
@@ -249,7 +250,8 @@ Release 1.2 (1.125 GHz grade), open:
   the mean over top and tile registers, some 50 ps later than sign-off's
   top-only mean.
 - No clean `make signoff` has run on 210870f or later; the clean run of
-  this session was of ef25789.
+  this session was of ef25789. The grade's runs on later commits were made
+  level by level in one working tree with the same scripts.
 - Weak points, passing: the last repair tightens the top's port delays by
   fixed margins (60 ps inputs' setup, 25 ps otherwise) taken from the
   gaps seen between the layout tool's, sign-off's and the flat check's
