@@ -135,6 +135,7 @@ miss, flat timing at SS (-2.1 ps), is in `runs/release_1_2.rst`:
 |---|---|---|---|
 | Core clock 888 ps at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | setup slack at least 0 | +24.8 ps | +27.4 ps |
 | Hold at FF, 8 ps uncertainty | at least 0 | +8.8 ps (TT; +9.4 ps FF) | +7.3 ps |
+| Every endpoint of top and 16 tiles, flat, both modes | setup at SS and hold at FF at least 0 | | setup -2.1 ps SS at the error clock gate (open), hold +8.1 ps FF |
 | Clock insertion and skew over top and tile registers, flat | at most 595 ps, within 100 ps | | 379.8 ps SS, 228.2 ps FF; skew 54.8 ps SS, 34.1 ps FF |
 | Port registers' clock arrival | within 5% of the period of the mean | | at most 18.0 ps (limit 44.4) |
 | SLVT share | at most 35% | 8.1% | 18.3% |
