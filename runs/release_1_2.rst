@@ -637,12 +637,18 @@ the grade's hooks. At 07:43 UTC its verdicts were::
     SIGNOFF PASS feq_top-guard: 30 passed
     SIGNOFF PASS feq_tile-1125: 27 passed
 
-and the GDS files of release 1.0's tile and top and of release 1.1's ECO
+and at 08:21 UTC its fifth::
+
+    SIGNOFF FAIL feq_top-1125 (not signed off): 24 passed; failed: gatesim, clocks; open: bench, coverage, mutants
+
+which is the state of ef25789 that the later commits address: clocks is
+the port skew at SS that 210870f mends, and gatesim the control run's
+two gate simulations, which ef25789's ``tb/pending`` did not yet list
+(e7c7053 lists them). The GDS files of release 1.0's tile and top and of release 1.1's ECO
 top were byte-equal to those of the clean run of 170ea9e
 (``/var/cache/feq-rel12b``), the grade tile's to ``/work/main``'s build.
-Its grade top's sign-off, the project's checks and the hand-offs were
-still running; what they gave before this record was last written is
-below.
+The project's checks and the hand-offs were still running; what they
+gave before this record was last written is below.
 
 Not run or not judged here
 --------------------------
