@@ -352,7 +352,8 @@ Release 1.2 is a speed grade of release 1.1 at a core period of 888 ps
 (Basketry-FEQ specification, section Speed grade of 1.125 GHz). It drops
 in for release 1.1: the outlines, pins, pin order, bump points and strips
 of both levels are release 1.0's. The figures below are from the grade's
-final layouts (commit ef25789) and their runs in the run record
+final layouts (commit 1c3d7de, which a474370 rebuilds byte-equal; the
+tile's is unchanged since ef25789) and their runs in the run record
 "Release 1.2 runs: the 1.125 GHz grade".
 
 Hand-off
@@ -418,19 +419,17 @@ tiles):
 ======  ==========================  =======  =====================
 Corner  Insertion, earliest-latest  Skew     SRAM clock pins
 ======  ==========================  =======  =====================
-SS      333.9 to 398.9 ps           65.0 ps  378.5 to 380.4 ps
-FF      198.3 to 243.1 ps           44.8 ps  220.9 to 222.7 ps
+SS      325.0 to 379.8 ps           54.8 ps  362.6 to 364.5 ps
+FF      194.1 to 228.2 ps           34.1 ps  212.4 to 214.2 ps
 ======  ==========================  =======  =====================
 
-Both are within the limits (at most 595 ps, within 100 ps). The latest
-registers are P5's output slices, which the grade holds in the east strip
-under the ``eq_data`` pins, so the equalizer's side sees the late end of
-the spread; the mean insertion, which every port budget counts from, is
+Both are within the limits (at most 595 ps, within 100 ps). The last
+repair evens out the routed tree, since P5's output slices, held in the
+east strip under the ``eq_data`` pins, were clocked last; the mean
+insertion of the top's registers, which every port budget counts from, is
 what the neighbours should balance to. Sign-off's clocks check on the
-final layout finds the latest port register, ``g_p5[14].slice[16]``, at
-397.9 ps at SS, 47.6 ps after the port registers' mean of 350.3 ps; it
-allows 44.4 ps, so the check fails at SS (it passes at TT and FF) and the
-item is open. The fabric clock's insertion was not measured on the
+final layout finds every port register within 18.0 ps of that mean at
+each corner (it allows 44.4 ps). The fabric clock's insertion was not measured on the
 grade.
 
 Spare cells for a metal-only change
