@@ -8,9 +8,10 @@ $(VERILOG_FILES): $(GUARD_BUILD)/src.done
 endif
 
 .PHONY: grade-layout
+# the pin orders too, which the grade's pin checks read before the hand-off
 grade-layout:
-	$(MAKE) --no-print-directory DESIGN=feq_tile GRADE=1125 finish views spef
-	$(MAKE) --no-print-directory DESIGN=feq_top GRADE=1125 finish spef
+	$(MAKE) --no-print-directory DESIGN=feq_tile GRADE=1125 finish views spef pin-order
+	$(MAKE) --no-print-directory DESIGN=feq_top GRADE=1125 finish spef pin-order
 
 # Layout pictures of the grade's levels for its run record (make grade-pictures): the tile with
 # its register families and spare group, the top's floorplan with its spare groups and P5's
