@@ -647,8 +647,24 @@ two gate simulations, which ef25789's ``tb/pending`` did not yet list
 (e7c7053 lists them). The GDS files of release 1.0's tile and top and of release 1.1's ECO
 top were byte-equal to those of the clean run of 170ea9e
 (``/var/cache/feq-rel12b``), the grade tile's to ``/work/main``'s build.
-The project's checks and the hand-offs were still running; what they
-gave before this record was last written is below.
+It ended at 08:31:29 UTC (207 minutes) with::
+
+    signoff: FAIL in signoff(feq_top_1125) check-grade check-grade-bad
+
+Every other step passed: the project's checks on release 1.0's layouts
+(scan, four-state, 14 targets, flat timing with setup +24.9 ps, exceptions,
+proofs), on release 1.1's ECO (``check-guard``, ``check-formal-guard``,
+``check-guard-mutants``), the grade's stand-in for the control run
+(``check-grade-bench``, ``check-grade-bench-same``), every bad-input task
+but ``check-grade-bad``, and the hand-offs of all five levels (the grade's
+in ``build/LEVEL_1125/handoff``). ``check-grade`` passed every part on the
+grade's layouts (flat timing at SS +4.9 ps, 18 targets) but its two pin
+order parts, and ``check-grade-bad`` failed its two pin order parts too:
+the grade's pin order files are written by ``pin-order``, which only the
+hand-off step ran, after the checks. Commit ae67cf9 has ``grade-layout``
+write them. On this run's build, once its hand-off had written them,
+``make check-grade`` (pin parts) and ``make check-grade-bad`` passed
+(08:33 UTC).
 
 Not run or not judged here
 --------------------------

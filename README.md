@@ -90,9 +90,15 @@ Status (runs of 2026-12-25, `runs/release_1_2.rst`):
   tightens the inputs further in the last repair: on its layout the flat
   miss is -2.1 ps (at the error clock gate), every other part of
   `check-grade` passes, and it stays open.
-- A clean `make signoff SIGNOFF_ARGS=--record` of ef25789, which builds and
-  judges all five levels, ran from 05:04 UTC, before these fixes; its
-  result is in `runs/release_1_2.rst`.
+- A clean `make signoff SIGNOFF_ARGS=--record` of ef25789 (05:04 to 08:31
+  UTC, 207 minutes), before these fixes: SIGNOFF PASS at release 1.0's
+  tile (27) and top (29), release 1.1's ECO top (30) and the grade tile
+  (27); the grade top FAIL on clocks (port skew, mended at 210870f) and
+  gatesim (listed at e7c7053); the released GDS files byte-equal to the
+  clean run of 170ea9e; every project check passed but `check-grade` and
+  `check-grade-bad`, whose pin order parts ran before the hand-off wrote
+  the grade's pin orders (mended at ae67cf9; both passed on that build
+  afterwards). It ended in `signoff: FAIL`.
 
 ## Targets
 
