@@ -413,14 +413,14 @@ files built the run.
      - tile FAIL (record only); top FAIL: clocks port skew 47.6 ps, gatesim; check-grade PASS
    * - Clean make signoff of ef25789 (:doc:`release_1_2`)
      - ef25789
-     - final
-     - see record
-     - see record
-     - see record
+     - final, hand-off
+     - +23.5 grade top
+     - 0
+     - +8.3 grade top
      - not read
-     - see record
+     - 0
      - n/a
-     - see the run record
+     - signoff: FAIL; PASS at tile, top, ECO top and grade tile; grade top FAIL (clocks, gatesim); check-grade pin parts ran before the pin orders existed; released GDS byte-equal
    * - CI rehearsal (:doc:`release_1_2`)
      - ef25789
      - global placement (tile, grade tile)
