@@ -11,8 +11,12 @@ load_modes
 # (hold misses of 12 to 17 ps on adc_data and err_value, an output setup miss of 7 ps on
 # eq_data, where this session showed 8 ps and more in hand). The core clock's port delays of
 # the functional constraints are therefore tightened by a fixed 25 ps here, for this repair
-# only; sign-off reads the constraints as committed.
+# only; sign-off reads the constraints as committed. The project's flat timing check reads
+# them on the flat design, where the mean arrival takes in the tiles' 19,520 registers and lies
+# some 50 ps later than the top's own (393 against 340 ps at SS at 210870f), so the inputs'
+# setup is tightened further.
 set port_margin 25.0
+set input_setup_margin 60.0
 set_mode func
 set core_reference [at_mean_arrival clk_core]
 puts [format "eco: reference %s, port delays against the core clock tightened by %.1f ps" \
@@ -20,10 +24,6 @@ puts [format "eco: reference %s, port delays against the core clock tightened by
 
 # each port delay of the functional constraints against the core clock, tightened: a later
 # reference flatters input hold and output setup, an earlier one input setup and output hold
-# The project's flat timing check reads these constraints on the flat design, where the mean
-# arrival takes in the tiles' 19,520 registers and lies some 50 ps later than the top's own
-# (393 against 340 ps at SS at 210870f), so the inputs' setup is tightened further there.
-set input_setup_margin 60.0
 set tighten [dict create set_input_delay,max $input_setup_margin set_input_delay,min -$port_margin \
     set_output_delay,max $port_margin set_output_delay,min $port_margin]
 set handle [open $::env(SDC_FILE)]
