@@ -40,6 +40,28 @@ if {$tightened == 0} {
     error "eco: no port delay against the core clock in $::env(SDC_FILE)"
 }
 
+# A clock gate's enable fed from a core input port gets the gate's SLVT flavour, which has the
+# LVT footprint: the enable's setup at SS is the largest step of such a path. Only the error
+# gate qualifies (err_valid, a port-fed cone of review G1); on its layout the flat check read
+# -2.1 ps with the LVT gate (setup 86.4 ps) and +3.3 ps with the SLVT one (setup 76.8 ps).
+set block [ord::get_db_block]
+set swapped 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(ICG\w+_ASAP7_75t_)(L|R)$} $master_name -> stem vt]} continue
+    set fed 0
+    foreach start [get_fanin -to [get_pins [$inst getName]/ENA] -startpoints_only -flat] {
+        if {[string first / [get_full_name $start]] < 0} { set fed 1 }
+    }
+    if {!$fed} continue
+    set master [[ord::get_db] findMaster ${stem}SL]
+    if {$master eq "NULL"} { error "eco: no master ${stem}SL" }
+    $inst swapMaster $master
+    puts "eco: [$inst getName] $master_name -> ${stem}SL (enable fed from a port)"
+    incr swapped
+}
+puts "eco: $swapped port-fed clock gates swapped to SLVT"
+
 # The tree puts P5, at the far end of the east strip, last: at ef25789 sign-off found P5's
 # registers 47.6 ps after the mean of the top's registers at SS, over the 5% of the period
 # (44.4 ps) that it allows registers on port paths. The routed tree is evened out first (skew
