@@ -251,7 +251,10 @@ LVT stays the first threshold at both levels, as in release 1.0, for the
 tap cells, flops and clock buffers. RVT and SLVT are offered to synthesis
 and to repair, which take SLVT where a path needs the speed. An SLVT cell
 has the footprint of its LVT twin. The targets check holds SLVT to at
-most 35% of the cells at each level.
+most 35% of the cells at each level. At the top, a clock gate whose
+enable comes from a core input port takes SLVT in the last repair, since
+the enable's setup is the largest step of such a path at SS; in this
+design that is the error gate (``err_valid``, review case G1).
 
 The tile's core is frozen at 1,813.9 um2, and its synthesized area must
 stay within the 58% target (with its 1% tolerance, at most about

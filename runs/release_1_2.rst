@@ -620,6 +620,50 @@ After ef25789: port skew and the flat check
    clock gate, whose later clock would take hold margin from the error
    register that hold failed on before the repair.
 
+After b9bd2aa: the error gate's threshold
+-----------------------------------------
+
+On 1c3d7de's layout the flat check's SS functional miss, -2.1 ps, was at
+the error clock gate's enable from ``err_valid``. Its path (flat check
+log of that layout): the port's 550 ps budget counted from the flat
+reference ``u_tile_0/coef_q[298]`` at 393.3 ps, 73 ps of buffers and an
+AND2 to the gate's enable, the gate's clock at 242.7 ps, 30 ps of
+uncertainty, and 86.4 ps of library setup on the enable of the LVT gate
+``ICGx8DC_ASAP7_75t_L``, the largest step of the path. The gate's SLVT
+flavour has the same footprint and a lower setup over the slews seen
+there (the kit's SS tables). Commit aeb886f has the last repair give a
+clock gate whose enable comes from a core input port its SLVT flavour
+before the repair; the fan-in search finds only the error gate.
+
+The trial (``build/exp/top_icg``, a copy of ``build/exp/top_h10``, whose
+copied stamps reran the flow from synthesis, 09:00 to 09:15:51 UTC, with
+synthesis and routed DEF byte-equal to the copy's; the first start of the
+last stage stopped at the fan-in command, which the layout tool names
+``get_fanin``; log ``/var/cache/top_icg.log``):
+
+- the repair's own last figure, against the tightened port delays, went
+  from -30.2 to -19.1 ps (setup, func SS) and hold from +4.9 to +5.7 ps
+  (func FF);
+- ``make check-grade`` on it (``build/exp/icg_checks``, 09:21 to 09:24
+  UTC, log ``/var/cache/icg_flat.log``): PASS in full. Flat SS functional
+  setup +3.3 ps at the same gate (library setup 76.8 ps), hold +14.1 ps
+  (``eq_data[107]``), hold inside the tiles +24.6 ps; at FF setup
+  +133.3 ps, hold +8.4 ps (``g_p5[12].slice[2]``), +9.7 ps inside tiles;
+  shift mode hold +21.7 ps SS and +8.4 ps FF; insertion 379.8 ps SS and
+  228.2 ps FF, skew 59.4 ps SS (earliest 320.5 ps at
+  ``u_adapt.u_gradient.error_tag[9]``) and 36.7 ps FF; scan shift through
+  every chain with 0 mismatches, four-state, targets (SLVT 18.1% at the
+  top, 7,436 of 41,073 cells), exceptions and pin order;
+- sign-off's slack and clocks groups on it (``build/so/top_icg``, private
+  configuration with the trial's paths, 09:16 to 09:49 UTC, log
+  ``/var/cache/so_top_icg.log``): slack 39 of 39, setup +36.3 ps at SS
+  (the error gate, +27.4 ps before), hold +7.9 ps at FF
+  (``g_p5[9].slice[25]`` to ``g_p5[12].slice[2]``); clocks 16 of 16, port
+  skew at most 20.6 ps (FF; 16.8 ps SS, 18.4 ps TT; limit 44.4).
+
+The other checks of the grade top on this layout are those of the clean
+run below.
+
 Release run
 -----------
 
@@ -670,18 +714,18 @@ Not run or not judged here
 --------------------------
 
 - The top's control run at 888 ps in sign-off's bench, and so its
-  coverage and mutant checks, are listed misses (``tb/pending``). The
-  gate-level control runs fail in the same way and are not listed there.
-- The top's clocks check fails on the port skew at SS (47.6 ps against
-  44.4 ps).
-- The top's power and drop were not judged on the final layout (the
-  tile's report was missing when the top's run read it).
-- The tile fails only its record check, for want of its row in
-  ``runs/signoff.csv``.
+  coverage and mutant checks and the control run on both netlists, are
+  listed misses (``tb/pending``; the two gate-level rows since e7c7053).
+- The items that ef25789's runs left open have been judged since: the
+  port skew at SS (mended at 210870f), the top's power and drop on the
+  final layout (judged on 1c3d7de's layout, item 4 above) and the tile's
+  record rows (written by the tile's run on 210870f's layout).
 - The first tile sign-off's rtl failure (item 6) was not explained.
 - The gap between the flow's and sign-off's reference for the port
-  budgets was not found; the last repair covers it by a fixed 25 ps.
+  budgets was not found; the last repair covers it by fixed margins
+  (25 ps, and 60 ps for the inputs' setup).
 - The fabric clock's insertion and skew were not measured on the grade
   (``make clock-report`` was not run on it).
 - The pictures were looked at, not checked further than the picture
-  tool's own count against the spare reports.
+  tool's own count against the spare reports. They were drawn from
+  1c3d7de's layout.
