@@ -429,8 +429,10 @@ east strip under the ``eq_data`` pins, were clocked last; the mean
 insertion of the top's registers, which every port budget counts from, is
 what the neighbours should balance to. Sign-off's clocks check on the
 final layout finds every port register within 18.0 ps of that mean at
-each corner (it allows 44.4 ps). The fabric clock's insertion was not measured on the
-grade.
+each corner (it allows 44.4 ps). ``clk_fabric``'s tree in the south
+strip has an insertion of 60.1 to 65.4 ps at SS and 36.0 to 39.0 ps at FF,
+with a skew of 5.3 and 3.0 ps (``make DESIGN=feq_top GRADE=1125
+clock-report`` on aeb886f's layout, without derates).
 
 Spare cells for a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

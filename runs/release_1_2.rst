@@ -724,8 +724,11 @@ Not run or not judged here
 - The gap between the flow's and sign-off's reference for the port
   budgets was not found; the last repair covers it by fixed margins
   (25 ps, and 60 ps for the inputs' setup).
-- The fabric clock's insertion and skew were not measured on the grade
-  (``make clock-report`` was not run on it).
+- The fabric clock's insertion and skew were measured on aeb886f's layout
+  only (``make DESIGN=feq_top GRADE=1125 clock-report``, 10:11 UTC,
+  without derates): 60.1 to 65.4 ps at SS, 44.7 to 48.6 ps at TT and
+  36.0 to 39.0 ps at FF, skew 5.3, 3.9 and 3.0 ps.
 - The pictures were looked at, not checked further than the picture
-  tool's own count against the spare reports. They were drawn from
-  1c3d7de's layout.
+  tool's own count against the spare reports. The tile's was drawn
+  from 210870f's layout, the top's again from aeb886f's (``make
+  grade-pictures``, 09:53 UTC).
