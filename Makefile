@@ -34,7 +34,7 @@ OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
 STAMP := $(FLOW_LIB)/stamp.sh
 STAGE_LIB := $(FLOW_LIB)/setup.tcl $(BLOCK_DIR)/setup.tcl $(SDC_FILE)
 
-.PHONY: test signoff synth floorplan global place cts route finish gds views pictures record-picture floorplan-picture record-floorplan-picture clock-report check check-bad equiv early ci ci-tile clean FORCE
+.PHONY: test signoff signoff-level synth floorplan global place cts route finish gds views pictures record-picture floorplan-picture record-floorplan-picture clock-report check check-bad equiv early ci ci-tile clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -324,7 +324,7 @@ signoff:
 	    $(MAKE) --no-print-directory $$step || failed="$$failed build($$step)"; \
 	done; \
 	for level in feq_tile feq_top feq_top_guard feq_tile_1125 feq_top_1125; do \
-	    signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff($$level)"; \
+	    $(MAKE) --no-print-directory signoff-level SIGNOFF_LEVEL=$$level || failed="$$failed signoff($$level)"; \
 	done; \
 	for check in check-scan check-xprop check-targets check-flat check-exceptions check-formal check-guard check-formal-guard check-guard-mutants \
 	    check-grade check-grade-bench check-grade-bench-same \
@@ -336,6 +336,17 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory guard-handoff || failed="$$failed guard-handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; echo "signoff: PASS"
+
+# one level's sign-off, which passes only on the verdict SIGNOFF PASS: the command exits 0 on
+# SIGNOFF OPEN and PARTIAL too, which are not signed off. Its output is kept in build/signoff_runs.
+SIGNOFF_LEVEL ?= $(LEVEL)
+signoff-level:
+	@mkdir -p build/signoff_runs
+	@signoff run signoff/$(SIGNOFF_LEVEL).toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff_runs/$(SIGNOFF_LEVEL).log
+	@verdict="$$(tail -n 1 build/signoff_runs/$(SIGNOFF_LEVEL).log)"; case "$$verdict" in \
+	    "SIGNOFF PASS "*) ;; \
+	    *) echo "signoff-level: $(SIGNOFF_LEVEL) is not signed off: $${verdict:-no verdict}"; exit 1;; \
+	esac
 
 clean:
 	rm -rf $(BUILD)
