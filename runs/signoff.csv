@@ -45,19 +45,19 @@ feq_top,timed_endpoints,37335
 feq_top,wire_length_um,663367
 feq_top-1125,bench_read_cycles,6
 feq_top-1125,bench_samples_per_cycle,16
-feq_top-1125,cell_area_um2,5117.62
+feq_top-1125,cell_area_um2,5126.14
 feq_top-1125,core_area_um2,54779.7
 feq_top-1125,die_area_um2,55800.1
 feq_top-1125,excepted_endpoints,11124
 feq_top-1125,exceptions,23
-feq_top-1125,hold_slack_ns,0.007327
+feq_top-1125,hold_slack_ns,0.007946
 feq_top-1125,max_delays_ns,1.418
 feq_top-1125,period_ns,0.888
-feq_top-1125,power_mw,101.825
-feq_top-1125,setup_slack_ns,0.027367
+feq_top-1125,power_mw,101.815
+feq_top-1125,setup_slack_ns,0.036271
 feq_top-1125,synth_cells,13728
 feq_top-1125,timed_endpoints,37350
-feq_top-1125,wire_length_um,738417
+feq_top-1125,wire_length_um,738684
 feq_top-guard,bench_freeze_after_block_held_off,3
 feq_top-guard,bench_freeze_held_off,7
 feq_top-guard,bench_read_cycles,7
