@@ -231,7 +231,9 @@ rebuilds.
      - The six port-fed paths are rows of the grade's table of what
        888 ps asks (physical plan, section Release 1.2: the 1.125 GHz
        grade). The capture logic stays beside P0, and only P5 gets a
-       placement region.
+       placement region. The error clock gate, whose enable comes from
+       ``err_valid``, takes its SLVT flavour in the top's last repair
+       (commit aeb886f).
      - The grade top's sign-off timing at SS (``slack`` 39 of 39 and
        ``corners`` passed; setup +23.5 ps), with the six endpoint groups
        read in the run record by the project's path-class report at
@@ -241,7 +243,11 @@ rebuilds.
        capture gate +74.4); ``signoff run --early`` on the placed grade
        top (``make GRADE=1125 DESIGN=feq_top CHECK_STAGE=3_2_place
        early``): lock, placement, exceptions, sdc and constrained
-       passed.
+       passed. On aeb886f's layout, in the clean run of aac0be8: sign-off
+       setup +36.3 ps at SS at the error gate (the worst path of the top),
+       and the project's flat timing check, which counts the port budgets
+       from the mean over top and tile registers, +3.3 ps at the same
+       gate (it failed by 2.1 ps with the LVT gate).
    * - G2. The tile's core is frozen at 1,813.9 um2, and its 1,058.8 um2
        of synthesized cells give 58.37%, so the 58% target leaves about
        11 um2 of growth. A mapping for 888 ps grows the area (the first

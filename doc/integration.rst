@@ -352,9 +352,9 @@ Release 1.2 is a speed grade of release 1.1 at a core period of 888 ps
 (Basketry-FEQ specification, section Speed grade of 1.125 GHz). It drops
 in for release 1.1: the outlines, pins, pin order, bump points and strips
 of both levels are release 1.0's. The figures below are from the grade's
-final layouts (commit 1c3d7de, which a474370 rebuilds byte-equal; the
-tile's is unchanged since ef25789) and their runs in the run record
-"Release 1.2 runs: the 1.125 GHz grade".
+final layouts (the top's of commit aeb886f, the tile's unchanged since
+ef25789), from the clean run of aac0be8 unless another run is named, and
+their runs in the run record "Release 1.2 runs: the 1.125 GHz grade".
 
 Hand-off
 ~~~~~~~~
@@ -412,15 +412,16 @@ of the 888 ps period.
 Clocks
 ~~~~~~
 
-From the flat timing check of ``make check-grade`` on the final layouts,
-measured as in the section Clocks, over 23,629 registers (19,520 in the
-tiles):
+From the flat timing check of ``make check-grade`` on the final layouts
+(the tile's unchanged since ef25789, the top's of aeb886f, in the clean run of
+aac0be8), measured as in the section Clocks, over 23,629 registers
+(19,520 in the tiles):
 
 ======  ==========================  =======  =====================
 Corner  Insertion, earliest-latest  Skew     SRAM clock pins
 ======  ==========================  =======  =====================
-SS      325.0 to 379.8 ps           54.8 ps  362.6 to 364.5 ps
-FF      194.1 to 228.2 ps           34.1 ps  212.4 to 214.2 ps
+SS      320.5 to 379.8 ps           59.4 ps  362.8 to 364.7 ps
+FF      191.5 to 228.2 ps           36.7 ps  211.6 to 213.4 ps
 ======  ==========================  =======  =====================
 
 Both are within the limits (at most 595 ps, within 100 ps). The last
@@ -428,7 +429,7 @@ repair evens out the routed tree, since P5's output slices, held in the
 east strip under the ``eq_data`` pins, were clocked last; the mean
 insertion of the top's registers, which every port budget counts from, is
 what the neighbours should balance to. Sign-off's clocks check on the
-final layout finds every port register within 18.0 ps of that mean at
+final layout finds every port register within 20.6 ps of that mean at
 each corner (it allows 44.4 ps). ``clk_fabric``'s tree in the south
 strip has an insertion of 60.1 to 65.4 ps at SS and 36.0 to 39.0 ps at FF,
 with a skew of 5.3 and 3.0 ps (``make DESIGN=feq_top GRADE=1125
@@ -462,8 +463,9 @@ top    east   105     (251.40, 122.94), in P5's placement     as the west group 
                       region, beside P5 and ``eq_valid``
 =====  =====  ======  ======================================  ====================================  =====
 
-That is 1.00% of the tile's cells and 1.04% of the top's own, by the
-targets check of the final layouts. Each level's ``reports/spares.rpt``
+That is 1.00% of the tile's cells and 1.03% of the top's own (420 of
+40,598), by the targets check of the final layouts (clean run of
+aac0be8). Each level's ``reports/spares.rpt``
 lists every group's target, centroid, bounding box and cells.
 
 Open items

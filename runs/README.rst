@@ -451,6 +451,36 @@ files built the run.
      - not run
      - n/a
      - slack and clocks PASS; flat -2.1 ps (open)
+   * - Grade top, port-fed clock gate in SLVT (:doc:`release_1_2`)
+     - aeb886f
+     - final
+     - +36.3
+     - 0
+     - +7.9
+     - not read
+     - not run
+     - n/a
+     - slack and clocks PASS; check-grade PASS (flat +3.3 ps)
+   * - Clean make signoff of aac0be8 (:doc:`release_1_2`)
+     - aac0be8
+     - final, hand-off
+     - +36.3 grade top
+     - 0
+     - +7.9 grade top
+     - not read
+     - 0
+     - 5,126.1 (grade top)
+     - PASS at tile, top, ECO top and grade tile; grade top OPEN (bench, coverage, mutants, gatesim); every project check PASS, check-grade in full; released GDS byte-equal; ended "signoff: PASS" on the OPEN level's exit status 0 (target mended at d4abf1b)
+   * - CI rehearsal (:doc:`release_1_2`)
+     - 9c61eb3
+     - global placement (tile, grade tile)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS, 1,193 s
 
 Tile run 4 judged the unchanged layout of run 3 once more, because run 3's
 report, which the top's levels check reads, had been removed by a run
