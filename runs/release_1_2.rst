@@ -710,6 +710,74 @@ write them. On this run's build, once its hand-off had written them,
 ``make check-grade`` (pin parts) and ``make check-grade-bad`` passed
 (08:33 UTC).
 
+Clean run of aac0be8
+--------------------
+
+``make signoff SIGNOFF_ARGS=--record`` of commit aac0be8 (aeb886f's
+layout scripts, later commits documents only) from a fresh clone in
+``/work/rel15``, with an empty build folder under ``/var/cache``
+(``/var/cache/feq-rel15``, log ``/var/cache/feq-rel15/run.log``), from
+10:08:54 to 13:21:56 UTC (193 minutes). Two earlier starts were stopped:
+one of b9bd2aa at 08:59 (``/var/cache/feq-rel13``), when aeb886f changed
+the grade top's last repair, and one of aac0be8 at 09:30 from a clone
+under ``/var/cache`` (``/var/cache/feq-rel14-lockless``), where sign-off's
+lock check had no locked files beside the clone and read "not
+applicable" (``SIGNOFF PASS feq_tile: 26 passed``); it was stopped after
+the tile and started again in ``/work``. The verdicts::
+
+    SIGNOFF PASS feq_tile: 27 passed
+    SIGNOFF PASS feq_top: 29 passed
+    SIGNOFF PASS feq_top-guard: 30 passed
+    SIGNOFF PASS feq_tile-1125: 27 passed
+    SIGNOFF OPEN feq_top-1125 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
+
+The grade top: setup +36.3 ps at SS (``err_valid`` to the error clock
+gate), hold +7.9 ps at FF, output setup +91.9 ps, port skew at most
+20.6 ps (FF), 101.8 mW at TT on the workload, drop 1.915% on VSS at SRAM
+``g_macro[0]`` and 1.306% on VDD, 13,728 synthesized cells, 5,126.1 um2 of
+cells, DRC (2,692 s), LVS, equivalence, rtl, crossings, levels (reading
+the grade tile's PASS) and goals passed; the open checks are the rows of
+``tb/pending`` (the control run stops in the locked bench's planner: "no
+fabric edge from 8934 reaches core lines 172 to 200"). The grade tile:
+setup +24.8 ps, hold +8.8 ps, 4.681 mW. The run wrote
+``runs/signoff.csv`` (only the grade top's rows changed, commit 2d017f0).
+
+Every project check passed: on release 1.0's layouts scan, four-state,
+targets, flat timing, exceptions and the proofs; on release 1.1's ECO
+``check-guard``, ``check-formal-guard`` and ``check-guard-mutants``; on the
+grade ``check-grade`` in full (flat timing at SS +3.3 ps at the error
+clock gate, hold +8.4 ps at FF, insertion 379.8 ps SS and 228.2 ps FF,
+skew 59.4 and 36.7 ps; SLVT 8.1% and 18.1%; spares 80 at 1.00% and 420 at
+1.03%; scan, four-state, exceptions and both pin checks),
+``check-grade-bench`` and ``check-grade-bench-same``; and every bad-input
+task. The hand-offs of all five levels were gathered. The GDS files of
+release 1.0's tile and top and of release 1.1's ECO top are byte-equal to
+those of the clean run of 170ea9e, the grade tile's to ``/work/main``'s
+build of 210870f's layout, and the grade top's DEF and GDS to the trial
+``build/exp/top_icg``.
+
+A CI rehearsal of 9c61eb3 (``.ci/run`` in a fresh clone, ``/work/ci16``,
+started with ``HOME=/nonexistent``, and the script gives itself an empty
+home; 12:36:41 to 12:56:34 UTC, log
+``/var/cache/ci16.log``) passed in 1,193 s.
+
+The run ended in ``signoff: PASS`` although the grade top is OPEN: the
+target took the sign-off command's exit status, which is 0 for SIGNOFF
+OPEN. Commit d4abf1b has ``make signoff`` pass a level only on the verdict
+SIGNOFF PASS (``make signoff-level``), seen to fail on a PARTIAL verdict.
+The mended target was run on the clean run's build, level by level
+(not as a whole ``make signoff``): ``make signoff-level
+SIGNOFF_LEVEL=feq_top_1125`` in ``/work/rel15`` at 2d017f0 (13:25 to
+14:13 UTC, log ``/var/cache/rel15_top_level.log``) gave::
+
+    SIGNOFF OPEN feq_top-1125 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim
+    signoff-level: feq_top_1125 is not signed off: SIGNOFF OPEN feq_top-1125 ...
+
+and failed, the record check now passing against the committed rows;
+``make signoff-level SIGNOFF_LEVEL=feq_tile_1125`` in ``/work/main``
+(13:25 to 13:38 UTC) gave SIGNOFF PASS, 28 checks with the record, and
+passed.
+
 Not run or not judged here
 --------------------------
 

@@ -60,45 +60,49 @@ level's grade into `build/feq_tile_1125` or `build/feq_top_1125` from its
 own settings (`flow/feq_*/grade_1125.mk`, `constraints/feq_*_1125*.sdc`),
 and its configurations are `signoff/feq_tile_1125.toml` (`feq_tile-1125`)
 and `signoff/feq_top_1125.toml` (`feq_top-1125`). The grade adds LVT, RVT
-and SLVT cells (SLVT 8.1% of the tile's cells, 17.9% of the top's), spare
+and SLVT cells (SLVT 8.1% of the tile's cells, 18.1% of the top's), spare
 cells (80 in the tile, 420 at the top in three groups), P5 held in the
 east strip by a placement region, and a last repair of the top on the
 routed design. Releases 1.0 and 1.1 build as before.
 
-Status (runs of 2026-12-25, `runs/release_1_2.rst`):
+Status (runs of 2026-12-25, `runs/release_1_2.rst`; figures from the
+clean `make signoff SIGNOFF_ARGS=--record` of aac0be8, whose grade top is
+byte-equal to aeb886f's trial):
 
-- The grade tile gives SIGNOFF PASS (27 checks; run on 210870f's layout,
-  which wrote its rows of `runs/signoff.csv`).
-- The grade top gives SIGNOFF OPEN on the layout of 1c3d7de (rebuilt
-  byte-equal at a474370): 25 checks pass (slack: setup +27.4 ps at SS,
-  hold +7.3 ps at FF; clocks with port skew at most 18.0 ps; drop 1.916%
-  against 2%; 101.8 mW; DRC, LVS,
-  equivalence, rtl, crossings, levels, goals), and the bench, coverage,
-  mutant and gate simulation checks are open, listed in `tb/pending`:
-  release 1.1's bench, which the grade must run as it stands, stops its
-  control run at 888 ps in its own planner, which calibrates a write's
-  delay to the core at the two phases of the fabric clock that a 1.0 ns
-  core clock gives, where 0.888 ns gives 222. `make check-grade-bench`
-  stands in: the control run at 888 ps on a copy of the bench whose
-  calibration measures every phase passes with all 25 guard cases (RTL,
-  one seed; `tb/README.rst`). Release 1.2 is therefore not declared.
-- The project's checks on the grade's layouts: on ef25789's layout
-  `make check-grade` passed in full; on 210870f's it failed one part,
-  flat timing at SS (-6.4 ps, `adc_data` into the capture register),
-  because the flat check's reference for the port budgets takes in the
-  tiles' registers and lies some 50 ps after sign-off's. Commit 1c3d7de
-  tightens the inputs further in the last repair: on its layout the flat
-  miss is -2.1 ps (at the error clock gate), every other part of
-  `check-grade` passes, and it stays open.
-- A clean `make signoff SIGNOFF_ARGS=--record` of ef25789 (05:04 to 08:31
-  UTC, 207 minutes), before these fixes: SIGNOFF PASS at release 1.0's
+- The grade tile gives SIGNOFF PASS (27 checks; setup +24.8 ps, hold
+  +8.8 ps; layout unchanged since ef25789).
+- The grade top gives SIGNOFF OPEN on aeb886f's layout: 25 checks pass
+  (slack: setup +36.3 ps at SS at the error clock gate, hold +7.9 ps at
+  FF; clocks with port skew at most 20.6 ps against 44.4; drop 1.915%
+  VSS against 2%; 101.8 mW; DRC, LVS, equivalence, rtl, crossings,
+  levels, goals), and the bench, coverage, mutant and gate simulation
+  checks are open, listed in `tb/pending`: release 1.1's bench, which the
+  grade must run as it stands, stops its control run at 888 ps in its own
+  planner, which calibrates a write's delay to the core at the two phases
+  of the fabric clock that a 1.0 ns core clock gives, where 0.888 ns gives
+  222. `make check-grade-bench` stands in: the control run at 888 ps on a
+  copy of the bench whose calibration measures every phase passes with
+  all 25 guard cases (RTL, one seed; `tb/README.rst`). Release 1.2 is
+  therefore not declared.
+- The project's checks on the grade's layouts: `make check-grade` passes
+  in full on aeb886f's layout (flat timing at SS +3.3 ps at the error
+  clock gate). It had failed flat timing at SS on 210870f's (-6.4 ps) and
+  1c3d7de's (-2.1 ps) layouts, because the flat check's reference for the
+  port budgets takes in the tiles' registers and lies some 50 ps after
+  sign-off's; commit 1c3d7de tightens the inputs further in the last
+  repair, and aeb886f gives the error clock gate, whose enable comes from
+  `err_valid`, its SLVT flavour (setup on the enable 86.4 to 76.8 ps).
+- A clean `make signoff SIGNOFF_ARGS=--record` of aac0be8 (10:08 to
+  13:21 UTC, 193 minutes, fresh clone): SIGNOFF PASS at release 1.0's
   tile (27) and top (29), release 1.1's ECO top (30) and the grade tile
-  (27); the grade top FAIL on clocks (port skew, mended at 210870f) and
-  gatesim (listed at e7c7053); the released GDS files byte-equal to the
-  clean run of 170ea9e; every project check passed but `check-grade` and
-  `check-grade-bad`, whose pin order parts ran before the hand-off wrote
-  the grade's pin orders (mended at ae67cf9; both passed on that build
-  afterwards). It ended in `signoff: FAIL`.
+  (27), SIGNOFF OPEN at the grade top (above); every project check and
+  bad-input task passed, `check-grade` in full; the hand-offs of all five
+  levels; the released GDS files byte-equal to the clean run of 170ea9e.
+  It ended in `signoff: PASS`, because the target took the sign-off
+  command's exit status, which is 0 for SIGNOFF OPEN; since d4abf1b
+  `make signoff` passes a level only on SIGNOFF PASS: on that run's build
+  `make signoff-level` failed on the grade top's SIGNOFF OPEN (26 passed,
+  the record included) and passed on the grade tile's SIGNOFF PASS (28).
 
 ## Targets
 
@@ -132,22 +136,21 @@ release run's 17; 170ea9e runs 25.
 | Sign-off | SIGNOFF PASS at every level | PASS (28 checks) | PASS (30 checks) | PASS (31 checks) | release 1.1 run |
 | Project checks | pass | scan shift, four-state, targets, flat timing, exceptions, handshake proofs, pin order: all pass | the same | the same on the ECO layout and the patched sources (`check-guard`, `check-formal-guard`), hand-off with LEF and pin order equal to 1.0's | release 1.1 run |
 
-The release 1.2 grade, from the sign-off runs of the tile on 210870f's
-layout (06:16 to 06:27 UTC) and of the top on 1c3d7de's (07:23 to 08:14
-UTC), and `make check-grade` on 1c3d7de's layouts (07:29 UTC), whose one
-miss, flat timing at SS (-2.1 ps), is in `runs/release_1_2.rst`:
+The release 1.2 grade, from the clean run of aac0be8 (sign-off of both
+grade levels and `make check-grade` on the tile's layout (unchanged since ef25789) and
+the top's of aeb886f; `runs/release_1_2.rst`):
 
 | Target | Required | Grade tile | Grade top |
 |---|---|---|---|
-| Core clock 888 ps at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | setup slack at least 0 | +24.8 ps | +27.4 ps |
-| Hold at FF, 8 ps uncertainty | at least 0 | +8.8 ps (TT; +9.4 ps FF) | +7.3 ps |
-| Every endpoint of top and 16 tiles, flat, both modes | setup at SS and hold at FF at least 0 | | setup -2.1 ps SS at the error clock gate (open), hold +8.1 ps FF |
-| Clock insertion and skew over top and tile registers, flat | at most 595 ps, within 100 ps | | 379.8 ps SS, 228.2 ps FF; skew 54.8 ps SS, 34.1 ps FF |
-| Port registers' clock arrival | within 5% of the period of the mean | | at most 18.0 ps (limit 44.4) |
-| SLVT share | at most 35% | 8.1% | 18.3% |
+| Core clock 888 ps at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | setup slack at least 0 | +24.8 ps | +36.3 ps |
+| Hold at FF, 8 ps uncertainty | at least 0 | +8.8 ps (TT; +9.4 ps FF) | +7.9 ps |
+| Every endpoint of top and 16 tiles, flat, both modes | setup at SS and hold at FF at least 0 | | setup +3.3 ps SS at the error clock gate, hold +8.4 ps FF |
+| Clock insertion and skew over top and tile registers, flat | at most 595 ps, within 100 ps | | 379.8 ps SS, 228.2 ps FF; skew 59.4 ps SS, 36.7 ps FF |
+| Port registers' clock arrival | within 5% of the period of the mean | | at most 20.6 ps (limit 44.4) |
+| SLVT share | at most 35% | 8.1% | 18.1% |
 | Tile utilization, frozen core | 58% +- 1 | 58.8% of synthesized cells | |
-| Spare cells | about 1% of the level's cells | 80, 1.00% | 420 in three groups, 1.04% |
-| Static drop, 1.7 mW per SRAM | 1% tile, 2% top | passed | 1.916% VSS, 1.306% VDD |
+| Spare cells | about 1% of the level's cells | 80, 1.00% | 420 in three groups, 1.03% |
+| Static drop, 1.7 mW per SRAM | 1% tile, 2% top | passed | 1.915% VSS, 1.306% VDD |
 | Power at the workload, TT | none set | 4.68 mW | 101.8 mW with tiles and SRAMs |
 | Die, pins | release 1.0's outlines and pin order | 1,908.8 um2, pin order equal | 55,800 um2, pin order equal |
 | Sign-off | SIGNOFF PASS | PASS (27 checks) | OPEN (25 passed; bench, coverage, mutants, gatesim open) |
@@ -250,19 +253,21 @@ Release 1.2 (1.125 GHz grade), open:
   simulations of that run, `tb/pending`); the stand-in
   `make check-grade-bench` passes. The bench is fixed for the grade as
   release 1.1's, so this cannot be mended in the project.
-- The project's flat timing check misses by 2.1 ps at SS on the best trial
-  (error clock gate from `err_valid`, a port-fed cone of review G1), by
-  6.4 ps on 210870f's layout; three changes to the last repair were tried
-  (`runs/release_1_2.rst`). Its reference for the top's port budgets is
-  the mean over top and tile registers, some 50 ps later than sign-off's
-  top-only mean.
-- No clean `make signoff` has run on 210870f or later; the clean run of
-  this session was of ef25789. The grade's runs on later commits were made
-  level by level in one working tree with the same scripts.
+- The project's flat timing check passes at SS by 3.3 ps only, at the
+  error clock gate from `err_valid` (a port-fed cone of review G1). Its
+  reference for the top's port budgets is the mean over top and tile
+  registers, some 50 ps later than sign-off's top-only mean; whether the
+  tiles' registers belong in that mean is a question of the check's model
+  that was not changed. It failed on 210870f's (-6.4 ps) and 1c3d7de's
+  (-2.1 ps) layouts (`runs/release_1_2.rst`).
+- The clean run of aac0be8 ended in `signoff: PASS` with the grade top
+  OPEN (the target read the command's exit status); d4abf1b mends the
+  target, and no whole clean run has been made since. Later commits
+  change documents, the run table and that target only.
 - Weak points, passing: the last repair tightens the top's port delays by
   fixed margins (60 ps inputs' setup, 25 ps otherwise) taken from the
   gaps seen between the layout tool's, sign-off's and the flat check's
-  references, not derived; the drop is 1.916% against 2% (VSS, at SRAM
+  references, not derived; the drop is 1.915% against 2% (VSS, at SRAM
   `g_macro[0]`); the grade's LEFs equal release 1.0's but for SLVT
   implant obstructions over the outline (pins and pin order equal); the
   first full sign-off of the grade tile failed its rtl check once (728
@@ -334,7 +339,8 @@ clone with an empty HOME it passed in 1,011 s at commit 88d3859 and in
 `make test` also runs the lock, design and bench checks of the grade tile's
 configuration, the lock and design checks of the grade top's, and the grade
 tile through global placement with sign-off's early run; a rehearsal from a
-fresh clone of ef25789 (`.ci/run`) passed in 1,351 s.
+fresh clone of ef25789 (`.ci/run`) passed in 1,351 s, and one of 9c61eb3
+in 1,193 s.
 
 A whole build and sign-off of both levels, from a clean checkout to GDS,
 followed by the project's own checks on the final layouts (scan shift,
@@ -356,7 +362,10 @@ stand-in at 888 ps) and their bad inputs, and gathers the grade's hand-off
 `make grade-paths LEVEL=feq_top_1125` writes the slack by path class at
 each stage, and `make grade-pictures` the grade's pictures in `runs/`.
 
-It fails if any step fails; `SIGNOFF_ARGS=--record` renews
+It fails if any step fails, and a level counts as passed only on the
+verdict SIGNOFF PASS (`make signoff-level SIGNOFF_LEVEL=NAME` runs one
+level so, with its output in `build/signoff_runs`; the command itself
+exits 0 on SIGNOFF OPEN); `SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`. The hand-off views of a level (GDS, LEF, Liberty,
 netlist, SPEF, SDC and pin order) are gathered by
 `make DESIGN=feq_tile handoff` and `make DESIGN=feq_top handoff`, and
