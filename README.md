@@ -263,7 +263,8 @@ Release 1.2 (1.125 GHz grade), open:
 - The clean run of aac0be8 ended in `signoff: PASS` with the grade top
   OPEN (the target read the command's exit status); d4abf1b mends the
   target, and no whole clean run has been made since. Later commits
-  change documents, the run table and that target only.
+  change documents, the grade top's picture, the run table and that
+  target only.
 - Weak points, passing: the last repair tightens the top's port delays by
   fixed margins (60 ps inputs' setup, 25 ps otherwise) taken from the
   gaps seen between the layout tool's, sign-off's and the flat check's
