@@ -753,7 +753,7 @@ skew 59.4 and 36.7 ps; SLVT 8.1% and 18.1%; spares 80 at 1.00% and 420 at
 task. The hand-offs of all five levels were gathered. The GDS files of
 release 1.0's tile and top and of release 1.1's ECO top are byte-equal to
 those of the clean run of 170ea9e, the grade tile's to ``/work/main``'s
-build of 210870f's layout, and the grade top's DEF and GDS to the trial
+build (layout unchanged since ef25789), and the grade top's DEF and GDS to the trial
 ``build/exp/top_icg``.
 
 A CI rehearsal of 9c61eb3 (``.ci/run`` in a fresh clone, ``/work/ci16``,
@@ -765,8 +765,8 @@ The run ended in ``signoff: PASS`` although the grade top is OPEN: the
 target took the sign-off command's exit status, which is 0 for SIGNOFF
 OPEN. Commit d4abf1b has ``make signoff`` pass a level only on the verdict
 SIGNOFF PASS (``make signoff-level``), seen to fail on a PARTIAL verdict.
-The mended target was run on the clean run's build, level by level
-(not as a whole ``make signoff``): ``make signoff-level
+The mended target was run level by level, not as a whole ``make
+signoff``, on the clean run's layouts: ``make signoff-level
 SIGNOFF_LEVEL=feq_top_1125`` in ``/work/rel15`` at 2d017f0 (13:25 to
 14:13 UTC, log ``/var/cache/rel15_top_level.log``) gave::
 
@@ -774,8 +774,9 @@ SIGNOFF_LEVEL=feq_top_1125`` in ``/work/rel15`` at 2d017f0 (13:25 to
     signoff-level: feq_top_1125 is not signed off: SIGNOFF OPEN feq_top-1125 ...
 
 and failed, the record check now passing against the committed rows;
-``make signoff-level SIGNOFF_LEVEL=feq_tile_1125`` in ``/work/main``
-(13:25 to 13:38 UTC) gave SIGNOFF PASS, 28 checks with the record, and
+``make signoff-level SIGNOFF_LEVEL=feq_tile_1125`` in ``/work/main``,
+whose grade tile GDS is byte-equal to the clean run's (13:25 to 13:38
+UTC, log ``/var/cache/main_tile_level.log``), gave SIGNOFF PASS, 28 checks with the record, and
 passed.
 
 Not run or not judged here
