@@ -53,7 +53,13 @@ check-guard: $(GUARD_BUILD)/src.done
 # the added cells of the ECO with the south strip around them, for the run record
 GUARD_MARK = (guard_eco\.|guard_q|tripped_q|update_saturated_q)
 .PHONY: guard-picture
+# (the top's macro abstracts are named by the top's settings)
+ifeq ($(DESIGN),feq_top)
 guard-picture:
 	@$(call checks_need,$(GUARD_BUILD)/6_final.def)
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/feq_top/picture.py marked $(GUARD_BUILD)/6_final.def runs/feq_top_guard_south.png \
 	    --lef $(MACRO_LEFS) $(CELL_LEFS) --mark '$(GUARD_MARK)' --title "feq_top release 1.1 ECO from $(GUARD_BUILD)/6_final.def"
+else
+guard-picture:
+	@$(MAKE) --no-print-directory DESIGN=feq_top guard-picture
+endif

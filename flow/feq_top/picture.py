@@ -359,6 +359,29 @@ def draw_pins(canvas, pins, scale_dbu, die, pin_families, layers):
     return runs, off_edge, sorted(supply_layers)
 
 
+def strip_boxes(die_box, tile_boxes):
+    # the strips of the physical plan: west and east of the tile array, and south of it across the die
+    if not tile_boxes:
+        return {}
+    array = db.DBox()
+    for box in tile_boxes:
+        array += box
+    return {
+        "west": db.DBox(die_box.left, array.bottom, array.left, die_box.top),
+        "east": db.DBox(array.right, array.bottom, die_box.right, die_box.top),
+        "south": db.DBox(die_box.left, die_box.bottom, die_box.right, array.bottom),
+    }
+
+
+def tick_step(span, ticks=8):
+    # a round step in um that gives about the given number of ticks over the span
+    step = 10 ** int(f"{span / ticks:e}".split("e")[1])
+    for factor in (1, 2, 5, 10):
+        if span / (step * factor) <= ticks:
+            return step * factor
+    return step * 10
+
+
 def floorplan(args):
     profile = LEVELS[args.level]
     sizes = read_sizes(args.lef)
@@ -379,16 +402,7 @@ def floorplan(args):
     core = db.DBox()
     for x, y, site, length in rows:
         core += db.DBox(x, y, x + length, y + sizes[site][1])
-    strips = {}
-    if tiles:
-        array = db.DBox()
-        for _, box in tiles:
-            array += box
-        strips = {
-            "west": db.DBox(die_box.left, array.bottom, array.left, die_box.top),
-            "east": db.DBox(array.right, array.bottom, die_box.right, die_box.top),
-            "south": db.DBox(die_box.left, die_box.bottom, die_box.right, array.bottom),
-        }
+    strips = strip_boxes(die_box, [box for _, box in tiles])
 
     # picture frame: pin labels west, east and south of the die, the legend below; the frame's
     # height waits for the legend's length
@@ -484,19 +498,22 @@ def floorplan(args):
 
 
 def marked(args):
-    # the cells that an ECO added, drawn over their neighbourhood
+    # the cells that an ECO added, drawn over their neighbourhood, with coordinates in um, the die's
+    # and the strips' outlines, and beside it the whole die with the view's box and the added cells
     sizes = read_sizes(args.lef)
     scale_dbu, die, _ = read_pins(args.def_file)
     _, components = read_layout(args.def_file)
     die_box = db.DBox(*(value / scale_dbu for value in die))
     mark = re.compile(args.mark)
 
-    macros, cells, new_cells = [], [], []
+    tiles, macros, cells, new_cells = [], [], [], []
     for name, master, x, y, orientation in components:
         if master not in sizes:
             raise SystemExit(f"picture: no LEF gives the size of {master} ({name})")
         box = placed_box(x, y, orientation, sizes[master])
-        if sizes[master][2]:
+        if master == args.tile:
+            tiles.append(box)
+        elif sizes[master][2]:
             macros.append(box)
         elif mark.search(name):
             new_cells.append((name, box))
@@ -504,30 +521,105 @@ def marked(args):
             cells.append(box)
     if not new_cells:
         raise SystemExit(f"picture: no cell of {args.def_file} matches {args.mark}")
+    if not tiles:
+        raise SystemExit(f"picture: no {args.tile} instance in {args.def_file}")
+    strips = strip_boxes(die_box, tiles)
 
     window = db.DBox()
     for _, box in new_cells:
         window += box
     window = window.enlarged(args.margin, args.margin) & die_box
     pixel = window.width() / args.width
-    title_px = 30
-    frame = db.DBox(window.left, window.bottom, window.right, window.top + title_px * pixel)
+    # the view, with the title above, the x axis below and the y axis left, then the whole die right
+    title_px, axis_px, left_px, gap_px, overview_px = 30, 40, 70, 30, 300
+    overview_scale = overview_px * pixel / die_box.width()
+    overview_left = window.right + gap_px * pixel
+    overview_top = window.top - 20 * pixel
+    frame = db.DBox(window.left - left_px * pixel, window.bottom - axis_px * pixel,
+                    overview_left + (overview_px + 20) * pixel, window.top + title_px * pixel)
+    overview_bottom = overview_top - die_box.height() * overview_scale
+    if overview_bottom - 100 * pixel < frame.bottom:
+        frame.bottom = overview_bottom - 100 * pixel
+
+    def shrunk(box):
+        # a box of the die, in the whole die's drawing
+        return db.DBox(overview_left + (box.left - die_box.left) * overview_scale,
+                       overview_top - (die_box.top - box.bottom) * overview_scale,
+                       overview_left + (box.right - die_box.left) * overview_scale,
+                       overview_top - (die_box.top - box.top) * overview_scale)
+
     canvas = Canvas(pixel)
+    strip_layers = {edge: canvas.layer(STRIP_COLOURS[edge]) for edge in strips}
     cell_layer = canvas.layer(0xc8c8c8)
     macro_layer = canvas.layer(0xe4e8f4, 0x1f3f8f, width=2)
     new_layer = canvas.layer(0xd62728, 0x800000, width=2)
+    strip_frame_layer = canvas.layer(0x806000, hollow=True, width=2, line_style=2)
+    die_layer = canvas.layer(0x000000, hollow=True, width=2)
+    view_layer = canvas.layer(0x000000, hollow=True, width=1)
     text_layer = canvas.layer(0x000000, width=0)
+
+    # the view: strips, cells, macros, the added cells, then the outlines
+    for edge, box in strips.items():
+        canvas.box(strip_layers[edge], box & window)
     for box in cells:
-        canvas.box(cell_layer, box)
-    for box in macros:
-        canvas.box(macro_layer, box & frame)
+        if box.overlaps(window):
+            canvas.box(cell_layer, box & window)
+    for box in tiles + macros:
+        if box.overlaps(window):
+            canvas.box(macro_layer, box & window)
     for _, box in new_cells:
         canvas.box(new_layer, box.enlarged(0.4, 0.4))
-    canvas.text(text_layer, f"{args.title}: {len(new_cells)} added cells in red",
-                window.left + 10 * pixel, window.top + 12 * pixel)
+    for edge, box in strips.items():
+        if box.overlaps(window):
+            canvas.box(strip_frame_layer, box & window)
+            inside = box & window
+            canvas.text(text_layer, f"{edge} strip", inside.left + 6 * pixel, inside.top - 10 * pixel)
+    canvas.box(view_layer, window)
+    canvas.box(die_layer, die_box & window)
+
+    # coordinates of the die in um along the view's south and west edges
+    step = tick_step(max(window.width(), window.height()))
+    mark_px = 6
+    x = step * -(-window.left // step)
+    while x <= window.right:
+        canvas.box(view_layer, db.DBox(x, window.bottom - mark_px * pixel, x, window.bottom))
+        canvas.text(text_layer, f"{x:g}", x, window.bottom - 16 * pixel, db.HAlign.HAlignCenter)
+        x += step
+    y = step * -(-window.bottom // step)
+    while y <= window.top:
+        canvas.box(view_layer, db.DBox(window.left - mark_px * pixel, y, window.left, y))
+        canvas.text(text_layer, f"{y:g}", window.left - 10 * pixel, y, db.HAlign.HAlignRight)
+        y += step
+    canvas.text(text_layer, "x (um)", window.center().x, window.bottom - 32 * pixel, db.HAlign.HAlignCenter)
+    canvas.text(text_layer, "y (um)", window.left - 66 * pixel, window.top - 10 * pixel)
+
+    # the whole die: strips, tiles, other macros, the added cells as dots and the view's box
+    for edge, box in strips.items():
+        canvas.box(strip_layers[edge], shrunk(box))
+    for box in tiles + macros:
+        canvas.box(macro_layer, shrunk(box))
+    dot = 2 * pixel
+    for _, box in new_cells:
+        centre = shrunk(box).center()
+        canvas.box(new_layer, db.DBox(centre.x - dot, centre.y - dot, centre.x + dot, centre.y + dot))
+    canvas.box(strip_frame_layer, shrunk(window))
+    canvas.box(die_layer, shrunk(die_box))
+    overview = shrunk(die_box)
+    lines = [f"whole die, {die_box.width():.1f} x {die_box.height():.1f} um,",
+             f"origin ({die_box.left:g}, {die_box.bottom:g}) at its south-west",
+             "corner; strips: west blue, east",
+             "green, south yellow; tiles and",
+             "SRAMs framed; dashed: the view"]
+    for row, line in enumerate(lines):
+        canvas.text(text_layer, line, overview.left, overview.bottom - (14 + 16 * row) * pixel)
+
+    canvas.text(text_layer, f"{args.title}: {len(new_cells)} added cells in red, die and strip outlines, "
+                f"x and y of the die in um", frame.left + 10 * pixel, window.top + 12 * pixel)
+    width = round(frame.width() / pixel)
     height = round(frame.height() / pixel)
-    canvas.save(args.png, args.width, height, frame)
-    print(f"picture: {args.def_file} to {args.png}, {args.width} x {height} pixels, {len(new_cells)} marked cells")
+    canvas.save(args.png, width, height, frame)
+    print(f"picture: {args.def_file} to {args.png}, {width} x {height} pixels, {len(new_cells)} marked cells, "
+          f"view x {window.left:.1f} to {window.right:.1f} um, y {window.bottom:.1f} to {window.top:.1f} um")
 
 
 def main():
@@ -554,6 +646,7 @@ def main():
     marked_mode.add_argument("png")
     marked_mode.add_argument("--lef", nargs="+", required=True)
     marked_mode.add_argument("--mark", required=True)
+    marked_mode.add_argument("--tile", default="feq_tile")
     marked_mode.add_argument("--title", default="layout")
     marked_mode.add_argument("--margin", type=float, default=15.0)
     marked_mode.add_argument("--width", type=int, default=1000)
