@@ -324,3 +324,100 @@ and valid register, while the SRAMs stand in the south-west corner below
 about 44 um. A region that moved the capture logic beside the SRAMs would
 add about 100 um of wire to a port-fed path. ``pending``, which
 release 1.0 placed beside the SRAMs, is already the worst of the cones.
+
+Port margins of the last repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade top's last repair, on the routed design, reads the functional
+constraints again with every port delay against the core clock tightened
+for the repair only: the inputs' maximum delay by 60 ps, their minimum
+delay and the outputs' maximum and minimum delay by 25 ps. Sign-off and
+the project's flat timing check read the constraints as committed. The
+constraints set each port delay against the register nearest the mean
+clock arrival of ``clk_core``, and which registers that mean takes in
+depends on the timing model: sign-off times the top with the tile's
+Liberty view, so the mean is over the top's own registers, while the flat
+check links every tile's netlist, so the mean also takes in the tiles'
+19,520 registers. A later reference makes input setup and output hold
+harder and input hold and output setup easier.
+
+``make grade-port-reference`` measures both models on the final layout,
+one corner a session, with the routed wires of both levels. The figures
+below are its first run, on 25 December 2026, on aeb886f's grade layout
+(the layout of the clean run of aac0be8, rebuilt from the committed files
+with byte-equal GDS):
+
+==============================================  ==============  ==============
+Clock arrival of ``clk_core``                   SS              FF
+==============================================  ==============  ==============
+mean over the top's 4,109 registers             337.3 ps        202.8 ps
+mean over 23,629 registers, 19,520 in tiles     364.5 ps        218.8 ps
+reference, top model (sign-off's)               336.1 ps        197.4 ps
+reference, flat model (the flat check's)        367.5 ps        219.8 ps
+flat reference after sign-off's                 +31.4 ps        +22.4 ps
+the repair's reference, in the top model        332.1 ps        197.6 ps
+==============================================  ==============  ==============
+
+The references are the registers ``u_adapt.u_store.stage_step[10]`` (SS)
+and ``u_adapt.u_gradient.g_bank[2].bank[0][0]`` (FF) in the top model,
+two coefficient registers of ``u_tile_0`` in the flat model, and
+``u_adapt.u_gradient.g_bank[0].bank[0][0]`` in the repair, which times
+all corners in one session and picks one register. Sign-off's own clock
+check on the same layout gives means of 336.4 ps (SS) and 202.7 ps (FF).
+The arrivals in the table are midway between the early and the late
+figure, as the flat check takes them; a setup path counts the input delay
+from the reference's late arrival (393.9 ps in the flat model at SS on
+the error gate's path, in the flat check's log of the clean run of
+aac0be8) and a hold path from its early one. So in each of the six
+port-fed cones of review G1 the flat model's setup slack at SS is
+32.1 ps below the top model's, and its hold slack at FF 20.6 ps above it.
+
+Where each margin comes from:
+
+- Inputs' maximum delay, 60 ps. The flat check asks 32.1 ps more setup
+  of every port-fed cone than sign-off does, and the repair's reference
+  lies 4.0 ps before sign-off's at SS, which makes input setup look
+  4.0 ps easier to the repair: 36.1 ps are derived from these figures.
+  The other 23.9 ps are not: they stand for the difference between the
+  layout tool's delay calculation during the repair and the flat check's,
+  which this measurement does not read. The figure was set by trial, as
+  the second of the three attempts at the flat check's miss that the run
+  record gives (with 25 ps that miss was -6.4 ps, with 60 ps -2.1 ps on
+  the LVT gate).
+- Outputs' minimum delay, 25 ps. The flat check asks 22.4 ps more output
+  hold at FF than sign-off, and the repair's reference lies 0.2 ps after
+  sign-off's, which asks no more: 22.4 ps are derived, and 25 ps leave
+  2.6 ps.
+- Inputs' minimum delay and outputs' maximum delay, 25 ps. The flat check
+  asks less of both than sign-off. Against sign-off, the repair's
+  reference on the final layout would need 0.2 ps for input hold at FF
+  and nothing for output setup at SS. The 25 ps can therefore not be
+  derived from the final layout: it was set from the grade top's first
+  sign-off runs, where sign-off's reference stood up to 25 ps from the
+  repair's and input hold missed by 12 to 17 ps (``adc_data``,
+  ``err_value``) and output setup by 7 ps (``eq_data``); those layouts
+  are not kept, so their references were not measured this way.
+
+What each port-fed cone keeps on the final layout, from the same run
+(setup at SS, hold at FF; sign-off's own worst path is the error gate,
++36.3 ps at SS in the clean run of aac0be8):
+
+==============================  ==========  ==========  ==========  ==========
+Cone                            Setup, top  Setup,      Hold, top   Hold,
+                                model       flat model  model       flat model
+==============================  ==========  ==========  ==========  ==========
+``adc_valid`` to ``pending``    +73.1 ps    +41.0 ps    +96.7 ps    +117.3 ps
+``adc_valid`` to the capture    +94.7 ps    +62.6 ps    +107.0 ps   +127.6 ps
+clock gate
+``adc_valid`` to P0's clock     +97.3 ps    +65.1 ps    +97.9 ps    +118.5 ps
+gate
+``adc_data`` to the capture     +47.9 ps    +15.8 ps    +36.7 ps    +57.3 ps
+register
+``err_valid`` to the error      +35.4 ps    +3.3 ps     +64.8 ps    +85.4 ps
+clock gate
+``err_tag`` to the error        +49.1 ps    +17.0 ps    +36.9 ps    +57.5 ps
+register
+==============================  ==========  ==========  ==========  ==========
+
+The error gate keeps 3.3 ps in the flat model, the thinnest figure of
+the grade top.

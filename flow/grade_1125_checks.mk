@@ -78,3 +78,34 @@ check-grade-scan-spares-bad:
 	if python3 checks/scan_chains.py --spares --top feq_tile $(CHECKS_MODELS) $$bad/feq_tile.v > $$bad/scan_chains.log 2>&1; then \
 	    echo "$@: FAIL the chain trace passed a spare flop on a chain"; exit 1; fi; \
 	grep -E "spare|FAIL" $$bad/scan_chains.log; echo "$@: PASS, the chain trace caught the spare flop on a chain"
+
+# Where the grade top's port budgets count from, in sign-off's model of the top (its netlist with the
+# tile's Liberty view: the mean over the top's registers) and in the flat check's (every tile linked:
+# the mean over top and tile registers), and the worst slack of each port-fed cone of review G1 in
+# each, setup at SS and hold at FF (make grade-port-reference). A measurement for the physical plan,
+# from which the top's last repair's port margins are derived; it fails when a figure can't be read.
+GRADE_PORTREF_OUT = $(GRADE_CHECKS_OUT)/port_reference
+GRADE_PORTREF_INPUTS = $(GRADE_TOP_BUILD)/6_final.v $(GRADE_TILE_BUILD)/6_final.v constraints/feq_top_1125.sdc \
+	$(foreach corner,SS FF,$(GRADE_TOP_BUILD)/6_final_$(corner).spef $(GRADE_TILE_BUILD)/6_final_$(corner).spef) \
+	$(GRADE_TILE_BUILD)/views/feq_tile_ss.lib $(GRADE_TILE_BUILD)/views/feq_tile_ff.lib
+# the reference register of the top's last repair, from its log
+GRADE_PORTREF_PINS = $(shell sed -n 's/^eco: reference \([^,]*\),.*/\1/p' $(GRADE_TOP_BUILD)/logs/6_final.log 2>/dev/null)
+
+.PHONY: grade-port-reference
+grade-port-reference:
+	@$(call checks_need,$(GRADE_PORTREF_INPUTS))
+	@test -n '$(GRADE_PORTREF_PINS)' || { echo "grade-port-reference: FAIL no repair reference in $(GRADE_TOP_BUILD)/logs/6_final.log"; exit 1; }
+	@mkdir -p $(GRADE_PORTREF_OUT)
+	@status=0; for model in top flat; do for corner in SS FF; do \
+	    log=$(GRADE_PORTREF_OUT)/$${model}_$$corner.log; \
+	    libs="$(call checks_libs,SS)"; tile_lib=$(GRADE_TILE_BUILD)/views/feq_tile_ss.lib; \
+	    [ $$corner = FF ] && { libs="$(call checks_libs,FF)"; tile_lib=$(GRADE_TILE_BUILD)/views/feq_tile_ff.lib; }; \
+	    PORTREF_PINS='$(GRADE_PORTREF_PINS)' PORTREF_MODEL=$$model PORTREF_CORNER=$$corner PORTREF_LIBS="$$libs" PORTREF_TILE_LIB=$$tile_lib \
+	    PORTREF_SDC=constraints/feq_top_1125.sdc PORTREF_TABLE=checks/path_class_table.tcl \
+	    PORTREF_TOP_NETLIST=$(GRADE_TOP_BUILD)/6_final.v PORTREF_TILE_NETLIST=$(GRADE_TILE_BUILD)/6_final.v \
+	    PORTREF_TOP_SPEF=$(GRADE_TOP_BUILD)/6_final_$$corner.spef PORTREF_TILE_SPEF=$(GRADE_TILE_BUILD)/6_final_$$corner.spef \
+	    $(CHECKS_PNR) checks/port_reference.tcl > $$log 2>&1 || status=1; \
+	    grep -E "^portref " $$log; \
+	    grep -qE "^portref $$corner $$model (done|FAIL)" $$log || { echo "portref $$corner $$model: no verdict, see $$log"; status=1; }; \
+	done; done; \
+	if [ $$status = 0 ]; then echo "grade-port-reference: done"; else echo "grade-port-reference: FAIL"; exit 1; fi
