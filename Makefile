@@ -309,6 +309,7 @@ test:
 	$(MAKE) --no-print-directory guard-sources
 	signoff run signoff/feq_top_guard.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/feq_top_guard
 	signoff run signoff/feq_tile_1125.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/feq_tile_1125
+	$(MAKE) --no-print-directory grade-bench-sources
 	signoff run signoff/feq_top_1125.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/feq_top_1125
 	$(MAKE) --no-print-directory DESIGN=feq_tile GRADE=1125 global early
 
@@ -320,7 +321,7 @@ test:
 SIGNOFF_ARGS ?=
 signoff:
 	@failed=""; \
-	for step in "DESIGN=feq_tile finish views spef" "DESIGN=feq_top finish views spef" guard-synth guard-layout grade-layout; do \
+	for step in "DESIGN=feq_tile finish views spef" "DESIGN=feq_top finish views spef" guard-synth guard-layout grade-layout grade-bench-sources; do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed build($$step)"; \
 	done; \
 	for level in feq_tile feq_top feq_top_guard feq_tile_1125 feq_top_1125; do \

@@ -43,8 +43,8 @@
   "bench": {
     "top": "feq_top_tb",
     "files": [
-      "build/eco/guard/src/tb/feq_tb_pkg.sv",
-      "build/eco/guard/src/tb/feq_top_tb.sv"
+      "build/grade_1125/bench/src/tb/feq_tb_pkg.sv",
+      "build/grade_1125/bench/src/tb/feq_top_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -1,4 +1,5 @@
-# release 1.2: release 1.1's control run at the grade's 888 ps core clock (make check-grade-bench)
+# release 1.2: the grade top's bench, and release 1.1's control run at the grade's 888 ps core clock
+# (make check-grade-bench)
 # The locked bench plans its timed writes from take delays measured at four fabric edges, which
 # at 1.0 ns cover both phases of the fabric edges in the core cycle but at 0.888 ns only four of
 # 222, so the freeze sweep finds no edge for its clear and the run stops. eco/grade/bench_888.patch,
@@ -9,8 +10,18 @@ GRADE_BENCH_PATCH = eco/grade/bench_888.patch
 GRADE_BENCH_PERIOD ?= 0.888
 GRADE_BENCH_CELLS = $(wildcard $(CHECKS_MODEL_DIR)/asap7sc7p5t_SEQ_*.v)
 
+# The grade top's bench (designs/feq_top_1125.json) is this copy: release 1.1's patched bench
+# with eco/grade/bench_888.patch; make grade-bench-sources builds it, and it is built again when
+# the guard's copy or the patch changes in content.
+.PHONY: grade-bench-sources
+grade-bench-sources: $(GRADE_BENCH_OUT)/src.done
+
+$(GRADE_BENCH_OUT)/src.stamp: FORCE
+	@mkdir -p $(GRADE_BENCH_OUT)
+	@$(STAMP) $@ $(GRADE_BENCH_PATCH) --
+
 # a patch that does not apply cleanly fails the target and leaves no copy
-$(GRADE_BENCH_OUT)/src.done: $(GUARD_BUILD)/src.done $(GRADE_BENCH_PATCH)
+$(GRADE_BENCH_OUT)/src.done: $(GUARD_BUILD)/src.done $(GRADE_BENCH_OUT)/src.stamp
 	@rm -rf $(dir $(GRADE_BENCH_TB)) $@
 	@mkdir -p $(GRADE_BENCH_TB)
 	@cp $(GUARD_SRC)/tb/feq_tb_pkg.sv $(GUARD_SRC)/tb/feq_top_tb.sv $(GRADE_BENCH_TB)
