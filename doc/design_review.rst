@@ -248,6 +248,11 @@ rebuilds.
        and the project's flat timing check, which counts the port budgets
        from the mean over top and tile registers, +3.3 ps at the same
        gate (it failed by 2.1 ps with the LVT gate).
+       ``make grade-port-reference`` on that layout gives each of the
+       six cones in sign-off's model of the top and in the flat model:
+       setup at SS +35.4 to +97.3 ps and +3.3 to +65.1 ps, hold at FF
+       +36.7 to +107.0 ps and +57.3 to +127.6 ps (physical plan,
+       section Port margins of the last repair).
    * - G2. The tile's core is frozen at 1,813.9 um2, and its 1,058.8 um2
        of synthesized cells give 58.37%, so the 58% target leaves about
        11 um2 of growth. A mapping for 888 ps grows the area (the first
