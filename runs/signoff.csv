@@ -43,8 +43,11 @@ feq_top,setup_slack_ns,0.02527
 feq_top,synth_cells,13225
 feq_top,timed_endpoints,37335
 feq_top,wire_length_um,663367
+feq_top-1125,bench_freeze_after_block_held_off,3
+feq_top-1125,bench_freeze_held_off,2
 feq_top-1125,bench_read_cycles,6
 feq_top-1125,bench_samples_per_cycle,16
+feq_top-1125,bench_status_reads_held_off,13
 feq_top-1125,cell_area_um2,5126.14
 feq_top-1125,core_area_um2,54779.7
 feq_top-1125,die_area_um2,55800.1
