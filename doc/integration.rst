@@ -351,10 +351,16 @@ Release 1.2 (1.125 GHz grade)
 Release 1.2 is a speed grade of release 1.1 at a core period of 888 ps
 (Basketry-FEQ specification, section Speed grade of 1.125 GHz). It drops
 in for release 1.1: the outlines, pins, pin order, bump points and strips
-of both levels are release 1.0's. The figures below are from the grade's
-final layouts (the top's of commit aeb886f, the tile's unchanged since
-ef25789), from the clean run of aac0be8 unless another run is named, and
-their runs in the run record "Release 1.2 runs: the 1.125 GHz grade".
+of both levels are release 1.0's. Release 1.2 is commit 1b7f015, signed
+off by its release run (SIGNOFF PASS at both grade levels; Basketry-FEQ
+releases, section Release 1.2). Releases 1.0 (88d3859), 1.1 (509c9f0)
+and 1.2 (1b7f015) are all signed off; a receiver takes the 1.0 GHz top of
+release 1.1 or the 1.125 GHz top of release 1.2. The figures below are
+from the grade's final layouts (the top's unchanged since commit aeb886f,
+the tile's since ef25789), from the release run of 1b7f015 (whose GDS
+files are byte-equal to the clean run of aac0be8's) unless another run is
+named, and their runs in the run record "Release 1.2 runs: the 1.125 GHz
+grade".
 
 Hand-off
 ~~~~~~~~
@@ -368,6 +374,34 @@ modes' SDC (the grade's constraints at 888 ps) and the pin order. The
 grade top's GDS holds the grade tile's GDS. The tile's hand-off runs the
 pin order check against the grade tile's LEF and its 16 instances in the
 grade top. ``make signoff`` gathers both after sign-off.
+
+The manifest of the grade's hand-off as the release run of 1b7f015
+gathered it: each file's size and the first 16 hex digits of its SHA-256,
+from the ``feq_tile.sha256`` and ``feq_top.sha256`` files that the
+hand-off writes beside them.
+
+======================  ==========  ================  ======================  ==========  ================
+Grade tile              Bytes       SHA-256           Grade top               Bytes       SHA-256
+======================  ==========  ================  ======================  ==========  ================
+``feq_tile.gds``        10,994,128  75ba8ede4094ce06  ``feq_top.gds``         76,772,052  8d62d45e0b494e86
+``feq_tile.lef``        73,859      6f5f5410dc1169dc  ``feq_top.lef``         173,437     47db1b1ddf5065c2
+``feq_tile_ss.lib``     1,274,002   fe61c9291fe86de7  ``feq_top_ss.lib``      2,573,882   d9156183c02ba28d
+``feq_tile_tt.lib``     1,264,616   b24d65f513942d41  ``feq_top_tt.lib``      2,611,863   d3346905099ab435
+``feq_tile_ff.lib``     1,263,301   113bb00d21d81def  ``feq_top_ff.lib``      2,601,020   8143f55edb28b126
+``feq_tile.v``          1,291,215   43bb8ddeb0455e4d  ``feq_top.v``           7,351,144   181346f46201dc02
+``feq_tile_ss.spef``    8,611,699   2350fc4b0eea5a14  ``feq_top_ss.spef``     77,646,207  2728242f7c74e0f3
+``feq_tile_tt.spef``    8,611,703   5921dbd7f17b75ae  ``feq_top_tt.spef``     77,646,200  1d50e3f001988390
+``feq_tile_ff.spef``    8,611,697   3fdd6992af609e1f  ``feq_top_ff.spef``     77,646,206  583b9f7415d23e99
+``feq_tile.sdc``        2,864       f18bd22e1c630402  ``feq_top.sdc``         3,950       7f434fbbad4961d5
+``feq_tile_shift.sdc``  1,960       8ee7a72a47dda8d2  ``feq_top_shift.sdc``   3,592       b47bd328552a5241
+``feq_tile.pins``       15,925      2a3e9af6e4a9139c  ``feq_top.pins``        36,318      33a79ce13b6088bf
+======================  ==========  ================  ======================  ==========  ================
+
+An integrator of the grade replaces every file of both levels, the LEFs
+included (they add the SLVT implant obstructions). The SDC files source
+the sign-off command's SDC procedures, as release 1.0's do; the grade
+top's Liberty views rest on the grade tile's views and on the SRAM's
+typical view at every corner.
 
 The project's pin checks of the grade (``check-grade-pins-tile`` and
 ``check-grade-pins-top``, part of ``make check-grade``) compare the grade's

@@ -481,6 +481,46 @@ files built the run.
      - n/a
      - n/a
      - PASS, 1,193 s
+   * - Grade top function checks with the locked grade patch (:doc:`release_1_2`)
+     - 1b7f015 (working tree)
+     - final (aeb886f's layout)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - design, bench 16 of 16, coverage, mutants 30 of 30 and 19 of 20, gatesim 24 of 24: PASS (PARTIAL, --only)
+   * - Port references and port-fed cones, make grade-port-reference (:doc:`release_1_2`)
+     - 5dfa918
+     - final (aeb886f's layout)
+     - +35.4 cones, top model; +3.3 flat model
+     - n/a
+     - +36.7 cones, top model
+     - n/a
+     - n/a
+     - n/a
+     - done; first run failed with no verdict (script fault, fixed)
+   * - Release run of release 1.2, clean make signoff --record (:doc:`release_1_2`)
+     - 1b7f015
+     - final, hand-off
+     - +36.3 grade top
+     - 0
+     - +7.9 grade top
+     - not read
+     - 0
+     - 5,126.1 (grade top)
+     - "signoff: PASS" in 201 min; SIGNOFF PASS at all five levels (27, 29, 30, 27, 29 checks); every project check and bad-input task PASS; GDS of all five byte-equal to aac0be8's run
+   * - CI rehearsal (:doc:`release_1_2`)
+     - 1b7f015
+     - global placement (tile, grade tile)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS, 1,191 s
 
 Tile run 4 judged the unchanged layout of run 3 once more, because run 3's
 report, which the top's levels check reads, had been removed by a run

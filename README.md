@@ -9,8 +9,8 @@ error that the equalizer returns. It is built on ASAP7 at a 1.0 GHz core
 clock as 16 copies of the hardened tile `feq_tile` under the top `feq_top`,
 which holds sample distribution, the coefficient store, a regressor history
 in three `fakeram7_256x32` SRAMs, the gradient engine and an AHB-Lite
-register bank on a 400 MHz fabric clock. Release 1.2, still open, is a
-1.125 GHz grade of the same design.
+register bank on a 400 MHz fabric clock. Release 1.2 is a 1.125 GHz
+grade of the same design.
 
 ![The top's floorplan: tiles, SRAMs, strips and the registers of each group of the plan, pins and bump points (release run)](runs/feq_top_floorplan.png)
 
@@ -49,60 +49,52 @@ the top of release 1.1 is the ECO top, on release 1.0's tile. Two later
 clean runs, of d5421d0 and 170ea9e, passed in the same way with
 byte-equal GDS files and the same figures.
 
-## Release 1.2, the 1.125 GHz grade (open)
+## Release 1.2, the 1.125 GHz grade
 
-Release 1.2 is release 1.1's function and RTL laid out again at a core
-period of 888 ps (1.125 GHz, 18 GS/s per tributary), as a drop-in for
-release 1.1: the same outlines, pins, pin order and bumps at both levels
-(specification, section Speed grade of 1.125 GHz; physical plan, section
-Release 1.2). `make GRADE=1125 DESIGN=feq_tile|feq_top ...` builds a
-level's grade into `build/feq_tile_1125` or `build/feq_top_1125` from its
-own settings (`flow/feq_*/grade_1125.mk`, `constraints/feq_*_1125*.sdc`),
-and its configurations are `signoff/feq_tile_1125.toml` (`feq_tile-1125`)
-and `signoff/feq_top_1125.toml` (`feq_top-1125`). The grade adds LVT, RVT
-and SLVT cells (SLVT 8.1% of the tile's cells, 18.1% of the top's), spare
+Release 1.2 is commit 1b7f015 on `main`: release 1.1's function and RTL
+laid out again at a core period of 888 ps (1.125 GHz, 18 GS/s per
+tributary), as a drop-in for release 1.1: the same outlines, pins, pin
+order and bumps at both levels (specification, section Speed grade of
+1.125 GHz; physical plan, section Release 1.2). `make GRADE=1125
+DESIGN=feq_tile|feq_top ...` builds a level's grade into
+`build/feq_tile_1125` or `build/feq_top_1125` from its own settings
+(`flow/feq_*/grade_1125.mk`, `constraints/feq_*_1125*.sdc`), and its
+configurations are `signoff/feq_tile_1125.toml` (`feq_tile-1125`) and
+`signoff/feq_top_1125.toml` (`feq_top-1125`). The grade adds LVT, RVT and
+SLVT cells (SLVT 8.1% of the tile's cells, 18.1% of the top's), spare
 cells (80 in the tile, 420 at the top in three groups), P5 held in the
 east strip by a placement region, and a last repair of the top on the
-routed design. Releases 1.0 and 1.1 build as before.
+routed design, which gives the one clock gate fed from a core input port
+(the error gate, from `err_valid`) its SLVT flavour. The grade top's bench
+is release 1.1's with the grade's one bench change,
+`eco/grade/bench_888.patch`, which the specification's limits hold: it
+calibrates the delay of a timed write at every phase of the fabric clock
+in the core cycle, which release 1.1's bench does only at the two phases
+that 1.0 ns gives (`tb/README.rst`). Releases 1.0 and 1.1 build as
+before.
 
-Status (runs of 2026-12-25, `runs/release_1_2.rst`; figures from the
-clean `make signoff SIGNOFF_ARGS=--record` of aac0be8, whose grade top is
-byte-equal to aeb886f's trial):
+From a clean clone of 1b7f015 in its own working tree, with an empty
+build folder, `make signoff SIGNOFF_ARGS=--record` built all five levels
+from their sources (release 1.0's tile and top, release 1.1's ECO top,
+the grade tile and the grade top), gave SIGNOFF PASS at each of them
+(feq_tile 27 checks, feq_top 29, feq_top-guard 30, feq_tile-1125 27,
+feq_top-1125 29), passed every project check and bad-input task,
+`check-grade` in full, and gathered the hand-offs of all five levels,
+ending in `signoff: PASS` after 201 minutes (15:07:54 to 18:28:22 UTC on
+25 December 2026). The GDS files of all five levels are byte-equal to
+those of the clean run of aac0be8, and the released ones (release 1.0's
+tile and top, release 1.1's ECO top) to those of the clean run of
+170ea9e. The run wrote `runs/signoff.csv`; only the grade top's three new
+bench figures were added. A CI rehearsal of the same commit from a fresh
+clone (`.ci/run`) passed in 1,191 s.
 
-- The grade tile gives SIGNOFF PASS (27 checks; setup +24.8 ps, hold
-  +8.8 ps; layout unchanged since ef25789).
-- The grade top gives SIGNOFF OPEN on aeb886f's layout: 25 checks pass
-  (slack: setup +36.3 ps at SS at the error clock gate, hold +7.9 ps at
-  FF; clocks with port skew at most 20.6 ps against 44.4; drop 1.915%
-  VSS against 2%; 101.8 mW; DRC, LVS, equivalence, rtl, crossings,
-  levels, goals), and the bench, coverage, mutant and gate simulation
-  checks are open, listed in `tb/pending`: release 1.1's bench, which the
-  grade must run as it stands, stops its control run at 888 ps in its own
-  planner, which calibrates a write's delay to the core at the two phases
-  of the fabric clock that a 1.0 ns core clock gives, where 0.888 ns gives
-  222. `make check-grade-bench` stands in: the control run at 888 ps on a
-  copy of the bench whose calibration measures every phase passes with
-  all 25 guard cases (RTL, one seed; `tb/README.rst`). Release 1.2 is
-  therefore not declared.
-- The project's checks on the grade's layouts: `make check-grade` passes
-  in full on aeb886f's layout (flat timing at SS +3.3 ps at the error
-  clock gate). It had failed flat timing at SS on 210870f's (-6.4 ps) and
-  1c3d7de's (-2.1 ps) layouts, because the flat check's reference for the
-  port budgets takes in the tiles' registers and lies some 50 ps after
-  sign-off's; commit 1c3d7de tightens the inputs further in the last
-  repair, and aeb886f gives the error clock gate, whose enable comes from
-  `err_valid`, its SLVT flavour (setup on the enable 86.4 to 76.8 ps).
-- A clean `make signoff SIGNOFF_ARGS=--record` of aac0be8 (10:08 to
-  13:21 UTC, 193 minutes, fresh clone): SIGNOFF PASS at release 1.0's
-  tile (27) and top (29), release 1.1's ECO top (30) and the grade tile
-  (27), SIGNOFF OPEN at the grade top (above); every project check and
-  bad-input task passed, `check-grade` in full; the hand-offs of all five
-  levels; the released GDS files byte-equal to the clean run of 170ea9e.
-  It ended in `signoff: PASS`, because the target took the sign-off
-  command's exit status, which is 0 for SIGNOFF OPEN; since d4abf1b
-  `make signoff` passes a level only on SIGNOFF PASS: on that run's build
-  `make signoff-level` failed on the grade top's SIGNOFF OPEN (26 passed,
-  the record included) and passed on the grade tile's SIGNOFF PASS (28).
+The commits after 1b7f015 change documents, the run table and
+`runs/signoff.csv` (the rows that this run wrote) only.
+
+Releases 1.0, 1.1 and 1.2 are signed off. The release record is
+`runs/release_1_2.rst`, the release note `doc/release.rst`, and the grade's
+hand-off and integration figures are in `doc/integration.rst`, section
+Release 1.2.
 
 ## Targets
 
@@ -136,9 +128,9 @@ release run's 17; 170ea9e runs 25.
 | Sign-off | SIGNOFF PASS at every level | PASS (28 checks) | PASS (30 checks) | PASS (31 checks) | release 1.1 run |
 | Project checks | pass | scan shift, four-state, targets, flat timing, exceptions, handshake proofs, pin order: all pass | the same | the same on the ECO layout and the patched sources (`check-guard`, `check-formal-guard`), hand-off with LEF and pin order equal to 1.0's | release 1.1 run |
 
-The release 1.2 grade, from the clean run of aac0be8 (sign-off of both
-grade levels and `make check-grade` on the tile's layout (unchanged since ef25789) and
-the top's of aeb886f; `runs/release_1_2.rst`):
+The release 1.2 grade, from the release run of 1b7f015 (sign-off of both
+grade levels and `make check-grade` on the tile's layout, unchanged since
+ef25789, and the top's, unchanged since aeb886f; `runs/release_1_2.rst`):
 
 | Target | Required | Grade tile | Grade top |
 |---|---|---|---|
@@ -153,7 +145,9 @@ the top's of aeb886f; `runs/release_1_2.rst`):
 | Static drop, 1.7 mW per SRAM | 1% tile, 2% top | passed | 1.915% VSS, 1.306% VDD |
 | Power at the workload, TT | none set | 4.68 mW | 101.8 mW with tiles and SRAMs |
 | Die, pins | release 1.0's outlines and pin order | 1,908.8 um2, pin order equal | 55,800 um2, pin order equal |
-| Sign-off | SIGNOFF PASS | PASS (27 checks) | OPEN (25 passed; bench, coverage, mutants, gatesim open) |
+| Bench at 888 ps, RTL and both netlists | every run passes | 4 runs; gate simulations 8 of 8 | 12 runs, the control run with the grade's bench change; gate simulations 24 of 24 |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | lines 27 of 27, branches 4 of 4; 30 of 30, 20 of 20 | lines 100%, branches 178 of 179; 30 of 30, 19 of 20 |
+| Sign-off | SIGNOFF PASS | PASS (27 checks) | PASS (29 checks) |
 
 ## Closed and open
 
@@ -246,36 +240,55 @@ Release 1.1, listed and not blocking:
   them, so the gaps that the RVT cells leave in the LVT layer are judged
   by no deck on this machine.
 
-Release 1.2 (1.125 GHz grade), open:
+Release 1.2 (1.125 GHz grade), closed:
 
-- Not signed off: the grade top's control run at 888 ps stops in the
-  locked bench's planner (bench, coverage, mutants and both gate
-  simulations of that run, `tb/pending`); the stand-in
-  `make check-grade-bench` passes. The bench is fixed for the grade as
-  release 1.1's, so this cannot be mended in the project.
-- The project's flat timing check passes at SS by 3.3 ps only, at the
-  error clock gate from `err_valid` (a port-fed cone of review G1). Its
-  reference for the top's port budgets is the mean over top and tile
-  registers, some 50 ps later than sign-off's top-only mean; whether the
-  tiles' registers belong in that mean is a question of the check's model
-  that was not changed. It failed on 210870f's (-6.4 ps) and 1c3d7de's
-  (-2.1 ps) layouts (`runs/release_1_2.rst`).
-- The clean run of aac0be8 ended in `signoff: PASS` with the grade top
-  OPEN (the target read the command's exit status); d4abf1b mends the
-  target, and no whole clean run has been made since. Later commits
-  change documents, the grade top's picture, the run table and that
-  target only.
-- Weak points, passing: the last repair tightens the top's port delays by
-  fixed margins (60 ps inputs' setup, 25 ps otherwise) taken from the
-  gaps seen between the layout tool's, sign-off's and the flat check's
-  references, not derived; the drop is 1.915% against 2% (VSS, at SRAM
-  `g_macro[0]`); the grade's LEFs equal release 1.0's but for SLVT
-  implant obstructions over the outline (pins and pin order equal); the
-  first full sign-off of the grade tile failed its rtl check once (728
-  product and sum registers without a partner, cause not found), and
-  every later run paired all 1,220 registers and passed.
+- The release run of 1b7f015 gives SIGNOFF PASS at both grade levels and
+  at the three levels of releases 1.0 and 1.1, with every project check,
+  `check-grade` in full and the hand-offs of all five levels
+  (`runs/release_1_2.rst`, section Release run of 1b7f015).
+- The grade top's bench, coverage, mutant and gate simulation checks,
+  open while release 1.1's bench stopped its control run at 888 ps in its
+  own planner, pass with the locked grade patch; `tb/pending` is gone.
+  `make check-grade-bench`, `-same` and `-bad` remain the patch's own
+  checks in `make signoff`.
+- The project's flat timing check passes at SS at the error clock gate,
+  where it failed on 210870f's (-6.4 ps) and 1c3d7de's (-2.1 ps) layouts,
+  since aeb886f gives that gate its SLVT flavour (review G1).
+- The last repair's port margins are measured against sign-off's and the
+  flat check's references (`make grade-port-reference`; physical plan,
+  section Port margins of the last repair).
 
-Open, listed and not blocking release 1.0 (they hold for release 1.1 too):
+Release 1.2, listed and not blocking:
+
+- The flat timing check passes at SS by 3.3 ps only, at the error clock
+  gate from `err_valid`. Its reference for the top's port budgets is the
+  register nearest the mean over top and tile registers, 31.4 ps (SS)
+  after sign-off's top-only reference; every port-fed cone has 32.1 ps
+  less setup slack there than in sign-off's model.
+- Of the last repair's port margins, 36.1 of the inputs' 60 ps setup
+  margin and 22.4 of the outputs' 25 ps hold margin are derived from the
+  final layout; the rest, and the 25 ps of input hold and output setup,
+  are not (physical plan, section Port margins of the last repair).
+- The drop is 1.915% against 2% (VSS, at SRAM `g_macro[0]`). The grade's
+  LEFs equal release 1.0's but for SLVT implant obstructions over the
+  outline (pins and pin order equal). The first full sign-off of the grade
+  tile failed its rtl check once (728 product and sum registers without a
+  partner, cause not found); every later run paired all 1,220 registers
+  and passed.
+- The grade patch measures each fabric phase past the first four once,
+  so the bench's check that two measures of a phase agree does not apply
+  to them; the gate simulations take the cells with no delay, so no timed
+  simulation is made at 888 ps.
+- Work done twice, not mended because it would touch the released levels'
+  shared stage scripts or re-stamp the grade's last stage: the finish
+  session reads both modes' constraints and the grade's last repair reads
+  them again (the layout tool warns that the scenes exist); the grade
+  bench's copy rule repeats the guard's copy and patch steps; the last
+  repair's Vt match captures a value it does not use; `make signoff-level`
+  reads the verdict from the command's last printed line, not from its
+  report.
+
+Open, listed and not blocking release 1.0 (they hold for releases 1.1 and 1.2 too):
 
 - Top control mutant 92 survives the sign-off command's mutant check. The
   handshake proofs (`make check-formal`) show that it gives the same port
@@ -338,10 +351,11 @@ clone with an empty HOME it passed in 1,011 s at commit 88d3859 and in
 1,002 s at 3b32236, with the ECO's part.
 
 `make test` also runs the lock, design and bench checks of the grade tile's
-configuration, the lock and design checks of the grade top's, and the grade
-tile through global placement with sign-off's early run; a rehearsal from a
-fresh clone of ef25789 (`.ci/run`) passed in 1,351 s, and one of 9c61eb3
-in 1,193 s.
+configuration, builds the grade top's bench (`make grade-bench-sources`)
+and runs the lock and design checks of the grade top's configuration, and
+takes the grade tile through global placement with sign-off's early run; a
+rehearsal from a fresh clone of ef25789 (`.ci/run`) passed in 1,351 s, one
+of 9c61eb3 in 1,193 s and one of 1b7f015 in 1,191 s.
 
 A whole build and sign-off of both levels, from a clean checkout to GDS,
 followed by the project's own checks on the final layouts (scan shift,
@@ -357,11 +371,15 @@ Since commit ee7cc6a it also builds and judges both levels of the release
 1.2 grade (`make grade-layout`, then the sign-off command on
 `signoff/feq_tile_1125.toml` and `signoff/feq_top_1125.toml`), runs
 `check-grade` (the project's checks on the grade's layouts),
-`check-grade-bench` and `check-grade-bench-same` (the control run's
-stand-in at 888 ps) and their bad inputs, and gathers the grade's hand-off
+`check-grade-bench` and `check-grade-bench-same` (the grade bench
+change's own checks: the control run at 888 ps in the project's simulator,
+and the same lines as release 1.1's bench at 1.0 ns) and their bad inputs,
+and gathers the grade's hand-off
 (`make DESIGN=feq_tile GRADE=1125 handoff`, and the same for the top).
 `make grade-paths LEVEL=feq_top_1125` writes the slack by path class at
-each stage, and `make grade-pictures` the grade's pictures in `runs/`.
+each stage, `make grade-port-reference` the grade top's port-budget
+references and port-fed cones in sign-off's and the flat check's timing
+models, and `make grade-pictures` the grade's pictures in `runs/`.
 
 It fails if any step fails, and a level counts as passed only on the
 verdict SIGNOFF PASS (`make signoff-level SIGNOFF_LEVEL=NAME` runs one
