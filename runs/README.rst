@@ -511,6 +511,16 @@ files built the run.
      - 0
      - 5,126.1 (grade top)
      - "signoff: PASS" in 201 min; SIGNOFF PASS at all five levels (27, 29, 30, 27, 29 checks); every project check and bad-input task PASS; GDS of all five byte-equal to aac0be8's run
+   * - Grade levels with --release on the release run's build (:doc:`release_1_2`)
+     - 1b7f015
+     - final
+     - +36.3 grade top
+     - 0
+     - +7.9 grade top
+     - not read
+     - 0
+     - 5,126.1 (grade top)
+     - SIGNOFF PASS feq_tile-1125 (28) and feq_top-1125 (30), record compared and passing
    * - CI rehearsal (:doc:`release_1_2`)
      - 1b7f015
      - global placement (tile, grade tile)

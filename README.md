@@ -85,8 +85,10 @@ ending in `signoff: PASS` after 201 minutes (15:07:54 to 18:28:22 UTC on
 those of the clean run of aac0be8, and the released ones (release 1.0's
 tile and top, release 1.1's ECO top) to those of the clean run of
 170ea9e. The run wrote `runs/signoff.csv`; only the grade top's three new
-bench figures were added. A CI rehearsal of the same commit from a fresh
-clone (`.ci/run`) passed in 1,191 s.
+bench figures were added. On that run's build the sign-off command with
+`--release` (nothing may stay open, the record compared) gave SIGNOFF PASS
+at the grade tile (28 checks) and the grade top (30). A CI rehearsal of
+the same commit from a fresh clone (`.ci/run`) passed in 1,191 s.
 
 The commits after 1b7f015 change documents, the run table and
 `runs/signoff.csv` (the rows that this run wrote) only.
