@@ -481,6 +481,16 @@ files built the run.
      - n/a
      - n/a
      - PASS, 1,193 s
+   * - Grade top design and bench with the locked grade patch, tb/pending still in (:doc:`release_1_2`)
+     - 1b7f015 (working tree)
+     - final (aeb886f's layout)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - FAIL: bench 16 of 17, every run passing, the pending row test=control with nothing under it (rows removed next)
    * - Grade top function checks with the locked grade patch (:doc:`release_1_2`)
      - 1b7f015 (working tree)
      - final (aeb886f's layout)

@@ -93,6 +93,12 @@ the same commit from a fresh clone (`.ci/run`) passed in 1,191 s.
 The commits after 1b7f015 change documents, the run table and
 `runs/signoff.csv` (the rows that this run wrote) only.
 
+The grade's layout pictures are `runs/feq_top_1125.png` (the top's
+floorplan with P5's region and the spare groups, drawn from aeb886f's
+layout, whose GDS the release run rebuilt byte-equal) and
+`runs/feq_tile_1125.png` (the tile with its register families and spare
+group, unchanged since ef25789).
+
 Releases 1.0, 1.1 and 1.2 are signed off. The release record is
 `runs/release_1_2.rst`, the release note `doc/release.rst`, and the grade's
 hand-off and integration figures are in `doc/integration.rst`, section
@@ -414,7 +420,7 @@ script imports any other Python package.
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `model/` | the bit-exact, cycle-exact reference model and the case generator |
 | `tests/cases/` | the generated cases that the top-level testbench plays |
-| `tb/` | testbenches of both levels, the SRAM's simulation model and the open items of the benches |
+| `tb/` | testbenches of both levels and the SRAM's simulation model (`tb/pending` lists a bench's open items when there are any; there are none) |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | the layout flow: shared stage scripts and each block's settings |
 | `checks/` | the project's own checks: scan shift, unknowns after reset, targets, flat timing, timing exceptions, pin order, the handshake proofs, the guard mutants |
