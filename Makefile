@@ -362,3 +362,5 @@ FORCE:
 include eco/guard/eco.mk
 # release 1.2: the 1.125 GHz grade
 include flow/grade_1125.mk
+# release 1.3: the guard armed from reset, a metal-only ECO of the grade top
+include eco/armed/eco.mk

@@ -79,7 +79,7 @@ reset.
 Address       Register           Type  Fields
 ============  =================  ====  ========================================================
 ``0x00``      ``CTRL``           RW    [0] freeze; [1] apply, reads 0; [2] clear, reads 0;
-                                       [3] guard (1.1); [4] release, reads 0 (1.1)
+                                       [3] guard (1.1), reset 1 (1.3); [4] release, reads 0 (1.1)
 ``0x04``      ``STEP``           RW    [4:0] step shift, reset 12; [12:8] leak shift, reset 0
 ``0x08``      ``BLOCK``          RW    [15:0] accepted errors per update, reset 64
 ``0x0C``      ``LATENCY``        RW    [11:0] stale window after a commit in core cycles, reset 1025
@@ -112,6 +112,12 @@ frozen the block. ``tripped`` is cleared only by a ``CTRL`` write with bit
 4 set or by a core reset, and a clear leaves it. With ``tripped`` at 1,
 bit 0 of ``STATUS`` reads 1 whatever ``CTRL`` bit 0 holds. The timing is in
 Basketry-FEQ specification, section Saturation guard.
+
+In release 1.3 ``guard`` resets to 1, so that ``CTRL`` reads 0x8 after a
+core reset, and a ``CTRL`` write with bit 3 clear also clears ``tripped``.
+A ``CTRL`` write with bit 1 set while ``tripped`` is 1 is then an apply
+only if bit 3 is set and bit 4 clear, or bit 0 is set. The timing is in
+Basketry-FEQ specification, section Guard armed from reset.
 
 A clear and an event at the same edge leave the count at 0. A write of
 ``CTRL`` with bits 2 and 1 set and bit 0 clear clears the sticky flags and

@@ -457,3 +457,83 @@ length), the fabric cycles are unchanged and the core cycles are shorter.
 The power figure of the grade is to come from its release run; the
 physical plan gives an estimate (Basketry-FEQ physical plan, section
 Release 1.2: the 1.125 GHz grade).
+
+Guard armed from reset (new in release 1.3)
+-------------------------------------------
+
+Release 1.3 arms the saturation guard from reset, so that a receiver is
+guarded from the end of its core reset and not only from firmware's first
+``CTRL`` write. It is release 1.2 in every other cycle and bit: the tile,
+the ports, the other reset values, the fabric domain, the crossings and the
+1.125 GHz core clock.
+
+- A core reset sets ``guard`` (``CTRL`` bit 3) to 1 and clears ``tripped``
+  and the record of a saturation within the running update. A core reset
+  alone therefore leaves ``CTRL`` reading 0x8, and ``STATUS`` bits 0 and 11
+  at 0.
+- The end of a core reset commits the reset set, but no update runs and
+  the record is clear, so that commit never trips. An update that a core
+  reset cuts short is lost, as before, and cannot trip after the reset.
+- A write of ``CTRL`` with bit 3 clear is a disarming write. At the edge W
+  at which the core takes it, it loads ``guard`` 0 and clears ``tripped``,
+  whatever its other bits. From edge W on, freeze in force follows
+  ``CTRL`` bit 0 alone and the block behaves as release 1.0 in every
+  cycle.
+- A write with bit 3 set leaves ``tripped`` as in release 1.1, so that
+  only bit 4 (``release``) or a core reset clears it.
+- A write of ``CTRL`` with bit 1 set is an apply if freeze is in force
+  after the write: if bit 0 is set, or if ``tripped`` is 1, bit 3 is set and
+  bit 4 is clear. Otherwise it is refused as in release 1.0.
+
+Firmware of release 1.0, which never sets bit 3, ends a trip that came
+before its first ``CTRL`` write with that write. Firmware that never writes
+``CTRL`` keeps the guard. Firmware that writes ``CTRL`` by
+read-modify-write reads bit 3 back as 1, keeps the guard armed and must
+release a trip with bit 4.
+
+A ``CTRL`` write at edge W while ``tripped`` is 1 gives, from edge W on:
+
+============  =========  ===========  ===================  ==================
+Value         ``guard``  ``tripped``  Freeze in force      Apply
+============  =========  ===========  ===================  ==================
+0x0, 0x4      0          0            0                    none
+0x1, 0x5      0          0            1                    none
+0x2, 0x6      0          0            0                    refused
+0x3           0          0            1                    taken
+0x8, 0xC      1          1            1                    none
+0x9           1          1            1                    none
+0xA, 0xE      1          1            1                    taken
+0x18          1          0            0                    none
+0x1A          1          0            0                    refused
+============  =========  ===========  ===================  ==================
+
+Bit 2 clears the counts and ``STATUS`` bits 8 to 10 in every row, and a
+refused apply then sets bit 10. In release 1.1 a write of 0x2 while
+tripped was an apply of the stored set. In release 1.3 it is refused,
+because bit 3 clear ends the trip and leaves freeze out of force.
+
+The cases of review finding A1, edge by edge. C is the commit edge of an
+update that saturates a stored coefficient, and no ``CTRL`` write has been
+taken since the core reset.
+
+1. At edge C, ``tripped`` is set and freeze is in force. Every error
+   decided at edge C or later is dropped as frozen, and no update starts.
+   ``CTRL`` reads 0x8 and ``STATUS`` bits 0, 9 and 11 read 1.
+2. A write of 0x0 taken at edge W > C loads ``guard`` 0 and clears
+   ``tripped``. Errors decided after edge W are handled as in release 1.0:
+   stale while the window opened at C is open, then accepted, and the next
+   update starts from the saturated stored set. ``STATUS`` bits 0 and 11
+   read 0. Bit 9 stays 1 until a clear.
+3. A write of 0x4 offered while the update runs is held and taken at edge
+   C + 1 or later. ``tripped``, set at C, is cleared at that edge, the
+   counts and ``STATUS`` bits 8 to 10 are cleared, and adaptation goes on
+   as in release 1.0. Only the errors decided from edge C up to that edge
+   are dropped as frozen, where release 1.0 would have dropped them as
+   stale.
+4. Writes of 0xC, 0x8 and 0xA held through the update and taken at edge
+   C + 1 or later leave ``tripped`` at 1 and freeze in force, as in review
+   finding R1. 0xA is an apply of the stored set.
+5. A core reset while ``tripped`` is 1 clears it and sets ``guard``.
+   ``CTRL`` reads 0x8.
+6. A write of 0x2 while ``tripped`` is 1 is refused. It clears ``tripped``
+   and ``guard`` and sets ``STATUS`` bit 10, and no apply starts.
