@@ -32,3 +32,4 @@ $(ARMED_BUILD)/src.done: $(GUARD_BUILD)/src.done $(GRADE_BENCH_OUT)/src.done $(A
 # the patched RTL through the grade top's synthesis: the reference of the ECO's equivalence
 armed-synth: $(ARMED_BUILD)/src.done
 	$(MAKE) --no-print-directory DESIGN=feq_top GRADE=1125 BUILD=$(ARMED_BUILD)/synth VERILOG_FILES="$(ARMED_RTL)" synth
+-include $(ARMED_DIR)/layout.mk
