@@ -33,3 +33,5 @@ $(ARMED_BUILD)/src.done: $(GUARD_BUILD)/src.done $(GRADE_BENCH_OUT)/src.done $(A
 armed-synth: $(ARMED_BUILD)/src.done
 	$(MAKE) --no-print-directory DESIGN=feq_top GRADE=1125 BUILD=$(ARMED_BUILD)/synth VERILOG_FILES="$(ARMED_RTL)" synth
 -include $(ARMED_DIR)/layout.mk
+-include $(ARMED_DIR)/formal.mk
+-include $(ARMED_DIR)/checks.mk

@@ -94,12 +94,22 @@ def main():
         else:
             raise SystemExit(f"splice: via {name} is defined in neither DEF")
 
+    # The supply pins go last in PINS, where the grade top's database holds them: the finish
+    # session reads this DEF into a new database, whose pin order the abstract follows.
+    pins = section(start, "PINS")
+    pin_entries = entries(start, *pins)
+    supply = [span for span in pin_entries.values() if "+ SPECIAL" in start[span[0]]]
+    supply_lines = [line for first, last in supply for line in start[first:last + 1]]
+    supply_index = {i for first, last in supply for i in range(first, last + 1)}
+
     output = []
     replaced = 0
     skip_until = -1
     for i, line in enumerate(start):
-        if i <= skip_until:
+        if i <= skip_until or i in supply_index:
             continue
+        if i == pins[1]:
+            output.extend(supply_lines)
         if i == start_nets[0]:
             count = int(line.split()[1]) + sum(1 for name in changed if name not in start_entries)
             output.append(f"NETS {count} ;\n")
