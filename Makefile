@@ -293,7 +293,8 @@ ci-tile:
 # the test of every landing: the model, the function checks with mutants at both levels,
 # the tile through global placement with its checks, the top's early checks on its netlist,
 # the proofs of the register handshake, release 1.1's bench, and the release 1.2 grade's
-# configurations, its tile's bench and its tile through global placement with the early checks
+# configurations, its tile's bench and its tile through global placement with the early checks,
+# and release 1.3's patched sources with its configuration
 CI_OUT = build/ci
 test:
 	python3 model/feq_model.py --selftest
@@ -311,32 +312,61 @@ test:
 	signoff run signoff/feq_tile_1125.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/feq_tile_1125
 	$(MAKE) --no-print-directory grade-bench-sources
 	signoff run signoff/feq_top_1125.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/feq_top_1125
+	$(MAKE) --no-print-directory armed-sources
+	signoff run signoff/feq_top_armed.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/feq_top_armed
 	$(MAKE) --no-print-directory DESIGN=feq_tile GRADE=1125 global early
 
-# every level from its sources to GDS, the release 1.1 ECO on the release 1.0 top, both levels of
-# the release 1.2 grade, the sign-off command at each of the five levels, then the project's own
-# checks on the final layouts, the ECO's and the grade's, each check's bad input (seen to fail)
-# last, and the hand-offs; every step runs, and the target fails if any failed
+# every level from its sources to GDS, the sign-off command at each level, then the project's own
+# checks on the final layouts, each check's bad input (seen to fail) last, and the hand-offs; every
+# step runs, and the target fails if any failed. Two chains run side by side, each in its own log
+# under build/signoff_runs: release 1.0 with its ECO of release 1.1, and the release 1.2 grade with
+# its ECO of release 1.3. They share only the patched sources, which are made first.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
+SIGNOFF_CHAINS = releases grades
 signoff:
-	@failed=""; \
-	for step in "DESIGN=feq_tile finish views spef" "DESIGN=feq_top finish views spef" guard-synth guard-layout grade-layout grade-bench-sources; do \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed build($$step)"; \
+	@mkdir -p build/signoff_runs
+	@$(MAKE) --no-print-directory guard-sources grade-bench-sources armed-sources || { echo "signoff: FAIL in sources"; exit 1; }
+	@for chain in $(SIGNOFF_CHAINS); do \
+	    ( $(MAKE) --no-print-directory signoff-$$chain > build/signoff_runs/$$chain.log 2>&1; \
+	        echo $$? > build/signoff_runs/$$chain.status ) & \
+	done; wait; \
+	failed=""; for chain in $(SIGNOFF_CHAINS); do \
+	    echo "== chain $$chain (build/signoff_runs/$$chain.log)"; cat build/signoff_runs/$$chain.log; \
+	    [ "$$(cat build/signoff_runs/$$chain.status 2>/dev/null)" = 0 ] || failed="$$failed $$chain"; \
 	done; \
-	for level in feq_tile feq_top feq_top_guard feq_tile_1125 feq_top_1125; do \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; echo "signoff: PASS"
+
+# signoff_chain BUILDS, LEVELS, CHECKS, HAND-OFFS: every step of one chain in order
+signoff_chain = failed=""; \
+	for step in $(1); do \
+	    $(MAKE) --no-print-directory $$(echo $$step | tr '+' ' ') || failed="$$failed build($$step)"; \
+	done; \
+	for level in $(2); do \
 	    $(MAKE) --no-print-directory signoff-level SIGNOFF_LEVEL=$$level || failed="$$failed signoff($$level)"; \
 	done; \
-	for check in check-scan check-xprop check-targets check-flat check-exceptions check-formal check-guard check-formal-guard check-guard-mutants \
-	    check-grade check-grade-bench check-grade-bench-same \
-	    check-formal-bad check-formal-guard-bad check-guard-mutants-bad check-grade-bad check-grade-bench-bad; do \
+	for check in $(3); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	for level in "DESIGN=feq_tile" "DESIGN=feq_top" "DESIGN=feq_tile GRADE=1125" "DESIGN=feq_top GRADE=1125"; do \
-	    $(MAKE) --no-print-directory $$level handoff || failed="$$failed handoff($$level)"; \
+	for step in $(4); do \
+	    $(MAKE) --no-print-directory $$(echo $$step | tr '+' ' ') || failed="$$failed handoff($$step)"; \
 	done; \
-	$(MAKE) --no-print-directory guard-handoff || failed="$$failed guard-handoff"; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; echo "signoff: PASS"
+	if [ -n "$$failed" ]; then echo "$@: FAIL in$$failed"; exit 1; fi; echo "$@: PASS"
+
+.PHONY: signoff-releases signoff-grades
+signoff-releases:
+	@$(call signoff_chain,DESIGN=feq_tile+finish+views+spef DESIGN=feq_top+finish+views+spef guard-synth guard-layout,\
+	    feq_tile feq_top feq_top_guard,\
+	    check-scan check-xprop check-targets check-flat check-exceptions check-formal check-guard check-formal-guard \
+	    check-guard-mutants check-formal-bad check-formal-guard-bad check-guard-mutants-bad,\
+	    DESIGN=feq_tile+handoff DESIGN=feq_top+handoff guard-handoff)
+
+signoff-grades:
+	@$(call signoff_chain,grade-layout grade-bench-sources armed-synth armed-layout,\
+	    feq_tile_1125 feq_top_1125 feq_top_armed,\
+	    check-grade check-grade-bench check-grade-bench-same check-armed check-formal-armed check-armed-mutants \
+	    check-grade-bad check-grade-bench-bad check-formal-armed-bad check-armed-mutants-bad,\
+	    DESIGN=feq_tile+GRADE=1125+handoff DESIGN=feq_top+GRADE=1125+handoff armed-handoff)
 
 # one level's sign-off, which passes only on the verdict SIGNOFF PASS: the command exits 0 on
 # SIGNOFF OPEN and PARTIAL too, which are not signed off. Its output is kept in build/signoff_runs.
