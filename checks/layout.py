@@ -49,6 +49,7 @@ class Layout:
         self.wires = []
         self.vias = []
         self.routed_nets = 0
+        self.connected = set()
         self.read()
 
     def fail(self, text):
@@ -159,7 +160,12 @@ class Layout:
         self.pins[pin.name] = pin
 
     def net(self, words):
-        """Wires of a net as (layer, x1, y1, x2, y2), vias as (via, x, y)."""
+        """Wires of a net as (layer, x1, y1, x2, y2), vias as (via, x, y), and its pins as (component, pin)."""
+        index = 2
+        while index + 3 < len(words) and words[index] == "(" and words[index + 3] == ")":
+            if words[index + 1] != "PIN":
+                self.connected.add((words[index + 1], words[index + 2]))
+            index += 4
         index = 0
         routed = False
         while index < len(words):

@@ -6,7 +6,9 @@ metal-only change. The band is 0.8% to 2% of the level's own standard cells in t
 (the final stage in the targets check; fillers, taps, decaps and the spares aside): below 0.8% the
 stock falls short of the plan's 1% by more than the rounding of its groups, and above 2% it takes
 core area that the frozen floorplan keeps for timing repair. A change needs each of the kinds
-below, so each must be present. Tie cells that hold the spares' inputs are counted apart.
+below, so each must be present. Tie cells that hold the spares' inputs are counted apart. A spare
+whose output is on a net is in use (a metal-only change has taken it) and is no longer stock: the
+band and the mix count the spares left.
 """
 
 import argparse
@@ -21,6 +23,7 @@ MAX_SHARE_PCT = 2.0
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 STANDARD = re.compile(r"_ASAP7_75t_[A-Z]+$")
 TIE = re.compile(r"^TIE(HI|LO)")
+OUTPUTS = ("Y", "Q", "QN")
 # kind of each spare by its master; a master that fits none is listed as another kind
 KINDS = [
     ("inverter", re.compile(r"^INV")),
@@ -61,13 +64,19 @@ def judge_level(level, design):
         raise layout.LayoutError(f"{design.path}: no standard cells")
     spares = [component for component in standard if is_spare(component)]
     # tie cells hold the spares' inputs; they are no stock of their own
-    stock = [component for component in spares if not TIE.match(component.master)]
-    ties = len(spares) - len(stock)
+    cells = [component for component in spares if not TIE.match(component.master)]
+    ties = len(spares) - len(cells)
     own = len(standard) - len(spares)
+    used = [component for component in cells
+            if any((component.name, pin) in design.connected for pin in OUTPUTS)]
+    stock = [component for component in cells if component not in used]
 
     groups = {}
     for component in stock:
         groups[group_of(component)] = groups.get(group_of(component), 0) + 1
+    used_groups = {}
+    for component in used:
+        used_groups[group_of(component)] = used_groups.get(group_of(component), 0) + 1
     counts = {kind: 0 for kind, _ in KINDS}
     others = {}
     for component in stock:
@@ -78,8 +87,10 @@ def judge_level(level, design):
             counts[kind] += 1
     share = 100 * len(stock) / own if own else 0.0
     group_text = " ".join(f"{group} {count}" for group, count in sorted(groups.items()))
-    count_figure = (f"{len(stock)} spares (and {ties} tie cells) on {own} cells of the level: {share:.2f}% "
-                    f"(band {MIN_SHARE_PCT} to {MAX_SHARE_PCT}%); groups {group_text or 'none'}")
+    used_text = " ".join(f"{group} {count}" for group, count in sorted(used_groups.items()))
+    count_figure = (f"{len(stock)} spares left (and {ties} tie cells) on {own} cells of the level: {share:.2f}% "
+                    f"(band {MIN_SHARE_PCT} to {MAX_SHARE_PCT}%); groups {group_text or 'none'}; "
+                    f"in use {len(used)}{' (' + used_text + ')' if used else ''}")
     missing = [kind for kind, count in counts.items() if count == 0]
     mix = ", ".join(f"{kind} {count}" for kind, count in counts.items())
     other_text = " ".join(f"{master} {count}" for master, count in sorted(others.items()))

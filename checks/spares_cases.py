@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-made layouts for the spare cell check: one that must pass, two that must fail.
+"""Hand-made layouts for the spare cell check: one that must pass, three that must fail.
 
 Each case is a small DEF of 1,000 logic cells, fillers and taps, written into --out, and
 judged by checks/spares.py as a level's layout is. The run fails unless every case gets
@@ -23,10 +23,13 @@ CASES = {
     "full": (FULL_MIX, True, True),
     "no_nor2": ([(master, count) for master, count in FULL_MIX if not master.startswith("NOR2")], True, False),
     "few": ([("INVx2_ASAP7_75t_R", 2), ("BUFx2_ASAP7_75t_R", 1), ("TIELOx1_ASAP7_75t_R", 30)], False, False),
+    "nor2_in_use": (FULL_MIX, True, False),
 }
+# spares whose output a metal-only change has put on a net, by case
+IN_USE = {"nor2_in_use": ("NOR2",)}
 
 
-def write_def(path, spare_cells):
+def write_def(path, spare_cells, in_use=()):
     rows = [(f"u_cell_{master.split('_')[0]}_{index}", master) for master, count in LOGIC + PHYSICAL
             for index in range(count)]
     # two groups, as a plan places them beside two pieces of control logic
@@ -38,7 +41,12 @@ def write_def(path, spare_cells):
         out.write(f"COMPONENTS {len(rows)} ;\n")
         for index, (name, master) in enumerate(rows):
             out.write(f"    - {name} {master} + PLACED ( {index % 100 * 540} {index // 100 * 270} ) N ;\n")
-        out.write("END COMPONENTS\nEND DESIGN\n")
+        out.write("END COMPONENTS\n")
+        used = [name for name, master in rows if name.startswith("spare_") and master.startswith(in_use)] if in_use else []
+        out.write(f"NETS {len(used)} ;\n")
+        for index, name in enumerate(used):
+            out.write(f"    - eco_{index} ( {name} Y ) ( u_cell_INVx1_{index} A ) + USE SIGNAL ;\n")
+        out.write("END NETS\nEND DESIGN\n")
 
 
 def main():
@@ -50,7 +58,7 @@ def main():
     wrong = 0
     for case, (spare_cells, count_passes, mix_passes) in CASES.items():
         path = os.path.join(arguments.out, f"{case}.def")
-        write_def(path, spare_cells)
+        write_def(path, spare_cells, IN_USE.get(case, ()))
         verdicts = spares.judge_level(case, layout.Layout(path))
         for (name, passed, figure), expected in zip(verdicts, (count_passes, mix_passes)):
             outcome = "as expected" if passed == expected else "WRONG"
