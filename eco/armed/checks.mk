@@ -17,12 +17,10 @@ check-armed: $(ARMED_BUILD)/src.done
 	if [ -n "$$failed" ]; then echo "$@: FAIL in$$failed"; exit 1; fi; echo "$@: PASS"
 
 # the ECO keeps the grade top's pins, so its pin order must read the same against release 1.0's abstract
-check-armed-pins: $(ARMED_BUILD)/6_final.pins
-	@$(call checks_need,$(GRADE_PIN_LEF_top))
+# (make armed-layout writes the pin order; a check starts no layout stage)
+check-armed-pins:
+	@$(call checks_need,$(GRADE_PIN_LEF_top) $(ARMED_BUILD)/6_final.pins)
 	@python3 checks/pin_order_check.py --master feq_top --lef $(GRADE_PIN_LEF_top) --pins $(ARMED_BUILD)/6_final.pins
-
-$(ARMED_BUILD)/6_final.pins: $(ARMED_BUILD)/6_final.odb $(FLOW_LIB)/pin_order.py
-	python3 $(FLOW_LIB)/pin_order.py --out $@ $(ARMED_BUILD)/6_final.def
 
 # hand-off of the ECO top: the grade top's files from the ECO's layout, the changed masks and the
 # spares used; its abstract and pin order must equal the grade top's

@@ -7,7 +7,7 @@ ARMED_SPEF = $(foreach corner,SS TT FF,$(ARMED_BUILD)/6_final_$(corner).spef)
 armed-layout:
 	$(MAKE) --no-print-directory DESIGN=feq_top GRADE=1125 THREADS=4 armed-layout-files
 
-armed-layout-files: $(ARMED_BUILD)/6_final.gds $(ARMED_SPEF)
+armed-layout-files: $(ARMED_BUILD)/6_final.gds $(ARMED_SPEF) $(ARMED_BUILD)/6_final.pins
 
 # the start layout has no rule here, so the grade's own stage rules never run from this one
 $(ARMED_BUILD)/layout.stamp: FORCE
@@ -30,6 +30,9 @@ $(ARMED_BUILD)/6_final_%.spef: $(ARMED_BUILD)/6_final.odb $(FLOW_LIB)/spef.tcl
 	BUILD=$(ARMED_BUILD) CORNER=$* SPEF_RULES=$(RCX_RULES_$*) SPEF_FILE=$@ $(PNR) $(FLOW_LIB)/spef.tcl > $(ARMED_BUILD)/logs/spef_$*.log 2>&1 || \
 	    (tail -20 $(ARMED_BUILD)/logs/spef_$*.log; exit 1)
 	@nets=$$(grep -c '^\*D_NET' $@); [ $$nets -gt 0 ] || { echo "spef: no net in $@"; exit 1; }; echo "$@: $$nets nets"
+
+$(ARMED_BUILD)/6_final.pins: $(ARMED_BUILD)/6_final.odb $(FLOW_LIB)/pin_order.py
+	python3 $(FLOW_LIB)/pin_order.py --out $@ $(ARMED_BUILD)/6_final.def
 
 $(ARMED_BUILD)/6_final.gds: $(ARMED_BUILD)/6_final.odb $(FLOW_LIB)/gds.py $(MACRO_GDS)
 	GDS_EMPTY_CELLS="$(GDS_EMPTY_CELLS)" $(PYTHON_EXE) $(FLOW_LIB)/gds.py $(ARMED_BUILD)/6_final.def $@ $(MACRO_GDS) \
