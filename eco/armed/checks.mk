@@ -73,3 +73,17 @@ armed-handoff-files: $(ARMED_HANDOFF_SOURCES) $(GRADE_TOP_BUILD)/views/feq_top.l
 	@for pair in $(ARMED_HANDOFF_FILES); do cp $${pair%%:*} $(ARMED_HANDOFF)/$${pair##*:} || exit 1; done
 	@cd $(ARMED_HANDOFF) && sha256sum $(foreach pair,$(ARMED_HANDOFF_FILES),$(lastword $(subst :, ,$(pair)))) > feq_top.sha256
 	@echo "armed-handoff: LEF and pin order equal the grade top's; files in $(ARMED_HANDOFF)"
+
+# the spares in use and the rewired nets with the south strip around them, for the run record
+.PHONY: armed-picture
+ifeq ($(DESIGN)-$(GRADE),feq_top-1125)
+armed-picture:
+	@$(call checks_need,$(ARMED_BUILD)/6_final.def $(ARMED_BUILD)/reports/armed_spares.rpt $(ARMED_BUILD)/armed_changed_nets.txt)
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/feq_top/picture.py marked $(ARMED_BUILD)/6_final.def runs/feq_top_armed.png \
+	    --lef $(MACRO_LEFS) $(CELL_LEFS) --mark "^($$(awk '{print $$1}' $(ARMED_BUILD)/reports/armed_spares.rpt | paste -sd '|'))$$" \
+	    --what "spares in use" --nets $(ARMED_BUILD)/armed_changed_nets.txt \
+	    --title "feq_top 1.3 ECO, $(ARMED_BUILD)/6_final.def"
+else
+armed-picture:
+	@$(MAKE) --no-print-directory DESIGN=feq_top GRADE=1125 armed-picture
+endif

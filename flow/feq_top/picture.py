@@ -64,6 +64,8 @@ LEVELS = {
 SPARE_COLOURS = [0xffd400, 0xff00ff, 0x00e5ff, 0xff8c00, 0x00c853]
 SPARE_PREFIX = "spare_"
 NOT_DRAWN = re.compile(r"(FILLER|DECAP|TAPCELL|PHY_EDGE)")
+# wires of marked nets, by layer: the colour's name for the title, and the colour
+WIRE_COLOURS = {"M1": ("grey", 0x7f7f7f), "M2": ("blue", 0x1f77b4), "M3": ("green", 0x2ca02c), "M4": ("purple", 0x9467bd)}
 
 
 def routed(args):
@@ -497,6 +499,30 @@ def floorplan(args):
               f"{' '.join(sorted(off_edge)[:10])}")
 
 
+def net_wires(path, names, scale):
+    # wire segments of the named nets as (layer, x1, y1, x2, y2) in um, from their NETS entries
+    text = open(path).read()
+    section = re.search(r"^\s*NETS\s+\d+\s*;(.*?)^\s*END\s+NETS", text, re.M | re.S).group(1)
+    wires = []
+    found = set()
+    for statement in section.split(";"):
+        head = re.match(r"\s*-\s+(\S+)", statement)
+        if not head or head.group(1) not in names:
+            continue
+        found.add(head.group(1))
+        for layer, points in re.findall(r"(?:ROUTED|NEW)\s+(M\d)\s+((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)\s*)+)", statement):
+            previous = None
+            for x, y in re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", points):
+                point = (previous[0] if x == "*" else int(x) / scale, previous[1] if y == "*" else int(y) / scale)
+                if previous is not None and point != previous:
+                    wires.append((layer, *previous, *point))
+                previous = point
+    missing = sorted(set(names) - found)
+    if missing:
+        raise SystemExit(f"picture: nets not in {path}: {' '.join(missing)}")
+    return wires
+
+
 def marked(args):
     # the cells that an ECO added, drawn over their neighbourhood, with coordinates in um, the die's
     # and the strips' outlines, and beside it the whole die with the view's box and the added cells
@@ -525,9 +551,14 @@ def marked(args):
         raise SystemExit(f"picture: no {args.tile} instance in {args.def_file}")
     strips = strip_boxes(die_box, tiles)
 
+    names = [line.split()[0] for line in open(args.nets) if line.strip()] if args.nets else []
+    wires = net_wires(args.def_file, set(names), scale_dbu) if names else []
+
     window = db.DBox()
     for _, box in new_cells:
         window += box
+    for _, x1, y1, x2, y2 in wires:
+        window += db.DBox(x1, y1, x2, y2)
     window = window.enlarged(args.margin, args.margin) & die_box
     pixel = window.width() / args.width
     # the view, with the title above, the x axis below and the y axis left, then the whole die right
@@ -569,6 +600,9 @@ def marked(args):
             canvas.box(macro_layer, box & window)
     for _, box in new_cells:
         canvas.box(new_layer, box.enlarged(0.4, 0.4))
+    wire_layers = {layer: canvas.layer(colour, colour, width=2) for layer, (_, colour) in WIRE_COLOURS.items()}
+    for layer, x1, y1, x2, y2 in wires:
+        canvas.box(wire_layers[layer], db.DBox(x1, y1, x2, y2))
     for edge, box in strips.items():
         if box.overlaps(window):
             canvas.box(strip_frame_layer, box & window)
@@ -610,10 +644,14 @@ def marked(args):
              "corner; strips: west blue, east",
              "green, south yellow; tiles and",
              "SRAMs framed; dashed: the view"]
+    if names:
+        lines += ["", f"wires of the {len(names)} rewired nets:"]
+        lines += [f"{layer} {colour}" for layer, (colour, _) in WIRE_COLOURS.items()]
     for row, line in enumerate(lines):
         canvas.text(text_layer, line, overview.left, overview.bottom - (14 + 16 * row) * pixel)
 
-    canvas.text(text_layer, f"{args.title}: {len(new_cells)} added cells in red, die and strip outlines, "
+    wire_text = f" and {len(names)} rewired nets" if names else ""
+    canvas.text(text_layer, f"{args.title}: {len(new_cells)} {args.what} in red{wire_text}, die and strip outlines, "
                 f"x and y of the die in um", frame.left + 10 * pixel, window.top + 12 * pixel)
     width = round(frame.width() / pixel)
     height = round(frame.height() / pixel)
@@ -646,6 +684,8 @@ def main():
     marked_mode.add_argument("png")
     marked_mode.add_argument("--lef", nargs="+", required=True)
     marked_mode.add_argument("--mark", required=True)
+    marked_mode.add_argument("--what", default="added cells", help="what the marked cells are, for the title")
+    marked_mode.add_argument("--nets", metavar="FILE", help="nets, one a line, whose wires are drawn")
     marked_mode.add_argument("--tile", default="feq_tile")
     marked_mode.add_argument("--title", default="layout")
     marked_mode.add_argument("--margin", type=float, default=15.0)
