@@ -296,6 +296,10 @@ adaptation resumes from the stored set.
 A core reset clears ``guard``, ``tripped`` and the record of a saturation
 within the running update, and the update that was running is lost.
 
+Release 1.3 changes three of these rules: a core reset sets ``guard``, a
+``CTRL`` write with bit 3 clear also clears ``tripped``, and a write of 0x2
+while tripped is refused (section Guard armed from reset).
+
 Reset set
 ---------
 
