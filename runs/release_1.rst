@@ -2,7 +2,7 @@ Release run: clean build and sign-off of release 1.0
 ====================================================
 
 The release was built and judged from a clean clone of commit 88d3859,
-with an empty build folder linked under ``/var/cache``, by one command::
+with an empty build folder, by one command::
 
     make signoff SIGNOFF_ARGS=--record
 

@@ -2,7 +2,7 @@ Release run: clean build and sign-off of release 1.1
 ====================================================
 
 Release 1.1 was built and judged from a clean clone of commit 509c9f0,
-with an empty build folder linked under ``/var/cache``, by one command::
+with an empty build folder, by one command::
 
     make signoff
 
