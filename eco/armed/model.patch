@@ -168,17 +168,17 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +
 +
 +def armed_setup(end):
-+    return [(end + 40, end + 40, fm.ADDR_STEP, ARMED_STEP),
-+            (end + 60, end + 64, fm.ADDR_BLOCK, GUARD_BLOCK),
-+            (end + 80, end + 84, fm.ADDR_LATENCY, GUARD_LATENCY)]
++    return [(end + 40, end + 44, fm.ADDR_STEP, ARMED_STEP),
++            (end + 130, end + 134, fm.ADDR_BLOCK, GUARD_BLOCK),
++            (end + 220, end + 224, fm.ADDR_LATENCY, GUARD_LATENCY)]
 +
 +
 +class ArmedTargets(GuardTargets):
 +    """The guard's targets, and from line near on targets just above the outputs.
 +
-+    Near the outputs every error is -2, so an update moves a coefficient by 80 at most and
-+    none reaches a rail, where the large STEP would otherwise take one there within a few
-+    updates.
++    Near the outputs every error is -2, so the updates move each coefficient by less than
++    100 and none reaches a rail, where the large STEP would otherwise take one there within
++    a few updates.
 +    """
 +
 +    def __init__(self, lines, near=None):
@@ -195,7 +195,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +def armed_case(name, writes=(), gaps=(), resets=(), count=GUARD_LINES, near=None):
 +    first, length = ARMED_RESET
 +    end = first + length
-+    lines = guard_lines(count=count, gaps=((0, end + 100),) + tuple(gaps),
++    lines = guard_lines(count=count, gaps=((0, end + 280),) + tuple(gaps),
 +                        resets=((first, length),) + tuple(resets))
 +    # the write of CTRL before the stimulus disarms the guard, so that only the case's own
 +    # reset can have armed it
@@ -398,7 +398,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +def armed_apply_a():
 +    # an override of c_0 and 0xA while tripped, then 0x18 and small errors
 +    first, second = (560, 760), GUARD_GAPS[1]
-+    writes = [(first[0] + 30, first[0] + 30, fm.ADDR_COEF_INDEX, 0),
++    writes = [(first[0] + 30, first[0] + 34, fm.ADDR_COEF_INDEX, 0),
 +              (first[0] + 80, first[0] + 84, fm.ADDR_COEF_DATA, fm.STORE_ONE),
 +              (first[0] + 130, first[0] + 134, fm.ADDR_CTRL, 0xA),
 +              (second[0] + 40, second[0] + 44, fm.ADDR_CTRL, 0x18)]
@@ -426,14 +426,14 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    # a second reset while tripped, then a third during the next saturating update, which is
 +    # lost; after it the errors are small, so every update commits without saturation
 +    count = 1600
-+    first = (400, 560)
++    first = (400, 760)
 +    second = first[0] + 20
 +    setup = armed_setup(second + 20)
 +    base = armed_case("armed_reset", writes=setup, gaps=(first,), resets=((second, 20),), count=count)
 +    start = [a for a in edges_of(trial(base), "update") if a > first[1]][0]
 +    third = start + 12
 +    writes = setup + armed_setup(third + 20)
-+    case = armed_case("armed_reset", writes=writes, gaps=(first, (third, third + 120)),
++    case = armed_case("armed_reset", writes=writes, gaps=(first, (third, third + 300)),
 +                      resets=((second, 20), (third, 20)), near=third, count=count)
 +    case.read_back = {ARMED_SETUP, 2 * ARMED_SETUP}
 +
