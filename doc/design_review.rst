@@ -285,3 +285,66 @@ rebuilds.
      - The sign-off ``sdc`` check of ``feq_tile-1125`` (22 of 22) and
        ``feq_top-1125`` (passed) over both modes, with the longest
        ``set_max_delay`` at 0.888 ns.
+
+Release 1.3: the guard armed from reset
+---------------------------------------
+
+New in release 1.3. The plan of release 1.3 was reviewed with the
+requirements, the released guard's RTL and specification, the grade top's
+spare cells and the sign-off command's notes on frozen checks, tracing the
+change at reset, across mode changes and through a metal-only layout.
+Cases traced without a fault: the end-of-reset commit, each reset alone
+and both together, scan shift with the resets bypassed, freeze, apply,
+release and clear, the existing cases (the one saturating case of release
+1.0 writes ``CTRL`` first), rewiring only the data input of the guard's
+existing scan flop, and the [frozen] table and goals. The bench runs are
+those of the ECO's configuration (``signoff/feq_top_armed.toml``), whose
+armed cases run at the end of its ``+test=control``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1. The guard is armed at reset and an update saturates before
+       firmware's first ``CTRL`` write, so ``tripped`` is set at C.
+       Firmware of release 1.0 then writes ``CTRL`` = 0x0 or 0x4.
+       ``guard`` loads 0, but ``tripped`` stays, since only bit 4 clears
+       it. Every later error is dropped as frozen, ``STATUS`` bit 0 reads
+       1 with ``CTRL`` at 0, and a later 0x2 becomes an apply that release
+       1.0 refuses, until the next core reset.
+     - high
+     - A ``CTRL`` write with bit 3 clear disarms the guard and clears
+       ``tripped``, and an apply while tripped needs bit 3 set. Writes
+       with bit 3 set (review R1's held 0xC, 0x8 and 0xA) still leave
+       ``tripped`` (specification, section Guard armed from reset).
+     - The model's self test (every row of the specification's table of
+       ``CTRL`` writes while tripped) and the cases ``armed_trip``,
+       ``armed_disarm`` (0x0 after C), ``armed_held_4`` (0x4 held to
+       C + 1), ``armed_held_c``, ``armed_held_8``, ``armed_held_a``,
+       ``armed_refused_2``, ``armed_apply_a`` and ``armed_reset`` in
+       ``+test=control``, with ``CTRL`` read as 0x8 after every core
+       reset in ``+test=ahb``, ``+test=resets`` and ``+test=control``;
+       ``make check-armed-mutants``, whose list holds the guard's reset
+       value at 0 and a disarming write that leaves ``tripped``, each
+       caught; the sign-off ``mutants`` and ``coverage`` checks of
+       ``feq_top-armed``; ``make check-formal-armed``.
+   * - A2. A rewired net loses its old wires as well as gaining new ones.
+       If a changed net ran on M4 and V3 and its new route uses only M2,
+       M3, V1 and V2, a mask list taken from the new wires freezes M4 and
+       V3, and the frozen check fails on the removed shapes. A touched
+       net with an M5 shape cannot pass at all.
+     - medium
+     - The ECO script lists the layers of every net that it touches from
+       the grade top's DEF, stops on a tap with a shape on M5 or above,
+       and routes the changed nets on M2 to M4 only. The changed masks are
+       the layers on which a changed net has a shape before or after the
+       change (M1 to M4, V1 to V3), and the configuration freezes M5 to
+       M9, V4 to V9 and Pad.
+     - The sign-off ``frozen`` check of ``feq_top-armed`` with those
+       layers, and the layer table of the ECO's run record (Release 1.3
+       runs, section The estimate); the changed masks go into the
+       hand-off as ``feq_top.masks``.

@@ -50,7 +50,7 @@
     "data": [
       "build/eco/armed/src/tests/cases"
     ],
-    "seconds": 7,
+    "seconds": 15,
     "plusargs": [
       "+case=workload",
       "+case=gaps",
