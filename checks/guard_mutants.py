@@ -20,6 +20,7 @@ CASE_START = re.compile(r"^case (\S+): \d+ lines")
 CASE_DONE = re.compile(r"^case (\S+): done, 0 mismatches so far$")
 FIRST_FAIL = re.compile(r"BENCH MISMATCH|BENCH FAIL|[Ee]rror|FATAL|[Ff]atal|[Aa]ssert")
 DESIGN_PREFIX = "build/eco/guard/src/"
+CASE_PREFIX = "guard_"
 LINE_WIDTH = 110
 
 
@@ -50,23 +51,23 @@ def read_list(path):
     return mutants
 
 
-def design_files(design, src):
+def design_files(design, src, prefix):
     # the ECO's design names its files inside the project's own patched copy
     def local(path):
-        if not path.startswith(DESIGN_PREFIX):
-            raise ListError(f"design file {path} is not in the patched copy")
-        return os.path.join(src, path[len(DESIGN_PREFIX):])
+        if not path.startswith(prefix):
+            raise ListError(f"design file {path} is not in the patched copy {prefix}")
+        return os.path.join(src, path[len(prefix):])
     rtl = [local(path) for path in design["files"]]
     bench = [local(path) for path in design["bench"]["files"]]
     return rtl, bench
 
 
-def prepare(work, src, mutant):
+def prepare(work, src, prefix, mutant):
     shutil.rmtree(work, ignore_errors=True)
     shutil.copytree(os.path.join(src, "rtl"), os.path.join(work, "rtl"))
 
     # the bench reads its cases from the project's path of the patched copy
-    cases = os.path.join(work, DESIGN_PREFIX)
+    cases = os.path.join(work, prefix)
     os.makedirs(cases)
     os.symlink(os.path.abspath(os.path.join(src, "tests")), os.path.join(cases, "tests"))
 
@@ -116,14 +117,14 @@ def judge(log, status, timed_out, baseline_cases):
 def run(name, mutant, args, rtl, bench, baseline_cases):
     work = os.path.join(args.out, name)
     try:
-        prepare(work, args.src, mutant)
+        prepare(work, args.src, args.prefix, mutant)
     except (ListError, OSError) as error:
         return {"name": name, "verdict": "not judged", "line": str(error), "seconds": 0.0, "cases": []}
 
     local_rtl = [os.path.join(work, os.path.relpath(path, args.src)) if path.startswith(os.path.join(args.src, "rtl") + os.sep)
                  else path for path in rtl]
     command = shlex.split(args.sim) + ["--top", args.top] + [os.path.abspath(path) for path in args.model + local_rtl + bench] \
-        + [f"+test={args.test}"]
+        + [f"+test={args.test}"] + args.plusarg
     started = time.monotonic()
     timed_out = False
     with open(os.path.join(work, "sim.log"), "w") as log:
@@ -152,22 +153,29 @@ def main():
     parser.add_argument("--model", action="append", default=[], help="a cell or macro model the RTL needs")
     parser.add_argument("--sim", required=True, help="the simulator's command, without files")
     parser.add_argument("--test", default="control")
+    parser.add_argument("--plusarg", action="append", default=[], help="a further plusarg of the bench, such as +period_ns=0.888")
+    parser.add_argument("--prefix", default=DESIGN_PREFIX,
+                        help="the patched copy's path in the design description, where the bench also reads its cases")
+    parser.add_argument("--cases", default=CASE_PREFIX, help="the start of the names of the cases that the unmutated run must pass")
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=float, default=600.0)
     args = parser.parse_args()
+    if not args.prefix.endswith("/"):
+        args.prefix += "/"
+    label = f"{args.cases.rstrip('_')} mutants"
 
     try:
         mutants = read_list(args.list)
         with open(args.design) as handle:
             design = json.load(handle)
-        rtl, bench = design_files(design, args.src)
+        rtl, bench = design_files(design, args.src, args.prefix)
         args.top = design["bench"]["top"]
         for path in rtl + bench + args.model:
             if not os.path.isfile(path):
                 raise ListError(f"{path} is missing")
     except (ListError, OSError, KeyError, ValueError) as error:
-        print(f"guard mutants: FAIL {error}")
+        print(f"{label}: FAIL {error}")
         return 1
 
     shutil.rmtree(args.out, ignore_errors=True)
@@ -175,11 +183,12 @@ def main():
     started = time.monotonic()
 
     baseline = run("unmutated", None, args, rtl, bench, None)
-    guard_cases = [case for case in baseline["cases"] if case.startswith("guard_")]
+    own_cases = [case for case in baseline["cases"] if case.startswith(args.cases)]
+    kind = args.cases.rstrip("_")
     print(f"unmutated: {baseline['verdict'] if baseline['verdict'] != 'survived' else 'passed'}, "
-          f"{len(baseline['cases'])} cases, {len(guard_cases)} guard cases, {baseline['seconds']:.0f} s")
-    if baseline["verdict"] != "survived" or not guard_cases:
-        print(f"guard mutants: FAIL the unmutated copy does not pass the bench with its guard cases: {baseline['line']}")
+          f"{len(baseline['cases'])} cases, {len(own_cases)} {kind} cases, {baseline['seconds']:.0f} s")
+    if baseline["verdict"] != "survived" or not own_cases:
+        print(f"{label}: FAIL the unmutated copy does not pass the bench with its {kind} cases: {baseline['line']}")
         return 1
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -197,7 +206,7 @@ def main():
     counts = {verdict: sum(result["verdict"] == verdict for result in results)
               for verdict in ("caught", "survived", "not judged")}
     passed = counts["caught"] == len(results)
-    print(f"guard mutants: {counts['caught']} caught, {counts['survived']} survived, {counts['not judged']} not judged "
+    print(f"{label}: {counts['caught']} caught, {counts['survived']} survived, {counts['not judged']} not judged "
           f"of {len(results)}, {time.monotonic() - started:.0f} s, {'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1
 
