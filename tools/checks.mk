@@ -198,3 +198,5 @@ check-exceptions:
 
 # mutants of the saturation guard, judged by the ECO bench
 include tools/guard_mutants.mk
+# mutants of the guard armed from reset, judged by release 1.3's bench
+include tools/armed_mutants.mk
