@@ -1,0 +1,141 @@
+Release 1.3 runs: the guard armed from reset
+============================================
+
+Release 1.3 arms the saturation guard from reset (Basketry-FEQ
+specification, section Guard armed from reset). It is a metal-only ECO of
+the grade top of release 1.2, the level ``feq_top-armed``, built by
+``make armed-layout`` into ``build/eco/armed`` from the grade top's final
+DEF (``build/feq_top_1125/6_final.def``). Every run below was made on
+25 and 26 December 2026, at four threads a run, with several runs sharing
+the machine. Times are UTC. Slacks are in ps.
+
+The estimate
+------------
+
+The change needs three next-state terms, read off the grade top's netlist
+and the patched RTL:
+
+- ``guard_q``: its next-state gate gives the release's next state, 0 in
+  reset. The new next state is that value or reset, so an inverter and a
+  NAND2 with the reset's true copy put it on the flop's D.
+- ``tripped_q``: the inverter in front of D gives the release's next state.
+  An OAI21 of that value, the inverted CTRL write and ``hold_data_q[3]``
+  gives the inverse of the new one (old value and not a disarming write),
+  and an inverter puts it on D.
+- the apply rule: the gate that gives the inverse of freeze after a CTRL
+  write reads ``hold_data_q[4]`` true. A NAND2 of ``hold_data_q[4]``
+  inverted and ``hold_data_q[3]`` takes its place, so that a tripped block
+  counts as frozen after the write only with bit 3 set.
+
+Five spares of the south group: two INVx2, two NAND2x1 and one OAI21x1. The
+nets touched are the three old next-state nets or inputs whose loads
+change, four taps that gain a load, five new nets and the tie nets of the
+spares taken, 13 to 17 nets with the tie nets depending on the spares
+chosen. The first run of the ECO script, in the development build before
+any sign-off run, chose spares on four tie nets and touched 16 nets, so the
+configuration's goal of nets rerouted is 32, twice that figure.
+
+Every tap was checked for a shape on M5 or above, and the script stops on
+one. Two candidate copies of ``hold_data_q[3]`` (``net1827``, ``net239``)
+and the release's copy of ``hold_data_q[4]`` at the apply gate's other
+input (``net16084``) have M5 shapes, so the script took the copies below
+M5. Layers of every net that the ECO changes, before and after, from
+``build/eco/armed/reports/armed_layers.rpt``:
+
+===============================  ==================  ==================
+Net                              Before              After
+===============================  ==================  ==================
+``_14250_`` (guard next)         M1, M2, M3, V1, V2  M1 to M4, V1 to V3
+``_14243_`` (tripped next)       M1, M2, M3, V1, V2  M1 to M4, V1 to V3
+``_13553_`` (CTRL write, inv)    M1, M2, M3, V1, V2  M1 to M4, V1 to V3
+``_06724_`` (hold 3)             M1 to M4, V1 to V3  M1 to M4, V1 to V3
+``_01663_`` (hold 4, inv)        M1, M2, M3, V1, V2  M1 to M4, V1 to V3
+``net13666`` (reset)             M1 to M4, V1 to V3  M1 to M4, V1 to V3
+``net12042`` (hold 4)            M1 to M4, V1 to V3  M1 to M4, V1 to V3
+``armed_eco_guard_next``         none                M1 to M4, V1 to V3
+``armed_eco_guard_next_n``       none                M1, M2, M3, V1, V2
+``armed_eco_tripped_next``       none                M1 to M4, V1 to V3
+``armed_eco_tripped_next_n``     none                M1 to M4, V1 to V3
+``armed_eco_release_or_disarm``  none                M1 to M4, V1 to V3
+``spare_south_low_5``            M1, M2, M3, V1, V2  M1 to M4, V1 to V3
+``spare_south_low_12``           M1 to M4, V1 to V3  M1 to M4, V1 to V3
+``spare_south_low_14``           M1 to M4, V1 to V3  M1 to M4, V1 to V3
+``spare_south_low_23``           M1, M2, M3, V1, V2  M1 to M4, V1 to V3
+===============================  ==================  ==================
+
+The changed masks are therefore M1 to M4 and V1 to V3, and the
+configuration freezes M5 to M9, V4 to V9 and Pad. The spares used, from
+``build/eco/armed/reports/armed_spares.rpt`` (lower-left corner in um):
+
+=============================  ==============  ==============
+Spare                          Master          Place
+=============================  ==============  ==============
+``spare_south_invx2_47``       INVx2           (93.582, 9.720)
+``spare_south_nand2x1_113``    NAND2x1         (93.474, 12.150)
+``spare_south_oai21x1_184``    OAI21x1         (92.232, 14.850)
+``spare_south_invx2_40``       INVx2           (91.908, 9.450)
+``spare_south_nand2x1_102``    NAND2x1         (86.508, 12.150)
+=============================  ==============  ==============
+
+The layout
+----------
+
+``eco/armed/eco.tcl`` reads the grade top's final DEF in a scratch session,
+finds every object by query (the registers by name, the reset and CTRL
+write nets as the inputs that the next-state gates of ``freeze_q`` and
+``guard_q`` share, the apply gate as the only gate outside ``tripped_q``'s
+next state that reads both ``hold_data_q[4]`` and ``tripped_q``, the
+spares as the free ones nearest their pins), rewires the five spares, and
+turns every other net into a special net with its own wires and vias as
+special shapes. The router then routes only the 16 changed nets, on M2 to
+M4, with no violation. ``eco/armed/splice.py`` takes those nets'
+connections and wiring from the scratch DEF into the start DEF line by
+line, and ``eco/armed/finish.tcl`` reads the result, saves the database and
+DEF and times it. The three steps take about 30 s. The picture
+``runs/feq_top_armed.png`` (``make armed-picture``) shows the spares and the
+rewired nets.
+
+Two faults of the first runs, both mended before the sign-off runs:
+
+- The ECO's abstract differed from the grade top's: it listed VDD and VSS
+  first. A DEF read into a new database gives the pins in the DEF's order,
+  and the DEF writer puts the supply pins first, while the grade top's
+  database holds them last. The splice now puts the supply pins last in
+  PINS, and the abstract is byte-equal (commit eefc3ba).
+- ``make check-armed`` started the layout again, since its pin order check
+  depended on the layout and the layout's stamp read other settings there.
+  The pin order is now written by ``make armed-layout`` and the check only
+  reads it (commit e8af7fd).
+
+The flow's own timing of the ECO at 888 ps, with extracted parasitics
+(``build/eco/armed/reports/6_final.scenes``): functional setup +31.7 ps at
+SS and hold +8.4 ps at FF, shift setup +381.9 ps at SS and hold +8.4 ps at
+FF. The grade top's own report was written inside its last repair, before
+its final clock tree repair, so it gives no figure to compare with.
+Sign-off gives the grade top and the ECO the same worst slacks (below).
+
+Development sign-off runs
+-------------------------
+
+On the working tree's build, with the grade levels copied from the release
+1.2 run's build, and the ECO's layout of commit eefc3ba:
+
+- ``--only equiv,structure,frozen,crossings,rtl`` (``build/dev``,
+  20:36 to 20:52): all five passed. ``equiv`` proves the ECO's netlist
+  equal to the patched RTL's synthesis (``make armed-synth``), and
+  ``frozen`` passed its 19 items.
+- ``--only frozen,goals,slack,clocks,electrical,sdc,constrained,exceptions,placement,routing,antenna,grid,macros,corners,parasitics,levels,size``
+  (20:45 to 21:05): every check passed but ``goals``, which had no bench
+  figure, since the bench was not run. Setup +36.271 ps at SS, hold
+  +7.946 ps at FF, insertion 336.5 ps, skew 31.9 ps, cells added, removed,
+  moved and resized 0, nets rerouted 16 (goal at most 32).
+- ``--only drc,lvs,power,ir``: lvs, power and ir passed.
+
+Project checks on the ECO's layout, ``make check-armed`` (20:50 to 21:05):
+scan shift through all nine chains, the four-state check on the RTL and on
+the final netlists, the targets (18 of 18, with 415 spares left and five of
+the south group in use), flat timing in both modes at SS and FF (worst
+setup +3.3 ps at the error clock gate, as in the grade top), the
+exceptions passed. Its pin order part failed in that run, because it
+started the layout again (the second fault above), and passed on its own
+once mended.
