@@ -421,3 +421,36 @@ register
 
 The error gate keeps 3.3 ps in the flat model, the thinnest figure of
 the grade top.
+
+Release 1.3: the metal-only change
+----------------------------------
+
+Release 1.3 changes three next-state terms of the core registers
+(Basketry-FEQ specification, section Guard armed from reset) on the grade
+top's final layout, with spare cells of the south group and new wires
+only. Every cell keeps its master and place, fill included, and the clock
+tree and the scan chains stay as they are.
+
+The south group stands beside the register bank and the core registers,
+so the spares taken lie within 14 um of the pins that they join. The
+change needs two inverters, two NAND2 and one OAI21. The ECO script takes
+the free spare of each kind nearest to its pins whose tie net lies below
+M5.
+
+A metal-only change keeps the masks of every layer on which no changed
+net has a shape. Each net that the change touches loses its old wires as
+well as gaining new ones, so a tap must lie wholly below M5, and the
+changed nets are routed on M2 to M4 (M1 and V1 at the cells' pins). The
+layers that may change are then M1 to M4 and V1 to V3, and M5 to M9, V4 to
+V9 and Pad are frozen. The release's own wiring of every other net is
+held by making it a special net for the scratch session in which the
+changed nets are routed, so that the router can neither move nor reroute
+it, and only the changed nets' wiring goes back into the layout.
+
+The change adds three gates to paths inside the core domain: the
+reset copy into ``guard_q``, the CTRL write and ``hold_data_q[3]`` into
+``tripped_q``, and ``hold_data_q[3]`` and ``hold_data_q[4]`` into the
+apply rule's gate. Each of these starts at a register or at the reset
+register's tree and ends at a register within the south strip, far from
+the top's worst paths (the port-fed cones and the gradient engine), so no
+spare buffer is needed for timing, and none was.
