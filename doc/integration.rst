@@ -502,6 +502,41 @@ That is 1.00% of the tile's cells and 1.03% of the top's own (420 of
 aac0be8). Each level's ``reports/spares.rpt``
 lists every group's target, centroid, bounding box and cells.
 
+Release 1.3 (guard armed from reset)
+------------------------------------
+
+Release 1.3 arms the saturation guard from reset (Basketry-FEQ
+specification, section Guard armed from reset). It is a metal-only ECO of
+the grade top of release 1.2: every cell, its master and its place, fill
+included, and every wire and via on M5 and above stay as they are, and the
+change uses five spare cells of the south group. The tile is the grade
+tile of release 1.2, unchanged. Ports, pins, pin order, outline, bumps,
+clocks, port budgets and the drop and power figures are the grade top's.
+
+For firmware, three things change. ``CTRL`` reads 0x8 after a core reset,
+because ``guard`` resets to 1, so a block whose firmware never writes
+``CTRL`` is guarded from the end of its reset. A ``CTRL`` write with bit 3
+clear disarms the guard and also ends a trip, so firmware of release 1.0,
+which never sets bit 3, behaves as with release 1.0 from its first
+``CTRL`` write on. Firmware that writes ``CTRL`` by read-modify-write reads
+bit 3 back as 1, keeps the guard armed and must release a trip with bit 4.
+A write of 0x2 while tripped, an apply in release 1.1, is now refused;
+0xA is still an apply.
+
+Hand-off
+~~~~~~~~
+
+``make armed-handoff`` gathers the ECO top's files into
+``build/eco/armed/handoff`` under the name ``feq_top``, from the ECO's
+layout in ``build/eco/armed``: GDS, LEF, Liberty at SS, TT and FF (one
+corner a session), netlist, SPEF at SS, TT and FF, the grade's two SDC
+files and the pin order, with ``feq_top.masks``. That file lists the
+changed masks (M1 to M4 and V1 to V3, the layers on which a changed net
+has a shape before or after the change), each changed net's layers before
+and after, and the spares used with their places. Every other mask of the
+grade top is kept. The target fails unless the LEF and the pin order are
+byte-equal to the grade top's.
+
 Open items
 ----------
 

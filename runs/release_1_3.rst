@@ -129,7 +129,31 @@ On the working tree's build, with the grade levels copied from the release
   figure, since the bench was not run. Setup +36.271 ps at SS, hold
   +7.946 ps at FF, insertion 336.5 ps, skew 31.9 ps, cells added, removed,
   moved and resized 0, nets rerouted 16 (goal at most 32).
-- ``--only drc,lvs,power,ir``: lvs, power and ir passed.
+- ``--only drc,lvs,power,ir`` (21:04 to 21:43): every check passed, the
+  drop and power equal to the grade top's (101.8 mW).
+- ``--only design,bench,coverage,mutants,gatesim,goals`` on the bench of
+  commit b2ad67a (21:23 to 21:40): bench 16 of 16 runs, coverage (lines
+  100%, branches 99.4%), mutants (30 of 30, 19 of 20 in control logic) and
+  gate simulations (24 of 24) passed; ``goals`` failed only on the figures
+  of checks left out of that run. The control run took 14.2 s in
+  Verilator, so the design file's bench seconds went from 7 to 15.
+
+The armed cases' first version failed the bench's control run at 888 ps:
+its timed writes of ``STEP``, ``BLOCK`` and ``LATENCY`` stood 20 core lines
+apart, and the bench, which plans each write from take delays measured at
+every fabric phase, needs about 50 lines between a write or its read-back
+and the next window, and at least three lines in each window. The
+generator now spreads those writes 90 lines apart with four-line windows
+(commit b2ad67a). The checks are unchanged. With it the control run passes
+in the simulator and in Verilator.
+
+The proofs and mutants on the patched copy: ``make check-formal-armed``
+passed every proof and reach run, ``make check-formal-armed-bad`` saw each
+proof fail on its mutant, ``make check-armed-mutants`` caught 14 of 14
+listed mutants in the control run at 888 ps (the guard's reset value at 0
+is caught by the read of ``CTRL`` after the power-up reset, a disarming
+write that leaves ``tripped`` by the regenerated ``guard_clear``), and
+``make check-armed-mutants-bad`` saw the equivalent rewrite survive.
 
 Project checks on the ECO's layout, ``make check-armed`` (20:50 to 21:05):
 scan shift through all nine chains, the four-state check on the RTL and on
