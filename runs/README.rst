@@ -541,6 +541,66 @@ files built the run.
      - n/a
      - n/a
      - PASS, 1,191 s
+   * - ECO layout of release 1.3, make armed-layout (:doc:`release_1_3`)
+     - aa7bd2d
+     - final (ECO)
+     - +31.7 (flow)
+     - 0
+     - +8.4 (flow)
+     - none (16 nets routed)
+     - 0 (router)
+     - 5,126.1
+     - 5 spares, 16 nets rerouted on M2 to M4; LEF differed from the grade top's (supply pins first), mended in eefc3ba
+   * - feq_top-armed logic checks, --only equiv,structure,frozen,crossings,rtl (:doc:`release_1_3`)
+     - aa7bd2d
+     - final (ECO)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5 of 5 PASS (PARTIAL, --only); frozen 19 of 19
+   * - feq_top-armed layout and timing groups (:doc:`release_1_3`)
+     - eefc3ba
+     - final (ECO)
+     - +36.3
+     - 0
+     - +7.9
+     - not read
+     - n/a
+     - 5,126.1
+     - 15 checks PASS, goals FAIL on the bench figure left out of the run (--only); cells added, removed, moved, resized 0, nets rerouted 16
+   * - feq_top-armed decks, power and drop (:doc:`release_1_3`)
+     - eefc3ba
+     - final (ECO)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - drc, lvs, power (101.8 mW), ir (1.915%) PASS (PARTIAL, --only)
+   * - feq_top-armed function checks (:doc:`release_1_3`)
+     - b2ad67a (working tree, bench seconds 15)
+     - final (ECO)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench 16 of 16, coverage, mutants 30 of 30 and 19 of 20, gatesim 24 of 24 PASS; goals FAIL on figures of checks left out (--only)
+   * - Project checks on the ECO layout, make check-armed (:doc:`release_1_3`)
+     - eefc3ba
+     - final (ECO)
+     - +3.3 flat
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every part PASS but the pin order, which restarted the layout (mended in e8af7fd) and passed alone after
 
 Tile run 4 judged the unchanged layout of run 3 once more, because run 3's
 report, which the top's levels check reads, had been removed by a run

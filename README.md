@@ -10,7 +10,8 @@ clock as 16 copies of the hardened tile `feq_tile` under the top `feq_top`,
 which holds sample distribution, the coefficient store, a regressor history
 in three `fakeram7_256x32` SRAMs, the gradient engine and an AHB-Lite
 register bank on a 400 MHz fabric clock. Release 1.2 is a 1.125 GHz
-grade of the same design.
+grade of the same design, and release 1.3 arms its saturation guard from
+reset by a metal-only change of the grade's top.
 
 ![The top's floorplan: tiles, SRAMs, strips and the registers of each group of the plan, pins and bump points (release run)](runs/feq_top_floorplan.png)
 
@@ -423,8 +424,9 @@ script imports any other Python package.
 | `tb/` | testbenches of both levels and the SRAM's simulation model (`tb/pending` lists a bench's open items when there are any; there are none) |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | the layout flow: shared stage scripts and each block's settings |
-| `checks/` | the project's own checks: scan shift, unknowns after reset, targets, flat timing, timing exceptions, pin order, the handshake proofs, the guard mutants |
+| `checks/` | the project's own checks: scan shift, unknowns after reset, targets, flat timing, timing exceptions, pin order, the handshake proofs, the guard mutants and the armed guard's |
 | `eco/guard/` | release 1.1's saturation guard: patches to a copy of the sources, the ECO script, its make rules and its design description |
+| `eco/armed/` | release 1.3's guard armed from reset: patches to a copy of the grade top's sources, the metal-only ECO script with its splice and finish steps, its make rules and its design description |
 | `signoff/` | sign-off configurations and the locked limits |
 | `runs/` | run table, run records, layout pictures and sign-off figures |
 | `tools/` | everything that names the team's tools |
