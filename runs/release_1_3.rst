@@ -114,6 +114,13 @@ FF. The grade top's own report was written inside its last repair, before
 its final clock tree repair, so it gives no figure to compare with.
 Sign-off gives the grade top and the ECO the same worst slacks (below).
 
+The three changed paths, timed by hand on the ECO's database at SS in
+the functional mode with the SS SPEF (a report in the development build,
+not kept as a script), are far from the top's worst path (+36.3 ps at the
+error clock gate): into ``guard_q`` setup +306.5 ps and hold +153.9 ps,
+into ``tripped_q`` +316.3 ps and +168.9 ps, and through the apply rule's
+gate (to ``acknowledge_q``) setup +353.2 ps. No spare buffer was needed.
+
 Development sign-off runs
 -------------------------
 
