@@ -61,6 +61,24 @@ feq_top-1125,setup_slack_ns,0.036271
 feq_top-1125,synth_cells,13728
 feq_top-1125,timed_endpoints,37350
 feq_top-1125,wire_length_um,738684
+feq_top-armed,bench_freeze_after_block_held_off,3
+feq_top-armed,bench_freeze_held_off,3
+feq_top-armed,bench_read_cycles,6
+feq_top-armed,bench_samples_per_cycle,16
+feq_top-armed,bench_status_reads_held_off,13
+feq_top-armed,cell_area_um2,5126.14
+feq_top-armed,core_area_um2,54779.7
+feq_top-armed,die_area_um2,55800.1
+feq_top-armed,excepted_endpoints,11124
+feq_top-armed,exceptions,23
+feq_top-armed,hold_slack_ns,0.007946
+feq_top-armed,max_delays_ns,1.418
+feq_top-armed,period_ns,0.888
+feq_top-armed,power_mw,101.784
+feq_top-armed,setup_slack_ns,0.036271
+feq_top-armed,synth_cells,13616
+feq_top-armed,timed_endpoints,37350
+feq_top-armed,wire_length_um,738796
 feq_top-guard,bench_freeze_after_block_held_off,3
 feq_top-guard,bench_freeze_held_off,7
 feq_top-guard,bench_read_cycles,7
