@@ -512,6 +512,9 @@ included, and every wire and via on M5 and above stay as they are, and the
 change uses five spare cells of the south group. The tile is the grade
 tile of release 1.2, unchanged. Ports, pins, pin order, outline, bumps,
 clocks, port budgets and the drop and power figures are the grade top's.
+Release 1.3 is commit 377bfa8, signed off by its release run (SIGNOFF PASS
+at all six levels; Basketry-FEQ releases, section Release 1.3). A receiver
+at 1.125 GHz takes the top of release 1.3 on the grade tile.
 
 For firmware, three things change. ``CTRL`` reads 0x8 after a core reset,
 because ``guard`` resets to 1, so a block whose firmware never writes
@@ -536,6 +539,29 @@ has a shape before or after the change), each changed net's layers before
 and after, and the spares used with their places. Every other mask of the
 grade top is kept. The target fails unless the LEF and the pin order are
 byte-equal to the grade top's.
+
+The manifest of release 1.3's hand-off as the release run of 377bfa8
+gathered it: each file's size and the first 16 hex digits of its SHA-256,
+from ``feq_top.sha256``. The LEF, the pin order and both SDC files are
+byte-equal to the grade top's. The tile's files are the grade tile's.
+
+=====================  ==========  ================
+File                   Bytes       SHA-256
+=====================  ==========  ================
+``feq_top.gds``        76,784,428  70e70b1d17b25705
+``feq_top.lef``        173,437     47db1b1ddf5065c2
+``feq_top_ss.lib``     2,573,883   c6f9eddaf7a1eed4
+``feq_top_tt.lib``     2,611,893   31cd0420f2edaab0
+``feq_top_ff.lib``     2,601,078   90dc5a29ff02dddb
+``feq_top.v``          7,351,447   4f2d7ae5fd84b69c
+``feq_top_ss.spef``    77,971,199  a265dfd2485ac592
+``feq_top_tt.spef``    77,971,192  2980399d2c3a9a46
+``feq_top_ff.spef``    77,971,198  b7467b55c60e5e6c
+``feq_top.sdc``        3,950       7f434fbbad4961d5
+``feq_top_shift.sdc``  3,592       b47bd328552a5241
+``feq_top.pins``       36,318      33a79ce13b6088bf
+``feq_top.masks``      1,324       633f0c9d0cbf9722
+=====================  ==========  ================
 
 Open items
 ----------

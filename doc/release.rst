@@ -243,3 +243,83 @@ Release 1.2 adds these:
 - The top's drop is 1.915% against the limit of 2%.
 - The grade tile's first full sign-off failed its rtl check once (cause
   not found); every later run passed it.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 377bfa8 on ``main``: the saturation guard armed from
+reset, made as a metal-only ECO of the grade top of release 1.2
+(Basketry-FEQ specification, section Guard armed from reset; physical
+plan, section Release 1.3). Its level is ``feq_top-armed``, built by
+``make armed-layout`` from the grade top's final layout and judged by
+``signoff/feq_top_armed.toml`` against the grade top's locked limits. The
+change is three next-state terms of the core registers, made with five
+spare cells of the south group (two INVx2, two NAND2x1, one OAI21x1) and
+new wires on M1 to M4 for 16 nets. No cell is added, removed, moved or
+resized, fill included, and every wire and via on M5 and above is the
+grade top's. The tile is the grade tile, unchanged. From a clean clone of
+377bfa8, with an empty build folder, ``make signoff SIGNOFF_ARGS=--record``
+built all six levels from their sources, ran the sign-off command at each,
+the project's checks on every layout and every bad-input task, and
+gathered the six hand-offs. It ended in ``signoff: PASS`` after 158
+minutes (21:29:11 to 00:06:44 UTC), with release 1.0 and its release 1.1 ECO in
+one chain and the grade with its release 1.3 ECO in another, side by side.
+The GDS files of the five earlier levels are byte-equal to the release 1.2
+run's. The run record is "Release 1.3 runs: the guard armed from reset" in
+``runs/``.
+
+=============  ==============================================================
+Level          Verdict of the sign-off command in the release 1.3 run
+=============  ==============================================================
+feq_tile       SIGNOFF PASS, 27 checks passed, figures equal to release 1.0's
+feq_top        SIGNOFF PASS, 29 checks passed, figures equal to release 1.0's
+feq_top-guard  SIGNOFF PASS, 30 checks passed, figures equal to release 1.1's
+feq_tile-1125  SIGNOFF PASS, 27 checks passed, figures equal to release 1.2's
+feq_top-1125   SIGNOFF PASS, 29 checks passed, figures equal to release 1.2's
+feq_top-armed  SIGNOFF PASS, 30 checks passed, the levels check reading the
+               grade tile's PASS: setup +36.3 ps at SS, hold +7.9 ps at FF,
+               port registers within 20.6 ps of the mean, drop 1.915%, DRC
+               0, 101.8 mW; frozen (ports, pins, pin order, outline,
+               placement, base layers, clock tree, M5 to M9 and V4 to V9);
+               cells added, removed, moved and resized 0, nets rerouted 16
+               (at most 32); the bench's 12 runs, coverage (lines 100%,
+               branches 99.4%), mutants (30 of 30, 19 of 20 in control
+               logic) and gate simulations
+=============  ==============================================================
+
+For firmware:
+
+- ``CTRL`` reads 0x8 after a core reset, since ``guard`` resets to 1. A
+  block whose firmware never writes ``CTRL`` is guarded from the end of its
+  reset.
+- A ``CTRL`` write with bit 3 clear disarms the guard and ends a trip.
+  Firmware of release 1.0, which never sets bit 3, behaves as with release
+  1.0 from its first ``CTRL`` write on.
+- Firmware that writes ``CTRL`` by read-modify-write reads bit 3 back as 1,
+  keeps the guard armed and must release a trip with bit 4.
+- A write of 0x2 while tripped, an apply of the stored set in release 1.1,
+  is now refused, because bit 3 clear ends the trip and leaves freeze out
+  of force. A write of 0xA is still an apply.
+
+The hand-off of release 1.3 (``make armed-handoff``) holds the grade top's
+files under the name ``feq_top`` from the ECO's layout, with the changed
+masks and the spares used in ``feq_top.masks``; its LEF and pin order are
+byte-equal to the grade top's. Only the masks M1 to M4 and V1 to V3 change.
+The manifest is in Basketry-FEQ integration notes, section Release 1.3.
+
+The listed items of releases 1.0 to 1.2 hold for release 1.3 too. Release
+1.3 adds these:
+
+- The ECO script reads the grade top's final DEF, not its database, and its
+  finish step reads the spliced DEF into a new database. The splice puts
+  the supply pins last in the DEF's pin list so that the new database, and
+  the abstract written from it, list them where the grade top's do.
+- The three changed paths have +306.5 ps or more of setup at SS, timed by
+  hand on the ECO's database; no spare buffer was needed.
+- ``make signoff`` runs its two chains side by side, and both write
+  ``runs/signoff.csv`` with ``--record``. After the release run the file
+  held the rows of all six levels, the 18 new ones of ``feq_top-armed``
+  and the others unchanged, but nothing keeps two levels from writing it
+  at the same moment.
+- The ECO script repeats a few netlist queries of release 1.1's ECO script
+  rather than sharing them, since that script must stay as released.

@@ -601,6 +601,26 @@ files built the run.
      - n/a
      - n/a
      - every part PASS but the pin order, which restarted the layout (mended in e8af7fd) and passed alone after
+   * - Release run of release 1.3, clean make signoff --record (:doc:`release_1_3`)
+     - 377bfa8
+     - final, hand-off
+     - +36.3 ECO top
+     - 0
+     - +7.9 ECO top
+     - none (16 nets routed)
+     - 0
+     - 5,126.1 (ECO top)
+     - "signoff: PASS" in 158 min; SIGNOFF PASS at all six levels (27, 29, 30, 27, 29, 30 checks); every project check and bad-input task PASS; earlier five GDS byte-equal to 1b7f015's run
+   * - CI rehearsal (:doc:`release_1_3`)
+     - 377bfa8
+     - global placement (tile, grade tile)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS, 1,456 s, beside the release run
 
 Tile run 4 judged the unchanged layout of run 3 once more, because run 3's
 report, which the top's levels check reads, had been removed by a run

@@ -170,3 +170,55 @@ setup +3.3 ps at the error clock gate, as in the grade top), the
 exceptions passed. Its pin order part failed in that run, because it
 started the layout again (the second fault above), and passed on its own
 once mended.
+
+Release run of 377bfa8
+----------------------
+
+From a fresh clone of commit 377bfa8 with an empty build folder,
+``make signoff SIGNOFF_ARGS=--record``, 21:29:11 to 00:06:44 (158
+minutes), ended in ``signoff: PASS`` (log not kept beyond the clone's
+``build/signoff_runs``). Both chains passed: release 1.0 with its release
+1.1 ECO, and the grade with its release 1.3 ECO, side by side at four
+threads each.
+
+==============  ============================================================
+Level           Verdict
+==============  ============================================================
+feq_tile        SIGNOFF PASS, 27 checks
+feq_top         SIGNOFF PASS, 29 checks
+feq_top-guard   SIGNOFF PASS, 30 checks
+feq_tile-1125   SIGNOFF PASS, 27 checks
+feq_top-1125    SIGNOFF PASS, 29 checks
+feq_top-armed   SIGNOFF PASS, 30 checks; not applicable: antenna, rebuilt,
+                faults, record
+==============  ============================================================
+
+Figures of ``feq_top-armed`` from its report: setup +36.3 ps at SS, hold
++7.9 ps, port registers within 20.6 ps of the mean clock arrival,
+insertion 336.5 ps and skew 31.9 ps over the top's registers, drop 1.915%,
+101.8 mW, DRC 0, 13,616 synthesized cells of the patched RTL, cells added,
+removed, moved and resized 0, nets rerouted 16 (at most 32), bench 16 of 16
+runs with 16.0 samples a cycle, coverage (lines 100%, branches 99.4%),
+mutants (30 of 30, 19 of 20 in control logic) and gate simulations. The
+command's ``--record`` added the 18 rows of ``feq_top-armed`` to
+``runs/signoff.csv``; the rows of the other five levels are unchanged, so
+their figures equal the release 1.2 run's.
+
+Every project check and bad-input task passed. ``make check-armed``:
+scan shift through the nine chains, four-state on the RTL and the final
+netlists, 18 of 18 targets (SLVT 18.1% at the top, 415 spares left with
+the five of the south group in use), flat timing (setup +3.3 ps at SS at
+the error clock gate, hold +8.4 ps at FF; insertion 379.8 ps at SS and
+228.2 ps at FF, skew 59.3 ps and 36.7 ps over top and tile registers), the
+exceptions and the pin order against release 1.0's abstract.
+``check-formal-armed`` and ``check-armed-mutants`` passed, and their bad
+tasks saw the proofs fail and the equivalent rewrite survive.
+``make armed-handoff`` gathered the ECO's files with a LEF and pin order
+byte-equal to the grade top's.
+
+The GDS files of feq_tile, feq_top, feq_top-guard, feq_tile-1125 and
+feq_top-1125 are byte-equal to the release 1.2 run's, and the ECO's GDS
+and DEF to those of the development build.
+
+A CI rehearsal of 377bfa8 from a fresh clone (``.ci/run``, empty HOME),
+started beside the release run, passed in 1,456 s (21:29:32 to 21:53:48).

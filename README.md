@@ -100,10 +100,48 @@ layout, whose GDS the release run rebuilt byte-equal) and
 `runs/feq_tile_1125.png` (the tile with its register families and spare
 group, unchanged since ef25789).
 
-Releases 1.0, 1.1 and 1.2 are signed off. The release record is
+At release 1.2, releases 1.0, 1.1 and 1.2 were signed off. Its release record is
 `runs/release_1_2.rst`, the release note `doc/release.rst`, and the grade's
 hand-off and integration figures are in `doc/integration.rst`, section
 Release 1.2.
+
+## Release 1.3, the guard armed from reset
+
+Release 1.3 is commit 377bfa8 on `main`. It arms the saturation guard from
+reset (specification, section Guard armed from reset): `CTRL` reads 0x8
+after a core reset, a `CTRL` write with bit 3 clear disarms the guard and
+ends a trip, and a write of 0x2 while tripped is refused. It is a
+metal-only ECO of the grade top of release 1.2 at 888 ps: `eco/armed/`
+holds the change as patches to a copy of the grade top's sources
+(`build/eco/armed/src`) and the ECO script, which rewires five spare cells
+of the south group and reroutes the 16 nets whose pins change on M1 to M4,
+holding every other net's wiring (`make armed-layout`; physical plan,
+section Release 1.3). No cell is added, removed, moved or resized, and M5
+to M9 with every via above M4 are the grade top's. Its configuration is
+`signoff/feq_top_armed.toml` (`feq_top-armed`), with the grade top's
+locked limits, a [frozen] table on the grade top's final DEF and goals of
+0 cells added, removed, moved and resized and at most 32 nets rerouted
+(twice the estimate of 16).
+
+From a clean clone of 377bfa8 with an empty build folder, `make signoff
+SIGNOFF_ARGS=--record` built all six levels from their sources, gave
+SIGNOFF PASS at each (feq_tile 27 checks, feq_top 29, feq_top-guard 30, feq_tile-1125 27, feq_top-1125 29, feq_top-armed 30), passed every project check and bad-input
+task and gathered the six hand-offs, ending in `signoff: PASS` after
+158 minutes (21:29:11 to 00:06:44 UTC, 25 and 26 December 2026). It runs
+release 1.0 with its release 1.1 ECO and the grade with its release 1.3 ECO
+as two chains side by side. The GDS files of the five earlier levels are
+byte-equal to the release 1.2 run's. A CI rehearsal of 377bfa8 from a
+fresh clone (`.ci/run`) passed in 1,456 s, beside the clean run.
+
+The ECO's picture is `runs/feq_top_armed.png`: the five spares in use and
+the rewired nets in the south strip. Releases 1.0, 1.1, 1.2 and 1.3 are
+signed off. The record is `runs/release_1_3.rst`, the release note
+`doc/release.rst`, and the hand-off manifest and the notes for firmware are
+in `doc/integration.rst`, section Release 1.3.
+
+The commits after 377bfa8 change documents and `runs/` only (the run
+record, the run table and the rows of `runs/signoff.csv` that the run
+wrote).
 
 ## Targets
 
@@ -157,6 +195,26 @@ ef25789, and the top's, unchanged since aeb886f; `runs/release_1_2.rst`):
 | Bench at 888 ps, RTL and both netlists | every run passes | 4 runs; gate simulations 8 of 8 | 12 runs, the control run with the grade's bench change; gate simulations 24 of 24 |
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | lines 27 of 27, branches 4 of 4; 30 of 30, 20 of 20 | lines 100%, branches 178 of 179; 30 of 30, 19 of 20 |
 | Sign-off | SIGNOFF PASS | PASS (27 checks) | PASS (29 checks) |
+
+The release 1.3 ECO top, from the release run of 377bfa8 (sign-off of
+`feq_top-armed` and `make check-armed`; `runs/release_1_3.rst`):
+
+| Target | Required | ECO top (release 1.3) |
+|---|---|---|
+| Core clock 888 ps at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | setup slack at least 0 | +36.3 ps (the grade top's) |
+| Hold at FF, 8 ps uncertainty | at least 0 | +7.9 ps |
+| Every endpoint of top and 16 tiles, flat, both modes | setup at SS and hold at FF at least 0 | setup +3.3 ps SS at the error clock gate, hold +8.4 ps FF |
+| Clock insertion and skew over top and tile registers, flat | at most 595 ps, within 100 ps | 379.8 ps SS, 228.2 ps FF; skew 59.3 ps SS, 36.7 ps FF |
+| Port registers' clock arrival | within 5% of the period of the mean | at most 20.6 ps (limit 44.4) |
+| SLVT share | at most 35% | 18.1% |
+| Spare cells | left in each group | 415 left: south 205 (5 in use), west 105, east 105 |
+| Static drop, 1.7 mW per SRAM | 2% top | 1.915% |
+| Power at the workload, TT | none set | 101.8 mW with tiles and SRAMs |
+| Metal-only change | cells added, removed, moved, resized 0; nets rerouted at most 32; M5 to M9 and V4 to V9 frozen | 0, 0, 0, 0; 16 nets; frozen check passed |
+| Die, pins | the grade top's | LEF and pin order byte-equal to the grade top's |
+| Throughput, bit-exact | 16 samples per tributary per cycle, against the patched model | 16.0, bit-exact in every case (nine armed cases with the 25 guard cases) |
+| Bench, coverage, mutants | every run; 90% lines and branches; 85% of mutants, 70% in control | 12 runs and gate simulations pass; lines 100%, branches 99.4%; 30 of 30, 19 of 20; the project's armed list 14 of 14 |
+| Sign-off | SIGNOFF PASS | PASS (30 checks) |
 
 ## Closed and open
 
@@ -297,6 +355,33 @@ Release 1.2, listed and not blocking:
   reads the verdict from the command's last printed line, not from its
   report.
 
+Release 1.3 (the guard armed from reset), closed:
+
+- The release run of 377bfa8 gives SIGNOFF PASS at all six levels, with
+  every project check and bad-input task and the six hand-offs
+  (`runs/release_1_3.rst`). The ECO configuration's frozen check keeps
+  ports, pins, pin order, outline, placement, base layers, the clock tree
+  and M5 to M9 with V4 to V9, and equivalence proves the ECO's netlist
+  equal to the resynthesized patched RTL.
+- The design review's findings A1 and A2 each have their fix and covering
+  run (`doc/design_review.rst`).
+
+Release 1.3, listed and not blocking:
+
+- `make signoff` runs two chains side by side, and both may write
+  `runs/signoff.csv` with `--record`. After the release run it held every
+  level's rows, but nothing keeps two levels from writing it at once.
+- The three changed paths are timed with margins above 300 ps by a report
+  run by hand on the ECO's database, which is not kept as a script; the
+  sign-off command times them with the whole top.
+- The ECO script repeats four netlist queries of release 1.1's ECO script
+  (finding an instance, a pin's net, a net's driver, copies behind
+  repeaters), since that script stays as released; it also sets one
+  variable that it does not use (`tech`), left so that the release
+  commit's layout scripts stay those of the release run.
+- The bench's control run takes 14.2 s in Verilator, where the grade top's
+  took 6.6 s, so the ECO's design file gives 15 s.
+
 Open, listed and not blocking release 1.0 (they hold for releases 1.1 and 1.2 too):
 
 - Top control mutant 92 survives the sign-off command's mutant check. The
@@ -385,6 +470,15 @@ change's own checks: the control run at 888 ps in the project's simulator,
 and the same lines as release 1.1's bench at 1.0 ns) and their bad inputs,
 and gathers the grade's hand-off
 (`make DESIGN=feq_tile GRADE=1125 handoff`, and the same for the top).
+Since commit 2a2c494 it also builds and judges release 1.3's ECO top
+(`make armed-synth armed-layout`, the sign-off command on
+`signoff/feq_top_armed.toml`, `check-armed`, `check-formal-armed`,
+`check-armed-mutants` with their bad inputs, and `make armed-handoff`),
+and runs release 1.0 with its ECO and the grade with its ECO as two
+chains side by side, each logged in `build/signoff_runs`. `make test`
+adds the lock and design checks of the ECO's configuration on its patched
+copy (`make armed-sources`). `make armed-picture` draws
+`runs/feq_top_armed.png`.
 `make grade-paths LEVEL=feq_top_1125` writes the slack by path class at
 each stage, `make grade-port-reference` the grade top's port-budget
 references and port-fed cones in sign-off's and the flat check's timing
