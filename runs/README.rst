@@ -581,6 +581,16 @@ files built the run.
      - 0
      - n/a
      - drc, lvs, power (101.8 mW), ir (1.915%) PASS (PARTIAL, --only)
+   * - Bench control run at 888 ps with the first armed cases (:doc:`release_1_3`)
+     - 09cd5e0 (working tree, bench patch before b2ad67a)
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - FAIL: the 25 guard cases passed, then "no fabric edge reaches core lines 84 to 88" in armed_trip; the armed mutant runs failed the same way; the cases' writes were spread in b2ad67a
    * - feq_top-armed function checks (:doc:`release_1_3`)
      - b2ad67a (working tree, bench seconds 15)
      - final (ECO)
