@@ -87,3 +87,31 @@ else
 armed-picture:
 	@$(MAKE) --no-print-directory DESIGN=feq_top GRADE=1125 armed-picture
 endif
+
+# the changed paths of the ECO at 888 ps, in both modes at SS, TT and FF with the extracted
+# parasitics, one session each (make armed-paths): a measurement for the run record, which fails
+# only when a figure can't be read; sign-off's slack and electrical checks judge the layout
+ARMED_PATHS_OUT = $(ARMED_BUILD)/checks/paths
+ARMED_PATHS_SPARE_LIST = $(ARMED_BUILD)/reports/armed_spares.rpt
+ARMED_PATHS_NET_LIST = $(ARMED_BUILD)/armed_changed_nets.txt
+ARMED_PATHS_INPUTS = $(ARMED_BUILD)/6_final.v $(ARMED_PATHS_SPARE_LIST) $(ARMED_PATHS_NET_LIST) \
+	$(foreach corner,SS TT FF,$(ARMED_BUILD)/6_final_$(corner).spef \
+	    $(GRADE_TILE_BUILD)/views/feq_tile_$(call lower,$(corner)).lib) \
+	constraints/feq_top_1125.sdc constraints/feq_top_1125_shift.sdc
+.PHONY: armed-paths
+armed-paths:
+	@$(call checks_need,$(ARMED_PATHS_INPUTS))
+	@mkdir -p $(ARMED_PATHS_OUT)
+	@status=0; for mode in func shift; do for corner in SS TT FF; do \
+	    log=$(ARMED_PATHS_OUT)/$${mode}_$$corner.log; sdc=constraints/feq_top_1125.sdc; \
+	    [ $$mode = shift ] && sdc=constraints/feq_top_1125_shift.sdc; \
+	    case $$corner in SS) libs="$(call checks_libs,SS)";; TT) libs="$(call checks_libs,TT)";; FF) libs="$(call checks_libs,FF)";; esac; \
+	    ARMED_PATHS_CORNER=$$corner ARMED_PATHS_MODE=$$mode ARMED_PATHS_LIBS="$$libs" \
+	    ARMED_PATHS_TILE_LIB=$(GRADE_TILE_BUILD)/views/feq_tile_$$(echo $$corner | tr A-Z a-z).lib \
+	    ARMED_PATHS_NETLIST=$(ARMED_BUILD)/6_final.v ARMED_PATHS_SDC=$$sdc ARMED_PATHS_SPEF=$(ARMED_BUILD)/6_final_$$corner.spef \
+	    ARMED_PATHS_SPARES=$(ARMED_PATHS_SPARE_LIST) ARMED_PATHS_NETS=$(ARMED_PATHS_NET_LIST) \
+	    $(CHECKS_PNR) $(ARMED_DIR)/paths.tcl > $$log 2>&1 || status=1; \
+	    grep -E "^armed-paths " $$log; \
+	    grep -qE "^armed-paths $$corner $$mode (done|FAIL)" $$log || { echo "armed-paths $$corner $$mode: no verdict, see $$log"; status=1; }; \
+	done; done; \
+	if [ $$status = 0 ]; then echo "armed-paths: done"; else echo "armed-paths: FAIL"; exit 1; fi
