@@ -314,8 +314,10 @@ The listed items of releases 1.0 to 1.2 hold for release 1.3 too. Release
   finish step reads the spliced DEF into a new database. The splice puts
   the supply pins last in the DEF's pin list so that the new database, and
   the abstract written from it, list them where the grade top's do.
-- The three changed paths have +306.5 ps or more of setup at SS, timed by
-  hand on the ECO's database; no spare buffer was needed.
+- The changed paths have +306.4 ps or more of setup and +72.0 ps or more
+  of hold in both modes at SS, TT and FF (``make armed-paths``, a
+  measurement added after the release commit, run on a build whose inputs
+  are byte-equal to the release run's); no spare buffer was needed.
 - ``make signoff`` runs its two chains side by side, and both write
   ``runs/signoff.csv`` with ``--record``. After the release run the file
   held the rows of all six levels, the 18 new ones of ``feq_top-armed``

@@ -631,6 +631,16 @@ files built the run.
      - n/a
      - n/a
      - PASS, 1,456 s, beside the release run
+   * - The ECO's changed paths, make armed-paths, both modes at SS, TT and FF (:doc:`release_1_3`)
+     - 4d04553
+     - final (ECO top, inputs byte-equal to the release run's)
+     - +31.7 top, +306.4 through a spare
+     - 0
+     - +8.4 top, +72.0 through a spare
+     - n/a
+     - n/a
+     - n/a
+     - done (a measurement; sign-off judges the slack)
 
 Tile run 4 judged the unchanged layout of run 3 once more, because run 3's
 report, which the top's levels check reads, had been removed by a run

@@ -114,12 +114,47 @@ FF. The grade top's own report was written inside its last repair, before
 its final clock tree repair, so it gives no figure to compare with.
 Sign-off gives the grade top and the ECO the same worst slacks (below).
 
-The three changed paths, timed by hand on the ECO's database at SS in
-the functional mode with the SS SPEF (a report in the development build,
-not kept as a script), are far from the top's worst path (+36.3 ps at the
-error clock gate): into ``guard_q`` setup +306.5 ps and hold +153.9 ps,
-into ``tripped_q`` +316.3 ps and +168.9 ps, and through the apply rule's
-gate (to ``acknowledge_q``) setup +353.2 ps. No spare buffer was needed.
+The changed paths at 888 ps in both modes at SS, TT and FF, with the
+flow's extracted parasitics of each corner (``make armed-paths`` at commit
+4d04553, on the development build, whose ECO netlist, SPEF files, spare
+and net lists and grade tile views are byte-equal to the release run's;
+logs in ``build/eco/armed/checks/paths``). It times the top as sign-off
+does, with the tile's Liberty view, one corner and mode a session. Slack
+in ps of the worst path through the output of each spare in use, in the
+functional mode:
+
+==============================  ==================  =====  =====  =====  =====  =====  =====
+Through                         Endpoint            SS     SS     TT     TT     FF     FF
+                                                    setup  hold   setup  hold   setup  hold
+==============================  ==================  =====  =====  =====  =====  =====  =====
+``spare_south_invx2_47/Y``      ``guard_q``         306.4  189.2  486.8  124.0  585.8  85.1
+``spare_south_nand2x1_113/Y``   ``guard_q``         306.4  153.9  486.8  105.1  585.8  76.1
+``spare_south_oai21x1_184/Y``   ``tripped_q``       316.3  168.9  497.5  108.9  592.5  72.0
+``spare_south_invx2_40/Y``      ``tripped_q``       316.3  168.9  497.5  108.9  592.5  72.0
+``spare_south_nand2x1_102/Y``   ``acknowledge_q``   353.2  212.5  524.9  132.7  617.4  86.8
+                                (hold:
+                                ``refused_q``)
+==============================  ==================  =====  =====  =====  =====  =====  =====
+
+In the shift mode (100 MHz) the same paths have 9.4 ns of setup or more
+and the same hold slack. The whole top in the same sessions: functional
+setup +31.7, +119.9 and +157.5 ps and hold +21.7, +14.9 and +8.4 ps at SS,
+TT and FF; shift setup +381.9, +557.1 and +650.3 ps with the same hold.
+Sign-off's own extraction gives the top, in the release run below,
+functional setup +36.3, +114.7 and +152.1 ps and hold +20.8, +14.1 and
++7.9 ps, and shift setup +386.6, +559.8 and +652.3 ps. The changed paths
+are thus at least 270 ps of setup and 64 ps of hold from the top's worst.
+The slowest changed net is ``_01663_`` (the inverted ``hold_data_q[4]``
+copy that now also feeds the apply gate's spare), 121.3 ps of slew at SS
+against sign-off's limit of 320 ps; the changed logic nets carry 1.3 to
+12.4 fF, and sign-off's electrical check found no pin over its slew or
+load limit. No net is slow or weak, so no spare buffer was needed.
+
+An earlier form of these figures, at SS alone, came from a report typed
+by hand in the development build and not kept; ``make armed-paths``
+reproduces them to 0.1 ps. The script was seen to fail on a missing tile
+view (the make rule's input check), on an empty spare list, and on a spare
+and a net that are not in the design.
 
 Development sign-off runs
 -------------------------

@@ -371,9 +371,12 @@ Release 1.3, listed and not blocking:
 - `make signoff` runs two chains side by side, and both may write
   `runs/signoff.csv` with `--record`. After the release run it held every
   level's rows, but nothing keeps two levels from writing it at once.
-- The three changed paths are timed with margins above 300 ps by a report
-  run by hand on the ECO's database, which is not kept as a script; the
-  sign-off command times them with the whole top.
+- The changed paths' own timing (`make armed-paths`, both modes at SS, TT
+  and FF: setup +306.4 ps or more, hold +72.0 ps or more) is a measurement
+  added after the release commit, at 4d04553, and run on the development
+  build, whose inputs are byte-equal to the release run's; it judges no
+  slack (the sign-off command times the paths with the whole top) and is
+  not part of `make signoff`.
 - The ECO script repeats four netlist queries of release 1.1's ECO script
   (finding an instance, a pin's net, a net's driver, copies behind
   repeaters), since that script stays as released; it also sets one
