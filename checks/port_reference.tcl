@@ -12,26 +12,8 @@
 # input is missing, no clock arrival is read, or a cone finds no path.
 set corner $::env(PORTREF_CORNER)
 set model $::env(PORTREF_MODEL)
-set problems 0
-
-proc say {text} {
-    global corner model
-    puts "portref $corner $model $text"
-}
-proc problem {text} {
-    incr ::problems
-    say "problem: $text"
-}
-proc finish {} {
-    say [expr {$::problems ? "FAIL, problems: $::problems" : "done"}]
-    exit [expr {$::problems ? 1 : 0}]
-}
-proc need {path} {
-    if {![file exists $path]} {
-        problem "missing $path"
-        finish
-    }
-}
+set measure_prefix "portref $corner $model"
+source [file join [file dirname [info script]] measure.tcl]
 proc picoseconds {seconds} {
     expr {$seconds * 1e12}
 }

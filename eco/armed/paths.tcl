@@ -9,26 +9,9 @@
 # path runs through one.
 set corner $::env(ARMED_PATHS_CORNER)
 set mode $::env(ARMED_PATHS_MODE)
-set problems 0
+set measure_prefix "armed-paths $corner $mode"
+source [file join [file dirname [info script]] .. .. checks measure.tcl]
 
-proc say {text} {
-    global corner mode
-    puts "armed-paths $corner $mode $text"
-}
-proc problem {text} {
-    incr ::problems
-    say "problem: $text"
-}
-proc finish {} {
-    say [expr {$::problems ? "FAIL, problems: $::problems" : "done"}]
-    exit [expr {$::problems ? 1 : 0}]
-}
-proc need {path} {
-    if {![file exists $path]} {
-        problem "missing $path"
-        finish
-    }
-}
 proc tenth {value} {
     format %.1f $value
 }

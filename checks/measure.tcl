@@ -1,0 +1,22 @@
+# Reporting procedures of the project's measurement scripts (checks/port_reference.tcl and
+# eco/armed/paths.tcl): each line starts with the words in ::measure_prefix, a problem is
+# counted, and finish ends the session with "done", or "FAIL" and exit 1 on any problem.
+set ::problems 0
+
+proc say {text} {
+    puts "$::measure_prefix $text"
+}
+proc problem {text} {
+    incr ::problems
+    say "problem: $text"
+}
+proc finish {} {
+    say [expr {$::problems ? "FAIL, problems: $::problems" : "done"}]
+    exit [expr {$::problems ? 1 : 0}]
+}
+proc need {path} {
+    if {![file exists $path]} {
+        problem "missing $path"
+        finish
+    }
+}
