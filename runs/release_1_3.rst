@@ -154,7 +154,10 @@ An earlier form of these figures, at SS alone, came from a report typed
 by hand in the development build and not kept; ``make armed-paths``
 reproduces them to 0.1 ps. The script was seen to fail on a missing tile
 view (the make rule's input check), on an empty spare list, and on a spare
-and a net that are not in the design.
+and a net that are not in the design. At 548c1b9, with its reporting
+procedures moved to ``checks/measure.tcl``, it gave the same lines, and
+``make grade-port-reference``, which shares them, the same lines as before
+on the same build.
 
 Development sign-off runs
 -------------------------

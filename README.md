@@ -139,9 +139,14 @@ signed off. The record is `runs/release_1_3.rst`, the release note
 `doc/release.rst`, and the hand-off manifest and the notes for firmware are
 in `doc/integration.rst`, section Release 1.3.
 
-The commits after 377bfa8 change documents and `runs/` only (the run
-record, the run table and the rows of `runs/signoff.csv` that the run
-wrote).
+The commits after 377bfa8 change documents and `runs/` (the run record,
+the run table and the rows of `runs/signoff.csv` that the run wrote), and
+add one measurement outside `make signoff`: `make armed-paths`
+(`eco/armed/paths.tcl`, from 4d04553), which times the ECO's changed paths
+in both modes at SS, TT and FF, with its reporting procedures shared with
+the grade's port reference script in `checks/measure.tcl` (548c1b9; the
+port reference gives the same lines as before). No source, constraint,
+layout script or configuration of the six levels changed.
 
 ## Targets
 
