@@ -287,6 +287,10 @@ feq_top-armed  SIGNOFF PASS, 30 checks passed, the levels check reading the
                logic) and gate simulations
 =============  ==============================================================
 
+On the release run's build, the sign-off command with ``--release``, which
+lets nothing stay open and compares the record, gave ``feq_top-armed``
+SIGNOFF PASS with 31 checks, the record check passing 20 of 20 figures.
+
 For firmware:
 
 - ``CTRL`` reads 0x8 after a core reset, since ``guard`` resets to 1. A

@@ -641,6 +641,26 @@ files built the run.
      - n/a
      - n/a
      - done (a measurement; sign-off judges the slack)
+   * - feq_top-armed with --release on the release run's build (:doc:`release_1_3`)
+     - 377bfa8
+     - final (ECO top)
+     - +36.3
+     - 0
+     - +7.9
+     - none
+     - 0
+     - 5,126.1
+     - SIGNOFF PASS, 31 checks, record 20 of 20
+   * - CI rehearsal (:doc:`release_1_3`)
+     - 59e82e8
+     - global placement (tile, grade tile)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS, 1,129 s
 
 Tile run 4 judged the unchanged layout of run 3 once more, because run 3's
 report, which the top's levels check reads, had been removed by a run

@@ -260,3 +260,25 @@ and DEF to those of the development build.
 
 A CI rehearsal of 377bfa8 from a fresh clone (``.ci/run``, empty HOME),
 started beside the release run, passed in 1,456 s (21:29:32 to 21:53:48).
+
+Release bars on the release run's build
+---------------------------------------
+
+On the release run's build, with the ``runs/signoff.csv`` that it wrote
+(equal to commit 05dc7cd's), the sign-off command with ``--release``,
+which lets nothing stay open and compares the record, into its own folder
+(``build/so/release_top_armed``; log kept there with the report),
+26 December 00:33:53 to 01:23:32 (50 minutes, four threads), gave::
+
+    SIGNOFF PASS feq_top-armed: 31 passed; not applicable: antenna, rebuilt, faults
+
+The record check passed 20 of 20 figures against the committed rows, the
+levels check read the grade tile's PASS from the release run, and the
+figures equal the release run's: setup +36.3 ps, hold +7.9 ps, 101.78 mW,
+cells added, removed, moved and resized 0, nets rerouted 16, mutants 30
+of 30 and 19 of 20 (the same survivor as in releases 1.0 to 1.2), lines
+100% and branches 178 of 179.
+
+A CI rehearsal of 59e82e8 (``.ci/run`` in a fresh clone with an empty
+HOME, log not kept), 00:44:25 to 01:03:14, passed in 1,129 s, beside the
+run above.

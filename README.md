@@ -131,7 +131,10 @@ task and gathered the six hand-offs, ending in `signoff: PASS` after
 release 1.0 with its release 1.1 ECO and the grade with its release 1.3 ECO
 as two chains side by side. The GDS files of the five earlier levels are
 byte-equal to the release 1.2 run's. A CI rehearsal of 377bfa8 from a
-fresh clone (`.ci/run`) passed in 1,456 s, beside the clean run.
+fresh clone (`.ci/run`) passed in 1,456 s, beside the clean run. On that
+run's build the sign-off command with `--release` (nothing may stay open,
+the record compared) gave SIGNOFF PASS at `feq_top-armed` (31 checks,
+record 20 of 20), and a CI rehearsal of 59e82e8 passed in 1,129 s.
 
 The ECO's picture is `runs/feq_top_armed.png`: the five spares in use and
 the rewired nets in the south strip. Releases 1.0, 1.1, 1.2 and 1.3 are
