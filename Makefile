@@ -365,7 +365,7 @@ signoff-grades:
 	@$(call signoff_chain,grade-layout grade-bench-sources armed-synth armed-layout,\
 	    feq_tile_1125 feq_top_1125 feq_top_armed,\
 	    check-grade check-grade-bench check-grade-bench-same check-armed check-formal-armed check-armed-mutants \
-	    check-grade-bad check-grade-bench-bad check-formal-armed-bad check-armed-mutants-bad,\
+	    check-grade-bad check-grade-bench-bad check-formal-armed-bad check-armed-mutants-bad check-armed-wiring-bad,\
 	    DESIGN=feq_tile+GRADE=1125+handoff DESIGN=feq_top+GRADE=1125+handoff armed-handoff)
 
 # one level's sign-off, which passes only on the verdict SIGNOFF PASS: the command exits 0 on

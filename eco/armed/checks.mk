@@ -8,7 +8,7 @@ ARMED_CHECKS = CHECKS_OUT=$(ARMED_BUILD)/checks CHECKS_TILE_BUILD=$(GRADE_TILE_B
 	CHECKS_TARGETS_OPTIONS=--spares CHECKS_SCAN_OPTIONS=--spares CHECKS_XPROP_STAGES=6_final
 ARMED_CHECK_PARTS = check-scan-top check-xprop-top_single-rtl check-xprop-top_shared-rtl \
 	check-xprop-top_single-6_final check-xprop-top_shared-6_final check-targets check-flat-func check-flat-shift \
-	check-exceptions check-armed-pins
+	check-exceptions check-armed-pins check-armed-wiring
 
 .PHONY: check-armed check-armed-pins
 check-armed: $(ARMED_BUILD)/src.done
@@ -21,6 +21,28 @@ check-armed: $(ARMED_BUILD)/src.done
 check-armed-pins:
 	@$(call checks_need,$(GRADE_PIN_LEF_top) $(ARMED_BUILD)/6_final.pins)
 	@python3 checks/pin_order_check.py --master feq_top --lef $(GRADE_PIN_LEF_top) --pins $(ARMED_BUILD)/6_final.pins
+
+# every other net's wiring and the rest of the DEF as the grade top's, and the shapes of each
+# changed net that the change removed and added on each layer (a check of the DEF text, which
+# sign-off's frozen check reads only for M5 and above, the base layers and the clock tree)
+ARMED_WIRING = python3 $(ARMED_DIR)/wiring.py --start $(ARMED_START).def --final $(ARMED_BUILD)/6_final.def \
+	--nets $(ARMED_BUILD)/armed_changed_nets.txt --tech-lef $(TECH_LEF)
+.PHONY: check-armed-wiring check-armed-wiring-bad
+check-armed-wiring:
+	@$(call checks_need,$(ARMED_START).def $(ARMED_BUILD)/6_final.def $(ARMED_BUILD)/armed_changed_nets.txt $(TECH_LEF))
+	@$(ARMED_WIRING) --report $(ARMED_BUILD)/reports/armed_shapes.rpt
+
+# the check must fail on a DEF with another net's point moved, and on one with an M5 wire on a changed net
+check-armed-wiring-bad:
+	@$(call checks_need,$(ARMED_START).def $(ARMED_BUILD)/6_final.def $(ARMED_BUILD)/armed_changed_nets.txt $(TECH_LEF))
+	@mkdir -p $(ARMED_BUILD)/checks/wiring_bad
+	@for how in other frozen; do \
+	    expect="other nets differ"; [ $$how = frozen ] && expect="changes shapes on frozen layers"; \
+	    out=$$($(ARMED_WIRING) --report $(ARMED_BUILD)/checks/wiring_bad/$$how.rpt --spoil $$how 2>&1); status=$$?; \
+	    echo "$$out" | grep -E "spoiled|problem|FAIL|PASS"; \
+	    if [ $$status -eq 0 ] || ! echo "$$out" | grep -q "problem: .*$$expect"; then \
+	        echo "$@: FAIL the check did not fail with '$$expect' on the DEF spoiled ($$how)"; exit 1; fi; \
+	done; echo "$@: PASS, the check failed on both spoiled DEFs"
 
 # hand-off of the ECO top: the grade top's files from the ECO's layout, the changed masks and the
 # spares used; its abstract and pin order must equal the grade top's
