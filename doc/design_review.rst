@@ -347,4 +347,8 @@ armed cases run at the end of its ``+test=control``.
      - The sign-off ``frozen`` check of ``feq_top-armed`` with those
        layers, and the layer table of the ECO's run record (Release 1.3
        runs, section The estimate); the changed masks go into the
-       hand-off as ``feq_top.masks``.
+       hand-off as ``feq_top.masks``. From a8b58ec on, ``make
+       check-armed-wiring`` (part of ``make check-armed``) counts each
+       changed net's removed and added shapes by layer from the two final
+       DEF files and checks every other net's wiring unchanged (run
+       record, section Other nets' wiring and the changed shapes).

@@ -159,6 +159,60 @@ procedures moved to ``checks/measure.tcl``, it gave the same lines, and
 ``make grade-port-reference``, which shares them, the same lines as before
 on the same build.
 
+Other nets' wiring and the changed shapes
+-----------------------------------------
+
+The sign-off command's frozen check reads M5 and above, the base layers
+and the clock tree; it does not read the wiring of other nets on M1 to
+M4. ``make check-armed-wiring`` (``eco/armed/wiring.py``, added at
+a8b58ec, after the release commit) compares the ECO's final DEF with the
+grade top's, as text: every net that the ECO does not list as changed
+must keep its entry, connections and wiring, every other section must be
+the same (the pins as a set, since the splice moves the supply pins last,
+and the vias, to which the ECO may only add), and no changed shape may
+lie on a frozen layer. It then counts, for each changed net, the shapes
+that the change removed and added on each layer, a via counting on each
+of its layers.
+
+Run on the release run's build (the grade top's and the ECO's final DEF
+of the run of 377bfa8) and on the development build, whose two DEF files
+are byte-equal to them, on 26 December: PASS, 42,293 of 42,293 other nets
+unchanged, 16 nets changed, no via added to the DEF, and the changed masks
+M1, V1, M2, V2, M3, V3 and M4, the same as the layer table above. Shapes
+removed, added and kept, by layer (from
+``build/eco/armed/reports/armed_shapes.rpt``):
+
+===============================  ==========================================  ============================================  =====
+Net                              Removed                                     Added                                         Kept
+===============================  ==========================================  ============================================  =====
+``_01663_``                      M1 2, V1 2, M2 8, V2 3, M3 5                M1 3, V1 3, M2 11, V2 4, M3 31, V3 16, M4 25  1
+``_06724_``                      M1 1, V1 1, M2 5, V2 1, M3 5, V3 2, M4 3    M1 3, V1 3, M2 15, V2 5, M3 14, V3 3, M4 5    7
+``_13553_``                      M1 1, V1 1, M2 7, V2 3, M3 5                M1 2, V1 2, M2 13, V2 5, M3 20, V3 8, M4 13   6
+``_14243_``                      M1 1, V1 1, M2 4, V2 2, M3 3                M1 2, V1 2, M2 9, V2 4, M3 9, V3 2, M4 3      0
+``_14250_``                      M1 1, V1 1, M2 4, V2 2, M3 3                M1 2, V1 2, M2 12, V2 6, M3 15, V3 4, M4 6    0
+``armed_eco_guard_next``         none                                        M1 1, V1 1, M2 7, V2 4, M3 15, V3 6, M4 9     0
+``armed_eco_guard_next_n``       none                                        M1 2, V1 2, M2 7, V2 2, M3 3                  0
+``armed_eco_release_or_disarm``  none                                        M1 2, V1 2, M2 6, V2 2, M3 9, V3 4, M4 6      0
+``armed_eco_tripped_next``       none                                        M1 1, V1 1, M2 4, V2 2, M3 12, V3 6, M4 9     0
+``armed_eco_tripped_next_n``     none                                        M1 2, V1 2, M2 6, V2 2, M3 6, V3 2, M4 3      0
+``net12042``                     M1 2, V1 2, M2 13, V2 6, M3 12, V3 1, M4 2  M1 1, V1 1, M2 6, V2 2, M3 20, V3 10, M4 16   9
+``net13666``                     M1 2, V1 2, M2 14, V2 4, M3 13, V3 2, M4 3  M1 3, V1 3, M2 17, V2 7, M3 30, V3 9, M4 14   31
+``spare_south_low_5``            M1 9, V1 9, M2 32, V2 10, M3 15             M1 7, V1 7, M2 20, V2 6, M3 20, V3 7, M4 12   0
+``spare_south_low_12``           M1 3, V1 3, M2 23, V2 8, M3 19, V3 2, M4 3  M1 1, V1 1, M2 13, V2 5, M3 28, V3 11, M4 20  32
+``spare_south_low_14``           M1 6, V1 6, M2 21, V2 5, M3 12, V3 2, M4 3  M1 4, V1 4, M2 12, V2 3, M3 15, V3 6, M4 11   28
+``spare_south_low_23``           M1 12, V1 12, M2 44, V2 12, M3 22           M1 9, V1 9, M2 28, V2 7, M3 26, V3 6, M4 11   34
+===============================  ==========================================  ============================================  =====
+
+Each net's M1 shapes, before and after, are the lower ends of its M1 to
+M2 vias at the pins (M1 and V1 counts are equal in every row). The new
+routes use M3 and M4 more than the old ones did; the router had M2 to M4,
+with every other net's wiring held as obstruction. ``make check-armed-wiring-bad`` saw
+the check fail on the final DEF with one point of another net moved by
+one unit (``other nets differ``) and with an M5 wire added to a changed
+net (``changes shapes on frozen layers``). The check is part of ``make
+check-armed``, and its bad task part of ``make signoff``, from a8b58ec on;
+the release run of 377bfa8 did not run it.
+
 Development sign-off runs
 -------------------------
 

@@ -148,8 +148,13 @@ add one measurement outside `make signoff`: `make armed-paths`
 (`eco/armed/paths.tcl`, from 4d04553), which times the ECO's changed paths
 in both modes at SS, TT and FF, with its reporting procedures shared with
 the grade's port reference script in `checks/measure.tcl` (548c1b9; the
-port reference gives the same lines as before). No source, constraint,
-layout script or configuration of the six levels changed.
+port reference gives the same lines as before). From a8b58ec,
+`make check-armed` also runs `check-armed-wiring`, which compares the
+ECO's final DEF with the grade top's (every other net's wiring unchanged,
+the shapes removed and added by layer), and `make signoff` its bad task;
+they passed on the release run's layout, which the release run itself did
+not check so. No source, constraint, layout script or configuration of
+the six levels changed.
 
 ## Targets
 
@@ -484,7 +489,9 @@ and gathers the grade's hand-off
 Since commit 2a2c494 it also builds and judges release 1.3's ECO top
 (`make armed-synth armed-layout`, the sign-off command on
 `signoff/feq_top_armed.toml`, `check-armed`, `check-formal-armed`,
-`check-armed-mutants` with their bad inputs, and `make armed-handoff`),
+`check-armed-mutants` with their bad inputs, and `make armed-handoff`;
+since a8b58ec `check-armed` includes `check-armed-wiring`, with its bad
+input `check-armed-wiring-bad`),
 and runs release 1.0 with its ECO and the grade with its ECO as two
 chains side by side, each logged in `build/signoff_runs`. `make test`
 adds the lock and design checks of the ECO's configuration on its patched
