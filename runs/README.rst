@@ -661,6 +661,16 @@ files built the run.
      - n/a
      - n/a
      - PASS, 1,129 s
+   * - The ECO's DEF against the grade top's, make check-armed-wiring and its bad task (:doc:`release_1_3`)
+     - a8b58ec
+     - final (release run's ECO and grade top DEF)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS: 42,293 of 42,293 other nets unchanged, masks M1 to M4 and V1 to V3; fails on both bad inputs
 
 Tile run 4 judged the unchanged layout of run 3 once more, because run 3's
 report, which the top's levels check reads, had been removed by a run
