@@ -1,4 +1,4 @@
-# Reporting procedures of the project's measurement scripts (checks/port_reference.tcl and
+# Procedures of the project's measurement scripts (checks/port_reference.tcl and
 # eco/armed/paths.tcl): each line starts with the words in ::measure_prefix, a problem is
 # counted, and finish ends the session with "done", or "FAIL" and exit 1 on any problem.
 set ::problems 0
@@ -19,4 +19,18 @@ proc need {path} {
         problem "missing $path"
         finish
     }
+}
+
+# the top's netlist, linked with what is already read, and timed as on the built tree: the port
+# budgets of the constraints follow the tree, so the tree counts as built
+proc load_timed_top {netlist sdc spef} {
+    need $netlist
+    read_verilog $netlist
+    link_design feq_top
+    need $sdc
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    need $spef
+    read_spef $spef
 }

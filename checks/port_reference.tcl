@@ -48,17 +48,8 @@ if {$model eq "top"} {
     need $::env(PORTREF_TILE_NETLIST)
     read_verilog $::env(PORTREF_TILE_NETLIST)
 }
-need $::env(PORTREF_TOP_NETLIST)
-read_verilog $::env(PORTREF_TOP_NETLIST)
-link_design feq_top
-
 # the constraints read on the built tree, whose mean arrival the port budgets count from
-need $::env(PORTREF_SDC)
-set ::clock_tree_built 1
-read_sdc $::env(PORTREF_SDC)
-set_propagated_clock [all_clocks]
-need $::env(PORTREF_TOP_SPEF)
-read_spef $::env(PORTREF_TOP_SPEF)
+load_timed_top $::env(PORTREF_TOP_NETLIST) $::env(PORTREF_SDC) $::env(PORTREF_TOP_SPEF)
 if {$model eq "flat"} {
     need $::env(PORTREF_TILE_SPEF)
     foreach tile [get_cells u_tile_*] {

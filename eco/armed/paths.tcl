@@ -36,17 +36,7 @@ foreach lib [concat $::env(ARMED_PATHS_LIBS) [list $::env(ARMED_PATHS_TILE_LIB)]
     need $lib
     read_liberty $lib
 }
-need $::env(ARMED_PATHS_NETLIST)
-read_verilog $::env(ARMED_PATHS_NETLIST)
-link_design feq_top
-
-# the port budgets follow the built tree, so the tree counts as built
-need $::env(ARMED_PATHS_SDC)
-set ::clock_tree_built 1
-read_sdc $::env(ARMED_PATHS_SDC)
-set_propagated_clock [all_clocks]
-need $::env(ARMED_PATHS_SPEF)
-read_spef $::env(ARMED_PATHS_SPEF)
+load_timed_top $::env(ARMED_PATHS_NETLIST) $::env(ARMED_PATHS_SDC) $::env(ARMED_PATHS_SPEF)
 
 proc worst {kind args} {
     set paths [find_timing_paths -path_delay [expr {$kind eq "setup" ? "max" : "min"}] -sort_by_slack {*}$args]
