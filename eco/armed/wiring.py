@@ -26,13 +26,18 @@ def fail(text):
     sys.exit(1)
 
 
-def read_def(path):
-    """The DEF as (head lines, {section: (header line, [entry texts] or [lines])})."""
+def read_text(path):
+    """A file's text; a file that cannot be read fails the check."""
     try:
         with open(path) as handle:
-            lines = handle.readlines()
+            return handle.read()
     except OSError as error:
         fail(f"cannot read {path}: {error}")
+
+
+def read_def(path):
+    """The DEF as (head lines, {section: (header line, [entry texts] or [lines])})."""
+    lines = read_text(path).splitlines(keepends=True)
     head = []
     sections = {}
     order = []
@@ -89,11 +94,7 @@ def entries(body, path, name):
 
 def tech_vias(path):
     """Layers of each via of the technology LEF."""
-    try:
-        with open(path) as handle:
-            text = handle.read()
-    except OSError as error:
-        fail(f"cannot read {path}: {error}")
+    text = read_text(path)
     vias = {}
     for match in re.finditer(r"^VIA (\S+).*?^END \1", text, re.M | re.S):
         vias[match.group(1)] = set(re.findall(r"^\s*LAYER (\S+) ;", match.group(0), re.M))
@@ -213,8 +214,7 @@ def main():
                              "other routed net, or give the first changed net a wire on M5")
     args = parser.parse_args()
 
-    with open(args.nets) as handle:
-        changed = [line.strip() for line in handle if line.strip()]
+    changed = [line.strip() for line in read_text(args.nets).splitlines() if line.strip()]
     if not changed:
         fail(f"no changed net in {args.nets}")
 
