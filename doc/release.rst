@@ -290,6 +290,11 @@ feq_top-armed  SIGNOFF PASS, 30 checks passed, the levels check reading the
 On the release run's build, the sign-off command with ``--release``, which
 lets nothing stay open and compares the record, gave ``feq_top-armed``
 SIGNOFF PASS with 31 checks, the record check passing 20 of 20 figures.
+A later clean ``make signoff`` of bcbe5e4, which adds the wiring check of
+the ECO's DEF and changes no source, constraint, layout script or
+configuration of the six levels, gave SIGNOFF PASS at all six levels with
+every record check passing against the committed figures (Release 1.3
+runs, section Clean run of bcbe5e4).
 
 For firmware:
 

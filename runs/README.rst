@@ -671,6 +671,36 @@ files built the run.
      - n/a
      - n/a
      - PASS: 42,293 of 42,293 other nets unchanged, masks M1 to M4 and V1 to V3; fails on both bad inputs
+   * - Clean make signoff of a8b58ec (:doc:`release_1_3`)
+     - a8b58ec
+     - not ended (machine shut down)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no verdict; log not kept
+   * - Clean make signoff, record compared (:doc:`release_1_3`)
+     - bcbe5e4
+     - final, hand-off
+     - +36.3 ECO top
+     - 0
+     - +7.9 ECO top
+     - none (16 nets routed)
+     - 0
+     - 5,126.1 (ECO top)
+     - "signoff: PASS" in 97 min; SIGNOFF PASS at all six levels (28, 30, 31, 28, 30, 31 checks, each record check passed); every project check and bad-input task PASS, wiring check included
+   * - CI rehearsal (:doc:`release_1_3`)
+     - bcbe5e4
+     - global placement (tile, grade tile)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS, 911 s, beside the clean run
 
 Tile run 4 judged the unchanged layout of run 3 once more, because run 3's
 report, which the top's levels check reads, had been removed by a run

@@ -336,3 +336,53 @@ of 30 and 19 of 20 (the same survivor as in releases 1.0 to 1.2), lines
 A CI rehearsal of 59e82e8 (``.ci/run`` in a fresh clone with an empty
 HOME, log not kept), 00:44:25 to 01:03:14, passed in 1,129 s, beside the
 run above.
+
+Clean run of bcbe5e4
+--------------------
+
+A clean ``make signoff`` of a8b58ec, the first commit whose ``make
+signoff`` runs the wiring check and its bad task, was started on
+26 December at 01:32 in a fresh clone; its machine was shut down before
+it ended, so it has no verdict, and its log was not kept.
+
+``make signoff`` (without ``--record``, so that each level's record check
+compares its figures with the committed ``runs/signoff.csv``) was run
+again from a fresh clone of bcbe5e4 with an empty build folder on a
+replacement machine of the same kind, 26 December 03:55:30 to 05:32:20
+(97 minutes, two chains at four threads each; log not kept beyond the
+clone's ``build/signoff_runs``). It ended in ``signoff: PASS``:
+
+==============  ============================================================
+Level           Verdict
+==============  ============================================================
+feq_tile        SIGNOFF PASS, 28 checks, record 15 of 15
+feq_top         SIGNOFF PASS, 30 checks, record 20 of 20
+feq_top-guard   SIGNOFF PASS, 31 checks, record 20 of 20
+feq_tile-1125   SIGNOFF PASS, 28 checks, record 15 of 15
+feq_top-1125    SIGNOFF PASS, 30 checks, record 20 of 20
+feq_top-armed   SIGNOFF PASS, 31 checks, record 20 of 20; not applicable:
+                antenna, rebuilt, faults
+==============  ============================================================
+
+Each level passes one check more than in the release run, since the record
+check compares here where ``--record`` wrote. ``feq_top-armed`` gives the
+release run's figures: setup +36.3 ps (0.036271 ns), hold +7.9 ps
+(0.007946 ns), 101.78 mW, 13,616 synthesized cells, 16.0 samples a cycle.
+Every project check and bad-input task passed, and the six hand-offs were
+gathered. In ``make check-armed``: 415 spares left at the top with the
+five of the south group in use, SLVT 18.1%, flat setup +3.3 ps at SS and
+hold +8.4 ps at FF, insertion 379.8 ps and skew 59.3 ps at SS; and
+``check-armed-wiring`` found 42,293 of 42,293 other nets unchanged, no
+via added to the DEF, 16 nets changed and the masks M1 to M4 and V1 to
+V3, with the table of shapes equal to the one above line for line. Its
+bad task saw it fail on another net's moved point (``_00001_``) and on an
+M5 wire of a changed net (``_01663_``).
+
+The release run's build and the development build were lost with the
+earlier machine, so this run's GDS files were not compared byte for byte
+with the release run's; the record checks above compare their figures
+with the committed rows.
+
+A CI rehearsal of bcbe5e4 (``.ci/run`` in a fresh clone with an empty
+HOME, log not kept), 03:55:32 to 04:10:43, passed in 911 s, beside the
+clean run.

@@ -154,7 +154,17 @@ ECO's final DEF with the grade top's (every other net's wiring unchanged,
 the shapes removed and added by layer), and `make signoff` its bad task;
 they passed on the release run's layout, which the release run itself did
 not check so. No source, constraint, layout script or configuration of
-the six levels changed.
+the six levels changed. A clean `make signoff` of bcbe5e4 (fresh clone,
+empty build folder, no `--record`, so that each level's record check
+compares its figures with `runs/signoff.csv`) ended in `signoff: PASS`
+after 97 minutes on 26 December 2026: SIGNOFF PASS at all six levels
+(28, 30, 31, 28, 30 and 31 checks, every record check passed, the
+`feq_top-armed` figures equal to the release run's), every project check
+and bad-input task with the wiring check and its bad task, and the six
+hand-offs. Its GDS files were not compared byte for byte with the release
+run's, whose build was lost with its machine. A CI rehearsal of bcbe5e4
+passed in 911 s beside it (`runs/release_1_3.rst`, section Clean run of
+bcbe5e4).
 
 ## Targets
 
