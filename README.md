@@ -407,6 +407,13 @@ Release 1.3, listed and not blocking:
   commit's layout scripts stay those of the release run.
 - The bench's control run takes 14.2 s in Verilator, where the grade top's
   took 6.6 s, so the ECO's design file gives 15 s.
+- The duplicate finder, run over the change from release 1.2
+  (1b7f015) to this commit, reports besides the repeated queries above:
+  `eco/armed/formal.mk` and `tools/armed_mutants.mk` have the shape of the
+  guard's files (the same rules for the other level), and two of the ECO
+  script's netlist procedures (`driver`, `output_net`) have the same
+  shape. They are left so that the release commit's scripts stay those of
+  the release run and the guard's files stay as released.
 
 Open, listed and not blocking release 1.0 (they hold for releases 1.1 and 1.2 too):
 
