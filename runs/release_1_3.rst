@@ -386,3 +386,10 @@ with the committed rows.
 A CI rehearsal of bcbe5e4 (``.ci/run`` in a fresh clone with an empty
 HOME, log not kept), 03:55:32 to 04:10:43, passed in 911 s, beside the
 clean run.
+
+On the same build, after the run, ``make armed-paths`` and ``make
+grade-port-reference`` (the measurement scripts with the shared loading
+procedure of 5d47664) ended in ``done`` with the figures given above:
+worst setup +31.7, +119.9 and +157.5 ps and hold +21.7, +14.9 and +8.4 ps
+in the functional mode at SS, TT and FF, +306.4 ps of setup and +72.0 ps
+of hold or more through the spares, and 121.3 ps of slew on ``_01663_``.

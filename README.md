@@ -454,8 +454,8 @@ Open, listed and not blocking release 1.0 (they hold for releases 1.1 and 1.2 to
   command with `--release` (the release bars, nothing open) gave SIGNOFF
   PASS at all three levels. CI passed in 1,080 s at the last landing,
   and a rehearsal from a fresh clone of 77dc44a (`.ci/run`, beside the
-  second clean run) passed in 1,383 s. `signoff/pending` is empty; no
-  check of the sign-off command fails.
+  second clean run) passed in 1,383 s. There is no `signoff/pending` or
+  `tb/pending` file, since no check of the sign-off command fails.
 - The design holds about 126,000 cells in all (7,034 a tile and 13,225 of
   the top's own), against the first estimate of 403,000; the planned size
   was corrected to it after the first synthesis, and nothing was added or
