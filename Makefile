@@ -394,3 +394,5 @@ include eco/guard/eco.mk
 include flow/grade_1125.mk
 # release 1.3: the guard armed from reset, a metal-only ECO of the grade top
 include eco/armed/eco.mk
+# release 1.4: the register access repair, an ECO of the two delivered tops
+include eco/access/eco.mk
