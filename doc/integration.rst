@@ -138,7 +138,10 @@ both                      each as above; the core's reset set is loaded into the
 ========================  ==========================================================
 
 With ``test_mode`` at 1 each synchronizer output is taken from its pin,
-so every release comes two edges earlier.
+so every release comes two edges earlier: the fabric reset's tail is edges
+m - 2 and m - 1, whose address phases end with the two-cycle ERROR in
+cycles m + 1 and m + 2, the bank runs from edge m, and after a core reset
+an address phase sampled at fabric edge G + 2 or later is taken.
 
 Test
 ----

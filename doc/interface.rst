@@ -101,8 +101,10 @@ Every count saturates at 65,535. A write of ``CTRL`` with bit 2 set clears
 the counts of ``UPDATES`` to ``DROP_FROZEN`` and the three sticky flags of
 ``STATUS`` (bits 8 to 10) at the edge at which the core takes it, and the
 write's bits 0 and 1 act as well. Bits 8 to 10 of ``STATUS`` are sticky:
-bit 8 is set when an accumulator saturates, bit 9 when an update saturates
-a stored coefficient, and bit 10 when an override or apply is refused.
+bit 8 is set when an addition into an accumulator is clipped to 24 bits
+(a sum that lands exactly on a rail does not set it), bit 9 when an update
+saturates a stored coefficient, and bit 10 when an override or apply is
+refused.
 Bit 0 shows freeze in force and bit 2 the stale window open. Bit 1 reads
 0, because no access is taken while the store's sequence is busy.
 
@@ -119,7 +121,11 @@ A ``CTRL`` write with bit 1 set while ``tripped`` is 1 is then an apply
 only if bit 3 is set and bit 4 clear, or bit 0 is set. The timing is in
 Basketry-FEQ specification, section Guard armed from reset.
 
-A clear and an event at the same edge leave the count at 0. A write of
+The counts of ``UPDATES`` to ``DROP_FROZEN`` and ``STATUS`` bits 8 and 9
+take an event one edge late: an event at edge X is added at edge X + 1, so
+a read taken at X + 1 (C + 1 after a commit, for example) does not show it
+yet and a clear taken at X + 1 removes it, while a clear taken at X leaves
+it. ``STATUS[31:16]`` changes at the decision edge itself. A write of
 ``CTRL`` with bits 2 and 1 set and bit 0 clear clears the sticky flags and
 then sets ``refused``. A ``COEF_DATA`` write while frozen with a
 ``COEF_INDEX`` that selects no coefficient is ignored and is not refused.

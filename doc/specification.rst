@@ -335,11 +335,15 @@ reaches P5.
 A core reset alone restores every register of the map to its reset value,
 clears the counts and the sticky flags, restores the reset set and closes
 the stale window. The fabric side sees the reset two to three fabric
-cycles after the pin falls. It then ends an access that waits on the core
-with the two-cycle ERROR response, and answers every access that needs the
-core with ERROR until it sees the release. The release reaches the fabric side after fabric edge G + 3, where G is
-the first fabric edge that samples the pin at 1, and an address phase
-sampled at edge G + 4 or later is taken.
+cycles after the pin falls. An address phase that needs the core and is
+sampled at the third fabric edge after the pin falls or later gets the
+two-cycle ERROR at once, and one sampled at the first or second waits on
+the core and then ends with the two-cycle ERROR. Once the fabric side
+sees the reset, it ends an access that waits on the core with the two-cycle
+ERROR response, and answers every access that needs the core with ERROR
+until it sees the release. The release reaches the fabric side after
+fabric edge G + 3, where G is the first fabric edge that samples the pin at
+1, and an address phase sampled at edge G + 4 or later is taken.
 
 Fabric reset
 ~~~~~~~~~~~~
@@ -360,7 +364,9 @@ the master is in reset too, is recorded the same way and let go with OKAY:
 ``ahb_hreadyout`` is low in cycles k + 1 and k + 2 and 1 from cycle k + 3,
 and its data are dropped. Outside those data phases ``ahb_hreadyout`` is 1 in
 reset. A data phase that is already running when the reset asserts ends at
-once with OKAY, since the master is in reset too.
+once with OKAY, since the master is in reset too. A tail address phase
+whose ERROR has not begun when the pin falls again is held and let go
+with OKAY in cycle k + 3, k being its edge, as a phase recorded in reset.
 
 The record has no reset of its own but is defined within the first reset:
 each edge in reset without an address phase clears the flag that lets it
@@ -410,10 +416,13 @@ mapped access ends within 12 fabric cycles of its address phase. The store's
 sequence can add up to 55 core cycles.
 
 The handshake is four-phase. The fabric side holds the access in a request
-register and raises the request. The core side takes it two core edges
-later (a synchronizer), performs it when the store is idle, holds any read
-data in a register, and raises the acknowledge. The fabric side takes the
-acknowledge two fabric edges later, ends the data phase with the held read
+register and raises the request at the edge that samples a read's address
+phase, or at the next edge for a write, and not before it has seen the
+previous acknowledge fall. The core performs the access at the fourth core
+edge after the request rises, or at the first later edge at which the store
+is idle, no error is decided and the core is out of reset. It holds any
+read data in a register and raises the acknowledge. The fabric side takes
+the acknowledge two fabric edges later, ends the data phase with the held read
 data and drops the request. The next request is raised only once the
 acknowledge has fallen. The held read data and the request register are
 stable while they are sampled, and are qualified by the synchronized
@@ -422,9 +431,12 @@ request and acknowledge.
 Scan and test
 -------------
 
-``test_mode`` at 1 bypasses every reset synchronizer. ``scan_en`` at 1
-shifts the chains and enables every clock gate. Core chains 0 to 7 run
-from ``scan_in[k]`` through a top segment and both chains of tiles 2 k and
+``test_mode`` at 1 bypasses every reset synchronizer, so every release
+comes two edges earlier: the fabric reset's tail is edges m - 2 and m - 1,
+whose address phases end with the two-cycle ERROR in cycles m + 1 and
+m + 2, the bank runs from edge m, and after a core reset an address phase
+sampled at fabric edge G + 2 or later is taken. ``scan_en`` at 1 shifts
+the chains and enables every clock gate. Core chains 0 to 7 run from ``scan_in[k]`` through a top segment and both chains of tiles 2 k and
 2 k + 1 to ``scan_out[k]``. Chain 8 holds the fabric registers. The shift
 mode runs both clocks at 100 MHz with ``scan_en`` and ``test_mode`` at 1 and
 both resets held at 1.
