@@ -82,7 +82,8 @@ Address       Register           Type  Fields
                                        [3] guard (1.1), reset 1 (1.3); [4] release, reads 0 (1.1)
 ``0x04``      ``STEP``           RW    [4:0] step shift, reset 12; [12:8] leak shift, reset 0
 ``0x08``      ``BLOCK``          RW    [15:0] accepted errors per update, reset 64
-``0x0C``      ``LATENCY``        RW    [11:0] stale window after a commit in core cycles, reset 1025
+``0x0C``      ``LATENCY``        RW    [11:0] stale window after a commit in core cycles, 0 counts
+                                       as 1 (1.4), reset 1025
 ``0x10``      ``COEF_INDEX``     RW    [5:0] coefficient k, reset 0
 ``0x14``      ``COEF_DATA``      RW    [15:0] stored coefficient c_k; bits 31:16 read 0
 ``0x18``      ``STATUS``         RO    [0] frozen; [2] stale; [8] saturated accumulator;
@@ -108,7 +109,9 @@ refused.
 Bit 0 shows freeze in force and bit 2 the stale window open. Bit 1 reads
 0, because no access is taken while the store's sequence is busy.
 
-Fields marked (1.1) are new in release 1.1 and read 0 in release 1.0.
+Fields marked (1.1) are new in release 1.1 and read 0 in release 1.0. The
+rule marked (1.4) holds from release 1.4 (Basketry-FEQ specification,
+section Register access repair).
 ``guard`` arms the saturation guard and ``tripped`` shows that it has
 frozen the block. ``tripped`` is cleared only by a ``CTRL`` write with bit
 4 set or by a core reset, and a clear leaves it. With ``tripped`` at 1,

@@ -210,11 +210,11 @@ Three events commit: an update, an apply, and the end of a core reset. At
 edge C every accumulator and the accepted count are cleared.
 
 An error is dropped as stale if its decision edge X lies in the stale
-window: A < X for the update started at edge A, until X = C + ``LATENCY``
-for every commit C from an update or an apply. The window's end is fixed by
-the value of ``LATENCY`` at edge C. After such a commit at edge
-C, the first error that can be accepted has its decision at edge
-C + ``LATENCY`` + 1. A block sampled at edge C - 1 or earlier used the old
+window: A < X for the update started at edge A, until X = C + L for every
+commit C from an update or an apply, where L is the value of ``LATENCY``
+at edge C and a ``LATENCY`` of 0 counts as 1 (release 1.4). After such a
+commit at edge C, the first error that can be accepted has its decision
+at edge C + L + 1, so edge C + 1 never starts an update. A block sampled at edge C - 1 or earlier used the old
 set, and its error is decided at edge C + D + 1, so ``LATENCY`` must be at
 least D + 1 for every block's gradient to use one set. The reset value of
 ``LATENCY`` is 1,025, which covers the longest loop.
@@ -378,7 +378,7 @@ bank's own ``ahb_hreadyout``.
 A fabric reset alone leaves the core's registers as they are. The core side
 sees it within three core cycles and clears its end of the handshake. A
 write whose data phase is ended by the fabric reset may or may not have
-been applied.
+been applied, and no other register changes (release 1.4).
 
 Minimum length
 ~~~~~~~~~~~~~~
@@ -412,8 +412,10 @@ of ERROR.
 
 Requests reach the core one at a time and in order, so a freeze is in
 force in the core before any access that follows it. With the core idle, a
-mapped access ends within 12 fabric cycles of its address phase. The store's
-sequence can add up to 55 core cycles.
+mapped access ends within 12 fabric cycles of its address phase. A sequence
+of the store that it meets adds up to 55 core cycles, the edges at which
+errors are decided next to it included, and an apply, which is answered
+only after its own commit, adds K + 2 core cycles (50 at TAPS 3).
 
 The handshake is four-phase. The fabric side holds the access in a request
 register and raises the request at the edge that samples a read's address
@@ -426,7 +428,10 @@ the acknowledge two fabric edges later, ends the data phase with the held read
 data and drops the request. The next request is raised only once the
 acknowledge has fallen. The held read data and the request register are
 stable while they are sampled, and are qualified by the synchronized
-request and acknowledge.
+request and acknowledge. Only an accepted address phase loads the request
+register, and the fabric reset leaves it, so it also holds while the core
+may still sample it after a fabric reset has dropped the request (release
+1.4).
 
 Scan and test
 -------------
@@ -436,7 +441,8 @@ comes two edges earlier: the fabric reset's tail is edges m - 2 and m - 1,
 whose address phases end with the two-cycle ERROR in cycles m + 1 and
 m + 2, the bank runs from edge m, and after a core reset an address phase
 sampled at fabric edge G + 2 or later is taken. ``scan_en`` at 1 shifts
-the chains and enables every clock gate. Core chains 0 to 7 run from ``scan_in[k]`` through a top segment and both chains of tiles 2 k and
+the chains and enables every clock gate. Core chains 0 to 7 run from
+``scan_in[k]`` through a top segment and both chains of tiles 2 k and
 2 k + 1 to ``scan_out[k]``. Chain 8 holds the fabric registers. The shift
 mode runs both clocks at 100 MHz with ``scan_en`` and ``test_mode`` at 1 and
 both resets held at 1.
@@ -553,3 +559,26 @@ taken since the core reset.
    ``CTRL`` reads 0x8.
 6. A write of 0x2 while ``tripped`` is 1 is refused. It clears ``tripped``
    and ``guard`` and sets ``STATUS`` bit 10, and no apply starts.
+
+Register access repair (new in release 1.4)
+-------------------------------------------
+
+Release 1.4 mends two faults of the register access in both delivered tops,
+release 1.1's top at 1.0 GHz and release 1.3's top at 1.125 GHz, and is
+each of them in every other cycle and bit.
+
+- The request register's write flag and index are loaded only by an
+  accepted address phase and are no longer cleared by the fabric reset.
+  In releases 1.0 to 1.3 the fabric reset cleared them while the core could
+  still take the request that they qualify, so a fabric reset asserted
+  shortly before the core captured a write could apply its data to another
+  register (``CTRL``, at index 0).
+- A ``LATENCY`` of 0 counts as 1 in the stale window. In releases 1.0 to
+  1.3, with ``LATENCY`` 0 and ``BLOCK`` 0 or 1, an error decided at the edge
+  after each commit could start the next update at once, so no edge was
+  free for a register access, which then waited for as long as the errors
+  kept that cadence. With ``LATENCY`` at least the loop plus one, as the
+  integration notes ask, neither release behaves differently.
+
+The sections Fabric reset, Commit and the stale window and Register access
+give the rules.
