@@ -5,7 +5,7 @@ diff -ru a/rtl/feq_coef_store.sv b/rtl/feq_coef_store.sv
        event_coefficient_saturated <= 1'b0;
      end else begin
        coef_commit <= closing;
-+      // a LATENCY of 0 counts as 1, so that the edge after every commit is free for a register access
++      // a LATENCY of 0 counts as 1, so that an error decided at the edge after a commit never starts an update
        if (closing) begin
 -        window <= latency;
 +        window <= (latency == 12'd0) ? 12'd1 : latency;

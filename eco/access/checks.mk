@@ -1,0 +1,27 @@
+# the project's checks on each ECO's layout, as on the top that it starts from, each into its own folder
+ACCESS_LAYOUT_1000 = $(ACCESS_BUILD)/layout_1000
+ACCESS_LAYOUT_888 = $(ACCESS_BUILD)/layout_888
+ACCESS_CHECKS_1000 = CHECKS_OUT=$(ACCESS_LAYOUT_1000)/checks CHECKS_TOP_BUILD=$(ACCESS_LAYOUT_1000) \
+	CHECKS_TOP_RTL="$(ACCESS_RTL_ALL_1000) $(call access_src,1000)/tb/models/fakeram7_256x32.sv" CHECKS_XPROP_STAGES=6_final
+ACCESS_CHECKS_888 = CHECKS_OUT=$(ACCESS_LAYOUT_888)/checks CHECKS_TILE_BUILD=$(GRADE_TILE_BUILD) CHECKS_TOP_BUILD=$(ACCESS_LAYOUT_888) \
+	CHECKS_TOP_RTL="$(ACCESS_RTL_ALL_888) $(call access_src,888)/tb/models/fakeram7_256x32.sv" \
+	CHECKS_TILE_VIEW=$(GRADE_TILE_BUILD)/views/feq_tile.lef CHECKS_TILE_VIEWS=$(GRADE_TILE_BUILD)/views \
+	$(foreach level,tile top,CHECKS_SDC_$(level)_func=constraints/feq_$(level)_1125.sdc \
+	    CHECKS_SDC_$(level)_shift=constraints/feq_$(level)_1125_shift.sdc) \
+	CHECKS_TARGETS_OPTIONS=--spares CHECKS_SCAN_OPTIONS=--spares CHECKS_XPROP_STAGES=6_final
+ACCESS_CHECK_PARTS_1000 = check-scan-top check-xprop-top_single-rtl check-xprop-top_shared-rtl \
+	check-xprop-top_single-6_final check-xprop-top_shared-6_final check-targets check-flat-func check-flat-shift check-exceptions
+ACCESS_CHECK_PARTS_888 = $(ACCESS_CHECK_PARTS_1000) check-access-pins-888 check-access-wiring-888
+
+.PHONY: check-access check-access-1000 check-access-888 check-access-pins-888
+check-access: check-access-1000 check-access-888
+
+check-access-1000 check-access-888: check-access-%: $(ACCESS_BUILD)/src_%.done
+	@failed=""; for part in $(ACCESS_CHECK_PARTS_$*); do echo "== $$part (release 1.4, $*)"; \
+	    $(MAKE) --no-print-directory $(ACCESS_CHECKS_$*) $$part || failed="$$failed $$part"; done; \
+	if [ -n "$$failed" ]; then echo "$@: FAIL in$$failed"; exit 1; fi; echo "$@: PASS"
+
+# the ECO keeps the grade top's pins, so its pin order must read the same against release 1.0's abstract
+check-access-pins-888:
+	@$(call checks_need,$(GRADE_PIN_LEF_top) $(ACCESS_LAYOUT_888)/6_final.pins)
+	@python3 checks/pin_order_check.py --master feq_top --lef $(GRADE_PIN_LEF_top) --pins $(ACCESS_LAYOUT_888)/6_final.pins
