@@ -7,9 +7,10 @@
 #   PORTREF_MODEL=flat  the top linked with every tile's netlist, as the project's flat timing check
 #                       times it: the mean is over top and tile registers
 # Both models report the two means (the top model has no tile registers to count), the
-# register the constraints chose and the clock arrival at each pin of PORTREF_PINS, and the worst setup (SS) or hold (FF) slack from the ports of
-# each port-fed cone of checks/path_class_table.tcl to its endpoints. It fails (exit 1) when an
-# input is missing, no clock arrival is read, or a cone finds no path.
+# register the constraints chose and the clock arrival at each pin of PORTREF_PINS, the worst
+# setup (SS) or hold (FF) slack from the ports of each port-fed cone of checks/path_class_table.tcl
+# to its endpoints, and the same to the outputs eq_*. It fails (exit 1) when an input is missing,
+# no clock arrival is read, or a cone or the outputs find no path.
 set corner $::env(PORTREF_CORNER)
 set model $::env(PORTREF_MODEL)
 set measure_prefix "portref $corner $model"
@@ -153,6 +154,17 @@ foreach cone $cones {
     }
     set path [lindex $paths 0]
     say [format "cone %-28s %s slack %6.1f ps at %s" $label $check [picoseconds [$path slack]] \
+        [get_full_name [$path pin]]]
+}
+
+# the outputs against the core clock, setup at SS and hold at FF
+set outputs [get_ports -quiet eq_*]
+set paths [expr {[llength $outputs] ? [find_timing_paths -to $outputs -path_delay $delay -sort_by_slack -group_path_count 1] : {}}]
+if {![llength $paths]} {
+    problem "outputs eq_*: [llength $outputs] ports, no path"
+} else {
+    set path [lindex $paths 0]
+    say [format "outputs %-26s %s slack %6.1f ps at %s" eq_* $check [picoseconds [$path slack]] \
         [get_full_name [$path pin]]]
 }
 finish

@@ -329,9 +329,11 @@ Port margins of the last repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade top's last repair, on the routed design, reads the functional
-constraints again with every port delay against the core clock tightened
-for the repair only: the inputs' maximum delay by 60 ps, their minimum
-delay and the outputs' maximum and minimum delay by 25 ps. Sign-off and
+constraints again with every port delay against the core clock changed
+for the repair only: the inputs' maximum delay is raised by 60 ps, their
+minimum delay lowered by 25 ps and the outputs' maximum delay raised by
+25 ps, each of which tightens the repair's target, and the outputs'
+minimum delay is raised by 25 ps, which eases output hold instead. Sign-off and
 the project's flat timing check read the constraints as committed. The
 constraints set each port delay against the register nearest the mean
 clock arrival of ``clk_core``, and which registers that mean takes in
@@ -384,10 +386,14 @@ Where each margin comes from:
   the second of the three attempts at the flat check's miss that the run
   record gives (with 25 ps that miss was -6.4 ps, with 60 ps -2.1 ps on
   the LVT gate).
-- Outputs' minimum delay, 25 ps. The flat check asks 22.4 ps more output
-  hold at FF than sign-off, and the repair's reference lies 0.2 ps after
-  sign-off's, which asks no more: 22.4 ps are derived, and 25 ps leave
-  2.6 ps.
+- Outputs' minimum delay, 25 ps. A larger minimum output delay lowers the
+  hold requirement at the port, so the repair times the outputs' hold
+  25 ps easier than sign-off and gives them no hold margin. The flat check
+  asks 22.4 ps more output hold at FF than sign-off. What the outputs keep
+  comes from the layout, not from the repair: +54.7 ps of hold at FF in
+  sign-off's model and +16.3 ps in the flat model, both at
+  ``eq_data[107]`` (``make grade-port-reference`` on the grade top of the
+  clean run of 340e4ae on 26 December 2026).
 - Inputs' minimum delay and outputs' maximum delay, 25 ps. The flat check
   asks less of both than sign-off. Against sign-off, the repair's
   reference on the final layout would need 0.2 ps for input hold at FF

@@ -356,9 +356,17 @@ Release 1.2, listed and not blocking:
   after sign-off's top-only reference; every port-fed cone has 32.1 ps
   less setup slack there than in sign-off's model.
 - Of the last repair's port margins, 36.1 of the inputs' 60 ps setup
-  margin and 22.4 of the outputs' 25 ps hold margin are derived from the
-  final layout; the rest, and the 25 ps of input hold and output setup,
-  are not (physical plan, section Port margins of the last repair).
+  margin are derived from the final layout; the rest, and the 25 ps of
+  input hold and output setup, are not (physical plan, section Port
+  margins of the last repair).
+- The last repair gives the outputs no hold margin. It adds its 25 ps to
+  the outputs' minimum delay, which eases their hold instead of
+  tightening it, while the physical plan said that it tightened it. The
+  outputs keep +54.7 ps of hold at FF in sign-off's model and +16.3 ps in
+  the flat check's (`eq_data[107]`, `make grade-port-reference` on the
+  grade top of the clean run of 340e4ae), from the layout and not from
+  the repair. The grade top and both tops at 888 ps built on it keep this
+  layout, so the repair was not run again with the sign corrected.
 - The drop is 1.915% against 2% (VSS, at SRAM `g_macro[0]`). The grade's
   LEFs equal release 1.0's but for SLVT implant obstructions over the
   outline (pins and pin order equal). The first full sign-off of the grade
