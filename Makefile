@@ -294,7 +294,8 @@ ci-tile:
 # the tile through global placement with its checks, the top's early checks on its netlist,
 # the proofs of the register handshake, release 1.1's bench, and the release 1.2 grade's
 # configurations, its tile's bench and its tile through global placement with the early checks,
-# and release 1.3's patched sources with its configuration
+# release 1.3's patched sources with its configuration, and release 1.4's patched sources with the
+# model's self-test and both configurations' benches
 CI_OUT = build/ci
 test:
 	python3 model/feq_model.py --selftest
@@ -314,6 +315,11 @@ test:
 	signoff run signoff/feq_top_1125.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/feq_top_1125
 	$(MAKE) --no-print-directory armed-sources
 	signoff run signoff/feq_top_armed.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/feq_top_armed
+	$(MAKE) --no-print-directory access-sources
+	python3 build/eco/access/src_1000/model/feq_model.py --selftest
+	python3 build/eco/access/src_888/model/feq_model.py --selftest
+	signoff run signoff/feq_top_access.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/feq_top_access
+	signoff run signoff/feq_top_access_1125.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/feq_top_access_1125
 	$(MAKE) --no-print-directory DESIGN=feq_tile GRADE=1125 global early
 
 # every level from its sources to GDS, the sign-off command at each level, then the project's own
@@ -326,7 +332,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_CHAINS = releases grades
 signoff:
 	@mkdir -p build/signoff_runs
-	@$(MAKE) --no-print-directory guard-sources grade-bench-sources armed-sources || { echo "signoff: FAIL in sources"; exit 1; }
+	@$(MAKE) --no-print-directory guard-sources grade-bench-sources armed-sources access-sources || { echo "signoff: FAIL in sources"; exit 1; }
 	@for chain in $(SIGNOFF_CHAINS); do \
 	    ( $(MAKE) --no-print-directory signoff-$$chain > build/signoff_runs/$$chain.log 2>&1; \
 	        echo $$? > build/signoff_runs/$$chain.status ) & \
@@ -355,18 +361,22 @@ signoff_chain = failed=""; \
 
 .PHONY: signoff-releases signoff-grades
 signoff-releases:
-	@$(call signoff_chain,DESIGN=feq_tile+finish+views+spef DESIGN=feq_top+finish+views+spef guard-synth guard-layout,\
-	    feq_tile feq_top feq_top_guard,\
+	@$(call signoff_chain,DESIGN=feq_tile+finish+views+spef DESIGN=feq_top+finish+views+spef guard-synth guard-layout \
+	    access-synth-1000 access-layout-1000,\
+	    feq_tile feq_top feq_top_guard feq_top_access,\
 	    check-scan check-xprop check-targets check-flat check-exceptions check-formal check-guard check-formal-guard \
-	    check-guard-mutants check-formal-bad check-formal-guard-bad check-guard-mutants-bad,\
-	    DESIGN=feq_tile+handoff DESIGN=feq_top+handoff guard-handoff)
+	    check-guard-mutants check-access-1000 check-formal-access \
+	    check-formal-bad check-formal-guard-bad check-guard-mutants-bad check-formal-access-bad,\
+	    DESIGN=feq_tile+handoff DESIGN=feq_top+handoff guard-handoff access-handoff-1000)
 
 signoff-grades:
-	@$(call signoff_chain,grade-layout grade-bench-sources armed-synth armed-layout,\
-	    feq_tile_1125 feq_top_1125 feq_top_armed,\
+	@$(call signoff_chain,grade-layout grade-bench-sources armed-synth armed-layout access-synth-888 access-layout-888,\
+	    feq_tile_1125 feq_top_1125 feq_top_armed feq_top_access_1125,\
 	    check-grade check-grade-bench check-grade-bench-same check-armed check-formal-armed check-armed-mutants \
-	    check-grade-bad check-grade-bench-bad check-formal-armed-bad check-armed-mutants-bad check-armed-wiring-bad,\
-	    DESIGN=feq_tile+GRADE=1125+handoff DESIGN=feq_top+GRADE=1125+handoff armed-handoff)
+	    check-access-888 \
+	    check-grade-bad check-grade-bench-bad check-formal-armed-bad check-armed-mutants-bad check-armed-wiring-bad \
+	    check-access-wiring-888-bad,\
+	    DESIGN=feq_tile+GRADE=1125+handoff DESIGN=feq_top+GRADE=1125+handoff armed-handoff access-handoff-888)
 
 # one level's sign-off, which passes only on the verdict SIGNOFF PASS: the command exits 0 on
 # SIGNOFF OPEN and PARTIAL too, which are not signed off. Its output is kept in build/signoff_runs.

@@ -1,9 +1,7 @@
 # the project's checks on each ECO's layout, as on the top that it starts from, each into its own folder
-ACCESS_LAYOUT_1000 = $(ACCESS_BUILD)/layout_1000
-ACCESS_LAYOUT_888 = $(ACCESS_BUILD)/layout_888
 ACCESS_CHECKS_1000 = CHECKS_OUT=$(ACCESS_LAYOUT_1000)/checks CHECKS_TOP_BUILD=$(ACCESS_LAYOUT_1000) \
 	CHECKS_TOP_RTL="$(ACCESS_RTL_ALL_1000) $(call access_src,1000)/tb/models/fakeram7_256x32.sv" CHECKS_XPROP_STAGES=6_final
-ACCESS_CHECKS_888 = CHECKS_OUT=$(ACCESS_LAYOUT_888)/checks CHECKS_TILE_BUILD=$(GRADE_TILE_BUILD) CHECKS_TOP_BUILD=$(ACCESS_LAYOUT_888) \
+ACCESS_CHECKS_888 = CHECKS_OUT=$(ACCESS_888_BUILD)/checks CHECKS_TILE_BUILD=$(GRADE_TILE_BUILD) CHECKS_TOP_BUILD=$(ACCESS_888_BUILD) \
 	CHECKS_TOP_RTL="$(ACCESS_RTL_ALL_888) $(call access_src,888)/tb/models/fakeram7_256x32.sv" \
 	CHECKS_TILE_VIEW=$(GRADE_TILE_BUILD)/views/feq_tile.lef CHECKS_TILE_VIEWS=$(GRADE_TILE_BUILD)/views \
 	$(foreach level,tile top,CHECKS_SDC_$(level)_func=constraints/feq_$(level)_1125.sdc \
@@ -23,5 +21,27 @@ check-access-1000 check-access-888: check-access-%: $(ACCESS_BUILD)/src_%.done
 
 # the ECO keeps the grade top's pins, so its pin order must read the same against release 1.0's abstract
 check-access-pins-888:
-	@$(call checks_need,$(GRADE_PIN_LEF_top) $(ACCESS_LAYOUT_888)/6_final.pins)
-	@python3 checks/pin_order_check.py --master feq_top --lef $(GRADE_PIN_LEF_top) --pins $(ACCESS_LAYOUT_888)/6_final.pins
+	@$(call checks_need,$(GRADE_PIN_LEF_top) $(ACCESS_888_BUILD)/6_final.pins)
+	@python3 checks/pin_order_check.py --master feq_top --lef $(GRADE_PIN_LEF_top) --pins $(ACCESS_888_BUILD)/6_final.pins
+
+# every other net's wiring and the rest of the DEF as release 1.3's, and the shapes of each changed
+# net removed and added on each layer, by release 1.3's wiring check
+ACCESS_WIRING_888 = python3 $(ARMED_DIR)/wiring.py --start $(ACCESS_888_START).def --final $(ACCESS_888_BUILD)/6_final.def \
+	--nets $(ACCESS_888_BUILD)/access_changed_nets.txt --tech-lef $(TECH_LEF)
+ACCESS_WIRING_888_INPUTS = $(ACCESS_888_START).def $(ACCESS_888_BUILD)/6_final.def $(ACCESS_888_BUILD)/access_changed_nets.txt $(TECH_LEF)
+.PHONY: check-access-wiring-888 check-access-wiring-888-bad
+check-access-wiring-888:
+	@$(call checks_need,$(ACCESS_WIRING_888_INPUTS))
+	@$(ACCESS_WIRING_888) --report $(ACCESS_888_BUILD)/reports/access_shapes.rpt
+
+# the check must fail on a DEF with another net's point moved, and on one with an M5 wire on a changed net
+check-access-wiring-888-bad:
+	@$(call checks_need,$(ACCESS_WIRING_888_INPUTS))
+	@mkdir -p $(ACCESS_888_BUILD)/checks/wiring_bad
+	@for how in other frozen; do \
+	    expect="other nets differ"; [ $$how = frozen ] && expect="changes shapes on frozen layers"; \
+	    out=$$($(ACCESS_WIRING_888) --report $(ACCESS_888_BUILD)/checks/wiring_bad/$$how.rpt --spoil $$how 2>&1); status=$$?; \
+	    echo "$$out" | grep -E "spoiled|problem|FAIL|PASS"; \
+	    if [ $$status -eq 0 ] || ! echo "$$out" | grep -q "problem: .*$$expect"; then \
+	        echo "$@: FAIL the check did not fail with '$$expect' on the DEF spoiled ($$how)"; exit 1; fi; \
+	done; echo "$@: PASS, the check failed on both spoiled DEFs"

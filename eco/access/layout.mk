@@ -1,0 +1,2 @@
+-include $(ACCESS_DIR)/layout_1000.mk
+-include $(ACCESS_DIR)/layout_888.mk
