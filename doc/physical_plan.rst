@@ -460,3 +460,38 @@ apply rule's gate. Each of these starts at a register or at the reset
 register's tree and ends at a register within the south strip, far from
 the top's worst paths (the port-fed cones and the gradient engine), so no
 spare buffer is needed for timing, and none was.
+
+Release 1.4: the register access repair
+---------------------------------------
+
+Release 1.4 changes two next-state terms (Basketry-FEQ specification,
+section Register access repair) in both delivered tops, each by an ECO of
+its routed layout. The request fields' terms need no new logic. Their
+enable was E = L | R, the load condition L or the fabric reset R, with an
+inverter of E on the hold term, and L already holds "not in reset". The
+fields' enable pins and the inverter's input move from E to L, which leaves
+E to ``waiting_q`` alone. The window's term needs
+``latency[0] | (latency[11:1] == 0)`` on the two pins of window bit 0's
+gate that took ``latency[0]``.
+
+At 1.0 GHz the ECO starts from release 1.1's final database, which has no
+spare cells. Two AND5 and one AO31 make the window's term from the latency
+registers' outputs. They are placed on freed filler sites next to the
+cells that they join, and only the nets whose pins change are routed again.
+Every other cell keeps its master and place, and M6 to M9 and V5 to V9 are
+frozen. M5 and V4 are not, because three of the changed latency nets had a
+short M5 jog that goes with their old wiring.
+
+At 888 ps the ECO is metal-only, as release 1.3's is, and starts from
+release 1.3's final DEF. Ten spares of the south group (six NAND2, three
+NOR2 and one OAI21), 12 to 30 um from the logic, make the window's term as
+a NAND and NOR tree. Each latency bit is taken in the polarity whose net
+has no shape on M5 or above, so that every changed net is rerouted on M2
+to M4 only. Every other net is held as in release 1.3, and M5 to M9, V4 to
+V9 and Pad are frozen.
+
+The changed terms lie in the register bank and the core registers, far
+from each top's worst paths, and no spare buffer or repair was needed. At
+888 ps the load condition's AND5 drives seven more pins, which takes
+25.7 ps from the shift mode's setup margin on the input path to
+``request_q`` (+360.9 ps at SS, from +386.6 ps).
