@@ -45,3 +45,29 @@ check-access-wiring-888-bad:
 	    if [ $$status -eq 0 ] || ! echo "$$out" | grep -q "problem: .*$$expect"; then \
 	        echo "$@: FAIL the check did not fail with '$$expect' on the DEF spoiled ($$how)"; exit 1; fi; \
 	done; echo "$@: PASS, the check failed on both spoiled DEFs"
+
+# each ECO's cells and rewired nets with the logic around them, for the run record
+.PHONY: access-picture-1000 access-picture-888
+ifeq ($(DESIGN)-$(GRADE),feq_top-)
+access-picture-1000:
+	@$(call checks_need,$(ACCESS_LAYOUT_1000)/6_final.def $(ACCESS_LAYOUT_1000)/logs/6_final.log)
+	@sed -n 's/^access: nets rerouted: //p' $(ACCESS_LAYOUT_1000)/logs/6_final.log | tr ' ' '\n' | grep . > $(ACCESS_LAYOUT_1000)/reports/access_nets.txt
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/feq_top/picture.py marked $(ACCESS_LAYOUT_1000)/6_final.def runs/feq_top_access.png \
+	    --lef $(MACRO_LEFS) $(CELL_LEFS) --mark '^access_eco\.' --nets $(ACCESS_LAYOUT_1000)/reports/access_nets.txt \
+	    --title "feq_top 1.4 ECO at 1.0 GHz, $(ACCESS_LAYOUT_1000)/6_final.def"
+else
+access-picture-1000:
+	@$(MAKE) --no-print-directory DESIGN=feq_top GRADE= access-picture-1000
+endif
+
+ifeq ($(DESIGN)-$(GRADE),feq_top-1125)
+access-picture-888:
+	@$(call checks_need,$(ACCESS_888_BUILD)/6_final.def $(ACCESS_888_BUILD)/reports/access_spares.rpt $(ACCESS_888_BUILD)/access_changed_nets.txt)
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/feq_top/picture.py marked $(ACCESS_888_BUILD)/6_final.def runs/feq_top_access_1125.png \
+	    --lef $(MACRO_LEFS) $(CELL_LEFS) --mark "^($$(awk '{print $$1}' $(ACCESS_888_BUILD)/reports/access_spares.rpt | paste -sd '|'))$$" \
+	    --what "spares in use" --nets $(ACCESS_888_BUILD)/access_changed_nets.txt \
+	    --title "feq_top 1.4 ECO at 888 ps, $(ACCESS_888_BUILD)/6_final.def"
+else
+access-picture-888:
+	@$(MAKE) --no-print-directory DESIGN=feq_top GRADE=1125 access-picture-888
+endif
