@@ -701,6 +701,76 @@ files built the run.
      - n/a
      - n/a
      - PASS, 911 s, beside the clean run
+   * - Clean make signoff on a replaced machine, record compared (:doc:`release_1_4`)
+     - 340e4ae
+     - final, hand-off
+     - +36.3 ECO top (888 ps)
+     - 0
+     - +7.9 ECO top (888 ps)
+     - none
+     - 0
+     - 5,126.1 (release 1.3 top)
+     - "signoff: PASS" in 113 min; SIGNOFF PASS at all six levels (28, 30, 31, 28, 30, 31 checks, each record check passed); every project check and bad-input task PASS
+   * - ECO of release 1.1's top at 1.0 GHz, first sign-off (:doc:`release_1_4`)
+     - c2592d8 and the ECO's uncommitted scripts
+     - final (ECO)
+     - +25.3
+     - 0
+     - +8.7
+     - none (18 nets routed)
+     - 0
+     - 5,103.8
+     - SIGNOFF FAIL: 30 passed, record failed (no row for feq_top-access)
+   * - Metal-only ECO of release 1.3's top at 888 ps, first sign-off (:doc:`release_1_4`)
+     - c2592d8 and the ECO's uncommitted scripts
+     - final (ECO)
+     - +36.3
+     - 0
+     - +7.9
+     - none (33 nets routed)
+     - 0
+     - 5,126.1
+     - SIGNOFF FAIL: 30 passed, record failed (no row for feq_top-access-1125)
+   * - Both ECOs with --record, then record compared (:doc:`release_1_4`)
+     - c2592d8 and the ECOs' uncommitted scripts
+     - final (ECO)
+     - +25.3 and +36.3
+     - 0
+     - +8.7 and +7.9
+     - none
+     - 0
+     - 5,103.8 and 5,126.1
+     - SIGNOFF PASS at both; then SIGNOFF PASS with 31 checks each, record 20 of 20
+   * - CI rehearsal (:doc:`release_1_4`)
+     - c5c1872
+     - global placement (tile, grade tile)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS, 1,105 s, beside the release run
+   * - Release run, clean make signoff --record (:doc:`release_1_4`)
+     - c5c1872
+     - final, hand-off
+     - +25.3 and +36.3 (ECO tops)
+     - 0
+     - +8.7 and +7.9 (ECO tops)
+     - none (18 and 33 nets routed)
+     - 0
+     - 5,103.8 and 5,126.1 (ECO tops)
+     - "signoff: PASS" in 136 min; SIGNOFF PASS at all eight levels (27, 29, 30, 30, 27, 29, 30, 30 checks); every project check and bad-input task PASS; GDS of the six earlier levels byte-equal to the 340e4ae run's
+   * - Release bars on the release run's build (:doc:`release_1_4`)
+     - c5c1872
+     - final (ECO tops)
+     - +25.3 and +36.3
+     - 0
+     - +8.7 and +7.9
+     - none
+     - 0
+     - 5,103.8 and 5,126.1
+     - SIGNOFF PASS with --release at feq_top-access and feq_top-access-1125, 31 checks each, record 20 of 20
 
 Tile run 4 judged the unchanged layout of run 3 once more, because run 3's
 report, which the top's levels check reads, had been removed by a run

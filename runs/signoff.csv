@@ -61,6 +61,42 @@ feq_top-1125,setup_slack_ns,0.036271
 feq_top-1125,synth_cells,13728
 feq_top-1125,timed_endpoints,37350
 feq_top-1125,wire_length_um,738684
+feq_top-access,bench_freeze_after_block_held_off,3
+feq_top-access,bench_freeze_held_off,7
+feq_top-access,bench_read_cycles,7
+feq_top-access,bench_samples_per_cycle,16
+feq_top-access,bench_status_reads_held_off,13
+feq_top-access,cell_area_um2,5103.77
+feq_top-access,core_area_um2,54779.7
+feq_top-access,die_area_um2,55800.1
+feq_top-access,excepted_endpoints,11124
+feq_top-access,exceptions,23
+feq_top-access,hold_slack_ns,0.008686
+feq_top-access,max_delays_ns,1.55
+feq_top-access,period_ns,1
+feq_top-access,power_mw,87.4761
+feq_top-access,setup_slack_ns,0.025269
+feq_top-access,synth_cells,13331
+feq_top-access,timed_endpoints,37350
+feq_top-access,wire_length_um,663658
+feq_top-access-1125,bench_freeze_after_block_held_off,3
+feq_top-access-1125,bench_freeze_held_off,3
+feq_top-access-1125,bench_read_cycles,6
+feq_top-access-1125,bench_samples_per_cycle,16
+feq_top-access-1125,bench_status_reads_held_off,13
+feq_top-access-1125,cell_area_um2,5126.14
+feq_top-access-1125,core_area_um2,54779.7
+feq_top-access-1125,die_area_um2,55800.1
+feq_top-access-1125,excepted_endpoints,11124
+feq_top-access-1125,exceptions,23
+feq_top-access-1125,hold_slack_ns,0.007946
+feq_top-access-1125,max_delays_ns,1.418
+feq_top-access-1125,period_ns,0.888
+feq_top-access-1125,power_mw,101.785
+feq_top-access-1125,setup_slack_ns,0.036272
+feq_top-access-1125,synth_cells,13568
+feq_top-access-1125,timed_endpoints,37350
+feq_top-access-1125,wire_length_um,739060
 feq_top-armed,bench_freeze_after_block_held_off,3
 feq_top-armed,bench_freeze_held_off,3
 feq_top-armed,bench_read_cycles,6
