@@ -566,6 +566,61 @@ File                   Bytes       SHA-256
 ``feq_top.masks``      1,324       633f0c9d0cbf9722
 =====================  ==========  ================
 
+Release 1.4 (register access repair)
+------------------------------------
+
+Release 1.4 mends two faults of the register access (Basketry-FEQ
+specification, section Register access repair) in both delivered tops. At
+1.0 GHz it is an ECO of release 1.1's top that adds three cells on freed
+filler sites, and at 1.125 GHz a metal-only ECO of release 1.3's top that
+rewires ten spares of the south group. Each keeps its start top's ports,
+pins, pin order, outline, bumps, clocks, port budgets and tile, and no
+cell of the start top moves. A receiver at 1.0 GHz takes the top of
+release 1.4 in place of release 1.1's, and one at 1.125 GHz in place of
+release 1.3's.
+
+For firmware, nothing changes with ``LATENCY`` at least the loop plus one,
+as section Loop and latency asks. A ``LATENCY`` of 0 now counts as 1,
+so a register access is answered within its bound (12 fabric cycles plus
+55 core cycles for a store sequence that it meets) whatever the errors'
+cadence. A write whose data phase a fabric reset ends may or may not be
+applied, and no other register changes.
+
+Hand-off
+~~~~~~~~
+
+``make access-handoff-1000`` gathers the 1.0 GHz top's files into
+``build/eco/access/layout_1000/handoff`` as release 1.1's hand-off does,
+and ``make access-handoff-888`` the 1.125 GHz top's into
+``build/eco/access/layout_888/handoff`` as release 1.3's does, with
+``feq_top.masks`` (the changed masks M1 to M4 and V1 to V3, each changed
+net's layers and the spares used). Each target fails unless the LEF and
+the pin order are byte-equal to its start top's.
+
+The manifests of release 1.4's hand-offs as the release run of c5c1872
+gathered them: each file's size and the first 16 hex digits of its
+SHA-256, from ``feq_top.sha256``. At 1.0 GHz the LEF and pin order are
+byte-equal to release 1.0's, and at 1.125 GHz the LEF, pin order and both
+SDC files to the grade top's.
+
+=====================  ==========  ================  ==========  ================
+File                   1.0 GHz     SHA-256           1.125 GHz   SHA-256
+=====================  ==========  ================  ==========  ================
+``feq_top.gds``        71,398,418  1c6815095cf6beb3  76,807,980  415d0393a98603fb
+``feq_top.lef``        173,337     b942ab4f03c4cc64  173,437     47db1b1ddf5065c2
+``feq_top_ss.lib``     2,468,602   79fcfb1f9d283d8a  2,573,924   e44b2f24a6cb41d8
+``feq_top_tt.lib``     2,502,104   b4fd52b900a96577  2,611,961   633f7ea9009acbf8
+``feq_top_ff.lib``     2,492,154   4fa5a185ab05e830  2,601,192   04e6490c1e63bdcd
+``feq_top.v``          7,506,289   ce9aa916e148192f  7,352,204   7920f4fb4b3b289b
+``feq_top_ss.spef``    69,336,175  5485021512bd550b  78,014,114  5e3e16a19ac4643e
+``feq_top_tt.spef``    69,336,174  3aa025a803125387  78,014,107  41de4fd58832c48d
+``feq_top_ff.spef``    69,336,173  3e08c917a6d8d3f9  78,014,113  cb88edb55534dedf
+``feq_top.sdc``        3,683       aac453ae5a1a0947  3,950       7f434fbbad4961d5
+``feq_top_shift.sdc``  3,390       78f3166bde27e6ef  3,592       b47bd328552a5241
+``feq_top.pins``       36,318      33a79ce13b6088bf  36,318      33a79ce13b6088bf
+``feq_top.masks``                                    2,472       4ca0a4d35bf94f23
+=====================  ==========  ================  ==========  ================
+
 Open items
 ----------
 

@@ -491,7 +491,8 @@ to M4 only. Every other net is held as in release 1.3, and M5 to M9, V4 to
 V9 and Pad are frozen.
 
 The changed terms lie in the register bank and the core registers, far
-from each top's worst paths, and no spare buffer or repair was needed. At
-888 ps the load condition's AND5 drives seven more pins, which takes
-25.7 ps from the shift mode's setup margin on the input path to
-``request_q`` (+360.9 ps at SS, from +386.6 ps).
+from each top's worst paths, and no spare buffer or repair was needed. The
+load condition's AND5 drives six more pins at 1.0 GHz and seven at 888 ps,
+which takes 20.4 and 25.7 ps from the shift mode's setup margin on the
+input path to ``request_q`` (+406.4 ps at SS from +426.8 ps, and +360.9 ps
+from +386.6 ps).

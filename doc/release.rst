@@ -334,3 +334,78 @@ The listed items of releases 1.0 to 1.2 hold for release 1.3 too. Release
   at the same moment.
 - The ECO script repeats a few netlist queries of release 1.1's ECO script
   rather than sharing them, since that script must stay as released.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit c5c1872 on ``main``: the register access repair of
+both delivered tops (Basketry-FEQ specification, section Register access
+repair; physical plan, section Release 1.4). The request's write flag and
+index are no longer cleared by the fabric reset, and a ``LATENCY`` of 0
+counts as 1 in the stale window. The level ``feq_top-access`` is an ECO of
+release 1.1's routed top at 1.0 GHz that adds three cells on freed filler
+sites and reroutes 18 nets, and ``feq_top-access-1125`` a metal-only ECO
+of release 1.3's routed top at 888 ps that rewires ten spares of the south
+group and reroutes 33 nets on M1 to M4. Each is judged by its own
+configuration against its grade's locked limits, with a [frozen] table on
+its start top's final DEF. The tiles are unchanged. From a clean clone of
+c5c1872, with an empty build folder, ``make signoff SIGNOFF_ARGS=--record``
+built all eight levels from their sources, ran the sign-off command at
+each, the project's checks on every layout and every bad-input task, and
+gathered the eight hand-offs. It ended in ``signoff: PASS`` after 136
+minutes (15:16:00 to 17:31:47 UTC). The GDS files of the six earlier
+levels are byte-equal to those of a clean run of 340e4ae on the same day.
+The run record is "Release 1.4 runs: the register access repair" in
+``runs/``.
+
+===================  ==========================================================
+Level                Verdict of the sign-off command in the release 1.4 run
+===================  ==========================================================
+feq_tile             SIGNOFF PASS, 27 checks passed
+feq_top              SIGNOFF PASS, 29 checks passed
+feq_top-guard        SIGNOFF PASS, 30 checks passed
+feq_top-access       SIGNOFF PASS, 30 checks passed: setup +25.3 ps at SS, hold
+                     +8.7 ps at FF, shift setup +406.4 ps, drop 1.70%, DRC 0,
+                     87.5 mW; frozen (ports, pins, pin order, outline,
+                     placement, clock tree, M6 to M9 and V5 to V9); cells
+                     added 3 (at most 6), moved 0; equivalence with the
+                     resynthesized repaired RTL; the bench's runs, coverage
+                     (lines 100%, branches 99.4%), mutants (30 of 30, 19 of
+                     20 in control logic) and gate simulations
+feq_tile-1125        SIGNOFF PASS, 27 checks passed
+feq_top-1125         SIGNOFF PASS, 29 checks passed
+feq_top-armed        SIGNOFF PASS, 30 checks passed
+feq_top-access-1125  SIGNOFF PASS, 30 checks passed: setup +36.3 ps at SS, hold
+                     +7.9 ps at FF, shift setup +360.9 ps, drop 1.915%, DRC
+                     0, 101.8 mW; frozen (as release 1.3's, M5 to M9 and V4
+                     to V9); cells added, removed, moved and resized 0, nets
+                     rerouted 33 (at most 66); equivalence, bench, coverage
+                     and mutants as at 1.0 GHz
+===================  ==========================================================
+
+With ``--record`` each level's record check has nothing to compare. The
+figures of the six earlier levels in ``runs/signoff.csv`` did not change.
+
+For firmware:
+
+- With ``LATENCY`` at least the loop plus one, as the integration notes
+  ask, nothing changes.
+- A ``LATENCY`` of 0 counts as 1. An error decided at the edge after a
+  commit is dropped as stale, and a register access is answered within
+  its bound whatever the errors' cadence. In releases 1.0 to 1.3, with
+  ``LATENCY`` 0 and ``BLOCK`` 0 or 1, errors decided at the edge after
+  each commit held a register access for as long as they kept that
+  cadence.
+- A write whose data phase a fabric reset ends may or may not be applied,
+  and no other register changes. In releases 1.0 to 1.3 a fabric reset
+  asserted shortly before the core captured a write could apply its data
+  to ``CTRL``.
+
+The hand-offs (``make access-handoff-1000``, ``access-handoff-888``) hold
+each top's files under the name ``feq_top``. Their LEF and pin order are
+byte-equal to the start tops'. The 888 ps hand-off lists the changed masks
+(M1 to M4 and V1 to V3) in ``feq_top.masks``. At 1.0 GHz the masks M1 to M5
+and V1 to V4 change.
+
+The listed items of releases 1.0 to 1.3 hold for release 1.4 too. Release
+1.4 adds those in the README's section Closed and open.

@@ -11,7 +11,8 @@ which holds sample distribution, the coefficient store, a regressor history
 in three `fakeram7_256x32` SRAMs, the gradient engine and an AHB-Lite
 register bank on a 400 MHz fabric clock. Release 1.2 is a 1.125 GHz
 grade of the same design, and release 1.3 arms its saturation guard from
-reset by a metal-only change of the grade's top.
+reset by a metal-only change of the grade's top. Release 1.4 repairs the
+register access of both delivered tops, each by an ECO of its layout.
 
 ![The top's floorplan: tiles, SRAMs, strips and the registers of each group of the plan, pins and bump points (release run)](runs/feq_top_floorplan.png)
 
@@ -164,7 +165,73 @@ and bad-input task with the wiring check and its bad task, and the six
 hand-offs. Its GDS files were not compared byte for byte with the release
 run's, whose build was lost with its machine. A CI rehearsal of bcbe5e4
 passed in 911 s beside it (`runs/release_1_3.rst`, section Clean run of
-bcbe5e4).
+bcbe5e4). On a replaced machine a clean `make signoff` of 340e4ae, the
+last commit of release 1.3's work, passed in the same way in 113 minutes
+on 26 December 2026, each record check passing (`runs/release_1_4.rst`).
+
+## Release 1.4, the register access repair
+
+Release 1.4 mends two faults of the register access in both delivered tops
+(specification, section Register access repair): a fabric reset no longer
+clears the request's write flag and index, which the core could still be
+taking, and a `LATENCY` of 0 counts as 1 in the stale window, so that a
+register access is answered within its bound whatever the errors'
+cadence. `eco/access/` holds the change as patches that apply to copies of
+release 1.1's and release 1.3's patched sources (`make access-sources`
+makes `build/eco/access/src_1000` and `src_888`), with tests that fail on
+the unrepaired sources: a handshake proof that the request's fields hold
+across the request's fall, a proof that no update starts at the edge after
+a commit, a control-run case that bounds a `STATUS` read at `BLOCK` 1 and
+`LATENCY` 0, and a model check. Each top gets an ECO of its routed layout:
+
+| Top | Level | ECO | Configuration |
+|---|---|---|---|
+| 1.0 GHz, on release 1.1's | `feq_top-access` | three cells added on freed filler sites, 18 nets rerouted, M6 and above frozen (`make access-layout-1000`) | `signoff/feq_top_access.toml` |
+| 888 ps, on release 1.3's | `feq_top-access-1125` | metal-only: ten spares of the south group, 33 nets on M1 to M4, M5 and above frozen (`make access-layout-888`) | `signoff/feq_top_access_1125.toml` |
+
+Both configurations have their grade's locked limits, a [frozen] table on
+the start top's final DEF and goals set before their first sign-off runs
+(at most 6 cells added and none moved at 1.0 GHz, no cell added, removed,
+moved or resized and at most 66 nets rerouted at 888 ps). The physical
+plan's section Release 1.4 gives the logic, and the pictures are
+`runs/feq_top_access.png` and `runs/feq_top_access_1125.png`.
+
+Release 1.4 is commit c5c1872 on `main`. From a clean clone of it with an
+empty build folder, `make signoff SIGNOFF_ARGS=--record` built all eight
+levels from their sources, gave SIGNOFF PASS at each (feq_tile 27 checks,
+feq_top 29, feq_top-guard 30, feq_top-access 30, feq_tile-1125 27,
+feq_top-1125 29, feq_top-armed 30, feq_top-access-1125 30), passed every
+project check and bad-input task and gathered the eight hand-offs, ending
+in `signoff: PASS` after 136 minutes (15:16:00 to 17:31:47 UTC on 26
+December 2026). The GDS files of the six earlier levels are byte-equal to
+those of the clean run of 340e4ae earlier that day, and the run wrote only
+the 36 rows of the two new levels into `runs/signoff.csv`. Both ECO tops
+keep their start tops' timing but for the shift mode's setup at SS:
+
+| Figure | feq_top-access (1.0 GHz) | feq_top-access-1125 (888 ps) |
+|---|---|---|
+| Setup at SS, func and shift | +25.3 ps, +406.4 ps (was +426.8) | +36.3 ps, +360.9 ps (was +386.6) |
+| Hold at FF, func and shift | +8.7 ps, +8.9 ps | +7.9 ps, +7.9 ps |
+| Flat check, setup SS and hold FF, both modes | setup +24.8 ps, hold +5.9 ps (shift, `scan_out[0]`) | setup +3.3 ps at the error clock gate, hold +8.4 ps |
+| Insertion and skew, flat | 380.1 ps SS, 228.8 ps FF; 44.3 and 37.2 ps | 379.8 ps SS, 228.2 ps FF; 59.3 and 36.7 ps |
+| Cells added, removed, moved, resized; nets rerouted | 3, 0, 0, 0; 18 (goals at most 6 added, none moved) | 0, 0, 0, 0; 33 (at most 66) |
+| Drop, power at TT, DRC | 1.70%, 87.5 mW, 0 | 1.915%, 101.8 mW, 0 |
+| Coverage, mutants | lines 100%, branches 99.4%; 30 of 30, 19 of 20 | the same |
+| LEF and pin order | byte-equal to release 1.0's | byte-equal to the grade top's |
+
+A CI rehearsal of c5c1872 from a fresh clone (`.ci/run`) passed in
+1,105 s beside the release run. On the release run's build the sign-off
+command with `--release` (nothing may stay open, the record compared) gave
+SIGNOFF PASS at `feq_top-access` and `feq_top-access-1125` (31 checks
+each, record 20 of 20). The commits after c5c1872 add the ECOs' pictures
+(`make access-picture-1000 access-picture-888`), the documents, the run
+record and the 36 rows of `runs/signoff.csv` that the run wrote.
+
+The scripts of every earlier level stay in the tree and in `make signoff`,
+since the ECOs start from their layouts. The run record is
+`runs/release_1_4.rst`, the release note `doc/release.rst`, and the notes
+for firmware and the hand-off in `doc/integration.rst`, section Release
+1.4.
 
 ## Targets
 
@@ -423,6 +490,51 @@ Release 1.3, listed and not blocking:
   shape. They are left so that the release commit's scripts stay those of
   the release run and the guard's files stay as released.
 
+Release 1.4 (the register access repair), closed:
+
+- The release run of c5c1872 gives SIGNOFF PASS at all eight levels, with
+  every project check (`check-access-1000`, `check-access-888` with the
+  wiring check, `check-formal-access`) and bad-input task and the eight
+  hand-offs (`runs/release_1_4.rst`). Each ECO configuration's frozen
+  check keeps the start top's ports, pins, pin order, outline, placement
+  and clock tree, with M6 and above at 1.0 GHz and M5 and above at 888 ps,
+  and equivalence proves each ECO's netlist equal to the resynthesized
+  repaired RTL.
+- The four new tests fail on release 1.1's and release 1.3's sources and
+  pass on the repaired copies (`runs/release_1_4.rst`, section The tests),
+  and the proofs' bad tasks put each fault back and fail.
+- The grade top's last repair gives the outputs no hold margin, which the
+  physical plan said it tightened; the plan and the listed item of
+  release 1.2 now say so with the outputs' measured hold.
+
+Release 1.4, listed and not blocking:
+
+- The first fault has a proof only. It assumes that the core end samples
+  the request's fields for at most two core periods after the request
+  falls, which ends before the next fabric edge at both grades; that rests
+  on the clocks' periods, not on the proof, and no timed simulation of the
+  crossing was made. In RTL simulation all the request's flops change at
+  one instant, so the bench cannot show the fault.
+- The bench's `LATENCY` 0 case offers its read at one point of an update
+  and is not swept, and no case has errors decided on consecutive edges
+  during an access. Verilator stops at the bench's first error, so the
+  count check's failure on the unrepaired sources was seen in the
+  project's simulator only.
+- The benches of the repaired copies read their cases from release 1.1's
+  and release 1.3's copies (`build/eco/guard/src`, `build/eco/armed/src`),
+  which `make access-sources` makes first.
+- At 1.0 GHz M5 and V4 are not frozen, because three of the changed
+  latency nets had short M5 jogs that go with their old wiring, so the
+  masks M1 to M5 and V1 to V4 change there. The shift mode's setup at SS
+  drops by 20.4 ps at 1.0 GHz and 25.7 ps at 888 ps on the bus inputs'
+  path to `request_q` (+406.4 and +360.9 ps remain).
+- The duplicate finder, run over the change from 340e4ae, reports the ECO
+  scripts' netlist queries, placement and routing steps repeated from
+  release 1.1's and release 1.3's ECO scripts and between the two new
+  ones, and the layout, hand-off and wiring rules in the shape of the
+  earlier ECOs' rules. They are left so that the released scripts stay as
+  released and the release commit's scripts stay those of the release run.
+
 Open, listed and not blocking release 1.0 (they hold for releases 1.1 and 1.2 too):
 
 - Top control mutant 92 survives the sign-off command's mutant check. The
@@ -522,6 +634,18 @@ chains side by side, each logged in `build/signoff_runs`. `make test`
 adds the lock and design checks of the ECO's configuration on its patched
 copy (`make armed-sources`). `make armed-picture` draws
 `runs/feq_top_armed.png`.
+Since commit 03e8759 it also builds and judges release 1.4's two ECO tops
+(`make access-synth-1000 access-layout-1000` in the first chain and
+`make access-synth-888 access-layout-888` in the second, the sign-off
+command on `signoff/feq_top_access.toml` and
+`signoff/feq_top_access_1125.toml`, `check-access-1000`,
+`check-access-888` with the wiring check, `check-formal-access` on both
+repaired copies, the bad inputs `check-formal-access-bad` and
+`check-access-wiring-888-bad`, and `make access-handoff-1000` and
+`access-handoff-888`). `make test` adds the repaired copies' model
+self-tests and the lock, design and bench checks of both configurations;
+a rehearsal from a fresh clone of c5c1872 (`.ci/run`) passed in 1,105 s.
+`make access-picture-1000 access-picture-888` draws the ECOs' pictures.
 `make grade-paths LEVEL=feq_top_1125` writes the slack by path class at
 each stage, `make grade-port-reference` the grade top's port-budget
 references and port-fed cones in sign-off's and the flat check's timing
@@ -564,6 +688,7 @@ script imports any other Python package.
 | `checks/` | the project's own checks: scan shift, unknowns after reset, targets, flat timing, timing exceptions, pin order, the handshake proofs, the guard mutants and the armed guard's |
 | `eco/guard/` | release 1.1's saturation guard: patches to a copy of the sources, the ECO script, its make rules and its design description |
 | `eco/armed/` | release 1.3's guard armed from reset: patches to a copy of the grade top's sources, the metal-only ECO script with its splice and finish steps, its make rules and its design description |
+| `eco/access/` | release 1.4's register access repair: patches to copies of both tops' patched sources, both ECO scripts, their make rules, proofs and design descriptions |
 | `signoff/` | sign-off configurations and the locked limits |
 | `runs/` | run table, run records, layout pictures and sign-off figures |
 | `tools/` | everything that names the team's tools |
