@@ -306,6 +306,13 @@ The release 1.3 ECO top, from the release run of 377bfa8 (sign-off of
 | Bench, coverage, mutants | every run; 90% lines and branches; 85% of mutants, 70% in control | 12 runs and gate simulations pass; lines 100%, branches 99.4%; 30 of 30, 19 of 20; the project's armed list 14 of 14 |
 | Sign-off | SIGNOFF PASS | PASS (30 checks) |
 
+The two release 1.4 ECO tops, `feq_top-access` at 1.0 GHz and
+`feq_top-access-1125` at 888 ps, are measured against the same targets in
+section Release 1.4 above, from the release run of c5c1872
+(`runs/release_1_4.rst`). Both pass SIGNOFF PASS with their grade's
+locked limits, and every target not listed there keeps the figure of the
+top that the ECO starts from.
+
 ## Closed and open
 
 Closed:
